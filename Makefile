@@ -1,0 +1,89 @@
+REPO := $(CURDIR)
+include tools/tools.mk
+
+DESIGN := vpe
+PLATFORM := ihp-sg13g2
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+BUILD ?= $(REPO)/build
+FLOW_VARIANT ?= base
+WORK := $(BUILD)/$(DESIGN)
+RESULTS := $(WORK)/results/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+REPORTS := $(WORK)/reports/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+LOGS := $(WORK)/logs/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+VIEWS := $(WORK)/views
+
+# threads, pinned
+NUM_CORES ?= 8
+CPUS ?= 0-7
+
+RTL_TOP ?= rtl/vpe.sv
+RTL_PACKAGES ?= $(sort $(wildcard rtl/*_pkg.sv))
+RTL_FILES ?= $(RTL_PACKAGES) $(RTL_TOP) $(filter-out $(RTL_TOP) $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/vpe_func.sdc
+SDC_SHIFT := constraints/vpe_shift.sdc
+
+# hook scripts of the scan and clock tree steps that a trial run may leave out, for example
+# make place LEAVE_OUT="scan_swap scan_stitch"
+LEAVE_OUT ?=
+
+include flow/config.mk
+
+FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(REPO)/flow/config.mk REPO=$(REPO) WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LEAVE_OUT="$(LEAVE_OUT)" \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: all synth floorplan place cts groute route final views clean
+all: views
+
+synth: $(RESULTS)/1_2_yosys.v
+
+$(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	cd $(REPO) && PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+		SYNTH_DIR=$(RESULTS) SYNTH_SDC=$(SDC_FUNC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		DESIGN_NAME=$(DESIGN) RTL_FILES="$(RTL_FILES)" NUM_CORES=$(NUM_CORES) \
+		taskset -c $(CPUS) $(synth_command) > $(LOGS)/1_1_synth.log 2>&1 || (tail -30 $(LOGS)/1_1_synth.log; false)
+	mv $(RESULTS)/$(DESIGN).v $@
+	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
+
+floorplan: synth
+	$(FLOW) floorplan
+
+place: floorplan
+	$(FLOW) place
+
+cts: place
+	$(FLOW) cts
+
+groute: cts
+	$(FLOW) grt
+
+route: groute
+	$(FLOW) route
+
+final: route
+	$(FLOW) finish
+
+views: final
+	$(FLOW) generate_abstract
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/$(DESIGN).lef $(VIEWS)/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
+	for corner in slow fast; do \
+		$(FLOW) CORNERS=$$corner do-generate_abstract && \
+		cp $(RESULTS)/$(DESIGN)_typ.lib $(VIEWS)/$(DESIGN)_$$corner.lib ; \
+	done
+
+clean:
+	rm -rf $(WORK)
+
+# layout pictures of a saved stage, for example make picture STAGE=3_place
+STAGE ?= 3_place
+.PHONY: def picture
+def:
+	LAYOUT_ODB=$(RESULTS)/$(STAGE).odb LAYOUT_DEF=$(RESULTS)/$(STAGE).def $(PNR_EXE) -exit flow/scripts/export_def.tcl > $(LOGS)/$(STAGE)_def.log 2>&1
+
+picture: def
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" LAYOUT_DEF=$(RESULTS)/$(STAGE).def \
+		LAYOUT_PNG=$(REPORTS)/$(STAGE).png QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit flow/scripts/picture.tcl > $(LOGS)/$(STAGE)_picture.log 2>&1

@@ -1,0 +1,59 @@
+export DESIGN_NAME = vpe
+export DESIGN_NICKNAME = vpe
+export PLATFORM = ihp-sg13g2
+
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+                     RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export FLOW_SCRIPTS = $(REPO)/flow/scripts
+export SDC_FILE = $(REPO)/constraints/vpe_func.sdc
+# the clock tree step re-reads the constraints by this name, since the flow unsets SDC_FILE
+export VPE_SDC = $(REPO)/constraints/vpe_func.sdc
+
+# views
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# floorplan
+export LOAD_ADDITIONAL_FILES = 0
+export DIE_AREA = derived
+export CORE_AREA = derived
+export CORE_UTILIZATION_TARGET = 0.52
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/die_size.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_check.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_rails.tcl
+export MACRO_PLACE_HALO = 0 0
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding_hook.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding_hook.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

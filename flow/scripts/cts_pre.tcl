@@ -1,0 +1,3 @@
+source $::env(FLOW_SCRIPTS)/hooks.tcl
+source_step_script padding
+source_step_script cts

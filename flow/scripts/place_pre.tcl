@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/hooks.tcl
+source_step_script padding

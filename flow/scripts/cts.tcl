@@ -113,7 +113,7 @@ foreach clock [all_clocks] {
         $buffer setLocation {*}$point
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $driver_net
-        set driver_net [odb::dbNet_create $block $name]
+        set driver_net [odb::dbNet_create $block ${name}_net]
         $driver_net setSigType CLOCK
         [$buffer findITerm X] connect $driver_net
       }

@@ -1,0 +1,207 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it and were given only the requirements and
+the plan. Each finding below came with a failing case, was checked against
+the kit's views and the requirements, and led to the fix shown. The last
+column names the test or run that covers it. The status of each run is in
+the README and in ``runs/``.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After reset the core fetches from a program memory that is still
+       empty, while the AHB port refuses loads during core reset. Random
+       words hold a store about once in 128, so control registers are
+       written at random during the 6,000-cycle load, and fetching every
+       cycle starves AHB writes on the single port.
+     - serious
+     - ``RUN_CTRL`` resets to halted and holds fetch and the
+       microsequencer. Program writes are accepted only while halted and
+       microcode writes only while the coprocessor is idle; others get ERROR.
+     - bench run ``boot``: no port moves before ``RUN`` is set, and every
+       AHB transfer ends within 40 fabric cycles
+   * - R2
+     - Transform pass 1 writes one result per cycle while S1 reads all four
+       single-port banks every cycle, and no unit holds a write address, so
+       pass 1 falls to two products per cycle.
+     - serious
+     - Per-bank enables and rows; a result writer with its own pointer into
+       the banks or the result buffer; intermediates in the bank pair that
+       the pass does not read, two 16-bit results per word.
+     - bench run ``workload``, figure ``products_per_cycle``
+   * - R3
+     - The residual transform needs prediction, current pixel and
+       coefficient at once, one pixel per lane. A lane with only A and B and
+       no byte spreading gives residuals one per cycle (1.6 products per
+       cycle).
+     - serious
+     - Each lane forms (A - B) x C with C from a bank of four coefficient
+       sets chosen by the microword; byte and halfword operand modes.
+     - bench run ``workload``, against the reference model
+   * - R4
+     - 384 16-bit coefficients at one per word overflow the 256-word result
+       buffer, and pass 2 writes every cycle with no back-pressure.
+     - moderate
+     - Results packed two or four per word with the bit mask; the buffer is
+       a ring; the microsequencer waits for ring room at a group boundary.
+     - bench runs ``workload`` and ``backpressure``
+   * - R5
+     - Busy falls while the last result is still eight stages from its
+       write, so a poll followed by a load reads the old word.
+     - moderate
+     - Busy falls only after the last result and write-back are written.
+     - bench run ``loops`` (poll then read)
+   * - R6
+     - A ±16 search split into runs of 128 candidates costs about 50 cycles
+       a restart, and a search needs four loop levels against three counters
+       and one step.
+     - moderate
+     - One microprogram covers the whole search; each address generator has
+       four step registers and exit steps; the core reads results through
+       ``RES_COUNT``.
+     - bench run ``workload``, figure ``candidate_cycles`` over 1,089
+       candidates
+   * - R7
+     - A loop end flagged inside the microword costs one or two bubbles, and
+       a loop set up just before its end falls through.
+     - moderate
+     - Loop ends are compared with the fetch address, the set-up distance is
+       stated (three words), and counters reload on exit.
+     - bench run ``loops``: a one-word loop and nested loops ending on one
+       word
+   * - R8
+     - One row address shared by all banks fails for start offsets 9 to 15
+       of a 16-byte group.
+     - moderate
+     - Each bank gets its own row: the start row, plus one for banks below
+       the start bank.
+     - bench run ``workload`` (the full search meets every offset)
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - HRESETn released after edge 0 and synchronized in two stages lets the
+       front end leave reset after edge 2, so the first address phase is
+       dropped with OKAY.
+     - serious
+     - ``rst_fabric_n`` is the bus reset, released synchronously by the
+       fabric, and is used without a synchronizer; recovery and removal are
+       timed; ``ahb_hreadyout`` is high during reset.
+     - bench run ``fabric_reset``: a transfer in the first cycle after reset
+   * - L2
+     - A fabric reset between the core side's synchronizer and its use
+       clears the holding registers, so a write lands as zero at word 0. A
+       core reset while read data crosses returns 0 with OKAY.
+     - serious
+     - Holding registers without reset, loaded only at launch or answer; a
+       four-phase level handshake whose halves are also cleared by the other
+       domain's synchronized reset; a write answered with ERROR may have
+       taken effect.
+     - bench runs ``core_reset`` and ``fabric_reset``, swept over the
+       handshake phases in mid-traffic
+   * - L3
+     - A core reset in mid-record drops ``res_valid`` without ``res_last``,
+       so the coder joins two records; a half-done pixel descriptor fills
+       the next window with stale beats.
+     - serious
+     - A header beat carries the macroblock number and beat count; a core
+       reset cancels the pixel descriptor; the integration notes tell the DMA
+       and the coder what to do.
+     - bench run ``core_reset`` with ``res_ready`` low mid-record and during
+       a pixel descriptor
+   * - L4
+     - Port budgets held only in ``func`` leave the scan ports unconstrained
+       there and the functional ports unconstrained in ``shift``, which
+       fails the constrained check and the CI flow.
+     - moderate
+     - Both mode constraints cover every port; chains end on flip-flops near
+       the mean clock arrival.
+     - early sign-off run in both modes in CI
+   * - L5
+     - Stitching by location can end the fabric segment on a synchronizer's
+       first stage ahead of the lockup latch, which the crossings check
+       rejects.
+     - moderate
+     - The fabric segment ends on an ordinary register, and a
+       synchronizer's stages are stitched in order.
+     - crossings check after stitching
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A die sized from 0.45 mm² of cells cannot include scan (25,100 cells
+       would average 6.8 um², less than a two-input NAND). Scan adds about
+       0.064 mm², so the first placement would start near 59%.
+     - serious
+     - The outline is derived at the first synthesis from the scan-mapped
+       cell area.
+     - floorplan check of utilization at the first placement
+   * - B2
+     - Choosing the lane count nearest 32,000 cells picks five lanes, whose
+       fifth lane adds nothing on 16- or 8-pixel rows.
+     - serious
+     - Four lanes, the only count that keeps the function; a distant cell
+       count corrects the planned size instead.
+     - first synthesis record, with the count and cells per lane
+   * - B3
+     - With no halo stated, the 40 um halo the kit needed leaves channel B
+       without rows, and the free area falls to 72% utilization.
+     - serious
+     - Halos of 20 um on pin edges and 10 um elsewhere; channel A about
+       140 um and channel B about 100 um, judged at global route.
+     - first global-route record with its congestion map
+   * - B4
+     - The south centre lies on the data memory, and the platform's pins are
+       on Metal2, so the clock net starts below Metal4 at the port and fails
+       the trunk rule.
+     - moderate
+     - Clock pins on Metal4 east of the data memory, with the trunk rooted
+       there.
+     - manufacturability rules report
+   * - B5
+     - The core's M stage selects among data memory, result buffer and
+       registers after a 6.9 ns read, leaving about 0.07 ns.
+     - moderate
+     - A capture register per source, with the selection in W; SRAM clocks
+       hung at their capture flip-flops' level.
+     - placed timing at the slow corner on the memory read paths
+
+Noted without a change
+----------------------
+
+The pixel input stalls for whole search runs, and neither local memory can be
+double-buffered, so the firmware loads the next window while the core
+quantizes. The output streamer reaches at most half a beat per cycle, because
+each 64-bit beat takes two 32-bit reads.

@@ -1,0 +1,292 @@
+Ponderosa-VPE processing element
+================================
+
+The processing element is one of four identical blocks of an H.264-class
+encoder for 720p industrial and security cameras. A dispatcher deals whole
+macroblocks to the four elements in turn, and each element codes its own. An
+RV32IM control core runs quantization, rate bookkeeping and coprocessor
+dispatch. A microcoded coprocessor computes sums of absolute differences for
+motion estimation and multiply-accumulate transforms over a local search
+window. The block is built on IHP SG13G2 at 118 MHz as one flat level named
+``vpe``, with about 32,000 standard cells and nine single-port SRAM macros.
+
+The coprocessor follows the reference paper "A MIMD-based video signal
+processing architecture suitable for large area integration and a 16.6-cm²
+monolithic implementation", Section III.A: parallel ALU-multiply lanes feed
+one multioperand accumulator and a shifter-limiter, and 8-bit operands are
+packed two to a 16-bit lane. The paper's redundancy, bus test and self-test
+schemes (Sections VI to IX) are not used. The ports, registers and microword
+are specified in the interface specification.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - kind
+     - value
+     - use
+   * - ``clk_core``
+     - clock
+     - 8.474 ns (118 MHz)
+     - core, coprocessor, memories, pixel and result ports
+   * - ``clk_fabric``
+     - clock
+     - 13.333 ns (75 MHz)
+     - AHB-Lite slave and ``ahb_irq``, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - reset
+     - active low
+     - asserted asynchronously, released through a two-stage synchronizer
+   * - ``rst_fabric_n``
+     - reset
+     - active low
+     - the bus reset, released synchronously by the fabric; used directly,
+       with recovery and removal timed
+   * - ``func``
+     - mode
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+     - both clocks at their functional periods
+   * - ``shift``
+     - mode
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - both clocks at 40 ns (25 MHz) from the same tester edge
+
+Setup uncertainty is 3% of each period (0.255 ns, 0.400 ns, and 1.2 ns in
+``shift``) and hold uncertainty 50 ps. Sign-off is at the slow corner
+(1.08 V, 125 C) with 5% on-chip variation, with hold also checked at the fast
+corner. Both modes constrain every port.
+
+Each domain's reset resets only its own logic. The AHB bridge crosses between
+the domains with a four-phase level handshake. Address, write data and read
+data wait in holding registers without reset, loaded only when a transfer is
+launched or answered, so a reset on one side cannot change them under a
+pending transfer. Each side's request or acknowledge is also cleared by a
+synchronized copy of the other domain's reset. The outcome of every reset at
+every phase is given in the interface specification.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - edge
+     - outside delay, each way
+   * - AHB-Lite slave and ``ahb_irq``
+     - ``clk_fabric``
+     - south
+     - 6.7 ns
+   * - pixel input (``pix_*``)
+     - ``clk_core``
+     - west
+     - 3.8 ns
+   * - result output (``res_*``)
+     - ``clk_core``
+     - east
+     - 3.4 ns
+   * - clocks, resets, scan
+     -
+     - south
+     - scan ports are constrained in both modes
+
+Budgets count from the mean clock arrival at the registers. Outputs come
+straight from flip-flops, and inputs reach their first flip-flop through
+little logic, so ``pix_ready`` and ``res_valid`` come from skid buffers.
+Drivers are ``sg13g2_buf_4`` and loads 20 fF.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - control core
+     - ``vpe_cpu``
+     - RV32IM, six stages (F1, F2, D, E, M, W), 31 x 32 register file
+       with one clock gate per register, iterative divider
+   * - microsequencer
+     - ``vpe_useq``
+     - 48-bit microwords, three zero-overhead loops, wait conditions
+   * - address generators
+     - ``vpe_agen`` (two)
+     - AG0 byte address into the search window, AG1 address into the
+       current block, each with four step registers
+   * - local memory
+     - ``vpe_lmem``
+     - per-bank enables and rows, read capture, write arbitration
+   * - crossbar
+     - ``vpe_xbar``
+     - 16-byte to 8-byte alignment at any byte offset, operand modes
+   * - lanes
+     - ``vpe_lane`` (four)
+     - 16-bit ALU with absolute difference and a packed 8-bit mode, then a
+       two-stage 16 x 16 multiply
+   * - coefficient bank
+     - ``vpe_coef``
+     - four sets of four 16-bit coefficients
+   * - accumulator
+     - ``vpe_accum``
+     - sum of the four lane results into a 40-bit register in one cycle
+   * - shifter-limiter
+     - ``vpe_shlim``
+     - rounding right shift and saturation to 8 or 16 bits
+   * - result writer
+     - ``vpe_reswr``
+     - two pointer sets, masked writes into the result buffer or the banks
+   * - result buffer port
+     - ``vpe_resbuf``
+     - writer, then streamer, then core
+   * - output streamer
+     - ``vpe_resout``
+     - header and 64-bit data beats with ``res_last``
+   * - pixel input
+     - ``vpe_pixin``
+     - writes beats into the banks or the current block
+   * - AHB slave and bridge
+     - ``vpe_ahb``, ``vpe_bridge``
+     - decode, crossing, mailbox doorbell and interrupt
+   * - control registers
+     - ``vpe_regs``
+     - coprocessor settings, descriptors, status, result count
+   * - wrappers
+     - ``vpe_sram_*``, ``vpe_clock_gate``, ``vpe_sync``, ``vpe_reset_sync``
+     - macros, ``sg13g2_slgcp_1``, two-stage synchronizers
+
+Four lanes is the only count that keeps the function. Three lanes cannot
+reach 32 cycles per candidate, and a fifth lane is never fed on 16- or
+8-pixel rows or 4-point transforms.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_pmem``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - program
+   * - ``u_dmem``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - data, quantizer tables, mailbox
+   * - ``u_ucode``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - microcode
+   * - ``u_bank0`` to ``u_bank3``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - search window and transform intermediates, word-interleaved
+   * - ``u_curblk``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - current macroblock
+   * - ``u_resbuf_ram``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - results shared with the core
+
+The BIST pins are tied inactive and ``A_DLY`` is tied to 1 in the wrappers.
+Every read is captured in a flip-flop of its own with no logic in front of
+it, because the slow-corner clock-to-output is 5.1 ns (256 x 32, 256 x 48,
+64 x 64) and 6.4 ns (512 x 32) against an 8.474 ns period. The memories'
+Liberty views are typical-only for some figures of the kit; figures that rest
+on them are marked as estimates.
+
+Coprocessor pipeline
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - content
+   * - S1
+     - AG0 and AG1 drive the bank and current-block address pins
+   * - S2
+     - SRAM access, captured raw (128 + 64 bits)
+   * - S3
+     - crossbar rotation and operand spreading, registered
+   * - S4
+     - lane ALU
+   * - S5, S6
+     - lane multiply by C, two stages
+   * - S7
+     - accumulator update
+   * - S8
+     - shifter-limiter
+   * - S9
+     - result writer
+
+Local-memory address to accumulator update is seven cycles, and the
+accumulate loop closes in one cycle. An unaligned eight-byte row segment spans
+at most three consecutive words, which lie in different banks, so one access
+and a byte rotation deliver it. At four lanes a 16 x 16 candidate takes 16
+rows of two accesses, 32 cycles, and the next candidate follows at once, so a
+whole ±16 search (1,089 candidates) issues 34,848 words. A forward 4 x 4
+transform issues four products a cycle: pass 1 forms (A - B) x C over a row
+of residuals and writes 16-bit intermediates into the bank pair that the pass
+does not read, and pass 2 reads them back in halfword mode.
+
+Floorplan
+---------
+
+The die is a rectangle whose width is 1.4 times its height, with data flowing
+from west to east. Its size is derived at the first synthesis so that the
+scan-mapped standard cells fill 52% of the core area that the macros, their
+halos and the keep-out leave free; the derivation and the measured figures
+are in the floorplan document. The keep-out is the north-east corner, a fifth
+of the width by a quarter of the height, with no rows, no cells and routing
+blockages on Metal1 to Metal5, for the chip's process monitor and thermal
+sensor.
+
+The local memory forms the north-west block: banks 0 and 1 along the north
+edge with their pins facing south, channel A with the bank address logic, read
+capture and the crossbar, banks 2 and 3 with pins facing north into channel
+A, channel B with the current-block logic, and the current-block memory with
+its pins facing north into channel B. The pixel pins are on the west edge at
+channel A. The microcode memory lies on the west edge below the current
+block, with the microsequencer beside it. The program and data memories sit
+along the south edge from the south-west corner. The lanes, accumulator and
+shifter-limiter lie east of the local memory and south of the keep-out. The
+result buffer lies on the east edge directly below the keep-out, with the
+output streamer below it and the result pins on the east edge below that. The
+control core is in the middle of the south half, and the AHB bridge at the
+south edge with the AHB, clock, reset and scan pins.
+
+Power, reserved tracks and clock
+--------------------------------
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 followpins, Metal5
+straps and TopMetal1 straps, and the block's supply pins are the TopMetal1
+straps. TopMetal2 is left to the chip. One Metal5 track in four is reserved
+over the whole die for the chip's frame-memory bus: it carries no signal,
+clock, power or via landing, so the Metal5 straps sit between reserved tracks.
+The SRAMs' Metal4 supply pins are crossed by Metal5 straps in a macro grid.
+Static IR drop is at most 3% on VDD and on VSS, shared with the chip level.
+
+Clock nets from the port through the last buffer level before the flip-flops
+route on Metal4 and Metal5 only, apart from cell pins, so the clock pins are
+on Metal4 at the south edge. The tree is a trunk from those pins into each
+region, followed by leaf clusters of at most eight sinks per buffer, which
+IHP's fanout limit requires. Every cell with five or more signal and clock
+pins gets one placement site of padding on each side, applied before global
+placement and every legalization.
+
+Scan and clock gating
+---------------------
+
+Full scan uses eight chains whose lengths lie within 10% of each other.
+Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
+location after global placement. The fabric-domain flip-flops head one chain,
+end on an ordinary register and are followed by a lockup latch. A
+synchronizer's stages are stitched in order, and no chain or segment ends on a
+first stage. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper with the test
+enable on ``scan_en``. ``scan_mode`` bypasses the core reset synchronizer and
+holds the SRAM enables off.

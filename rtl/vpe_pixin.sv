@@ -51,7 +51,9 @@ module vpe_pixin (
         if (!head_valid || beat_written) begin
             head_data <= skid_valid ? skid_data : pix_data;
         end
-        if (beat_accept) begin
+        // An empty skid register samples the port every cycle, so pix_valid never reaches the
+        // enables of its 64 flops.
+        if (!skid_valid) begin
             skid_data <= pix_data;
         end
     end

@@ -95,13 +95,12 @@ module vpe_regs (
     logic [8:0]  res_count;
     logic [8:0]  ring_margin;
     logic [8:0]  res_count_next;
-    logic [8:0]  ring_margin_next;
     logic [10:0] count_sum;
     logic [10:0] count_release;
     logic        doorbell_flag;
     logic [31:0] read_value;
-    logic [5:0]  ag0_index;
-    logic [5:0]  ag1_index;
+    logic [1:0]  ag0_index;
+    logic [1:0]  ag1_index;
 
     assign select = bus_req && (bus_addr[17:16] == 2'd3);
     assign write = select && bus_we;
@@ -180,7 +179,6 @@ module vpe_regs (
             res_count_next = count_sum[8:0];
         end
     end
-    assign ring_margin_next = (write && (offset == RING_MARGIN)) ? bus_wdata[8:0] : ring_margin;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -189,8 +187,10 @@ module vpe_regs (
             ring_room <= 1'b1;
         end else begin
             res_count <= res_count_next;
-            ring_margin <= ring_margin_next;
-            ring_room <= ({1'b0, res_count_next} + {1'b0, ring_margin_next}) <= 10'd256;
+            if (write && (offset == RING_MARGIN)) begin
+                ring_margin <= bus_wdata[8:0];
+            end
+            ring_room <= ({1'b0, res_count_next} + {1'b0, ring_margin}) <= 10'd256;
         end
     end
 
@@ -252,8 +252,8 @@ module vpe_regs (
     assign out_kind = bus_wdata[15:12];
     assign out_release = bus_wdata[16];
 
-    assign ag0_index = offset - AG0_PTR - 6'd1;
-    assign ag1_index = offset - AG1_PTR - 6'd1;
+    assign ag0_index = 2'(offset - AG0_PTR - 6'd1);
+    assign ag1_index = 2'(offset - AG1_PTR - 6'd1);
 
     // read data, valid in the cycle after the grant
     always_comb begin
@@ -282,9 +282,9 @@ module vpe_regs (
             OUT_MB: read_value = {16'd0, out_mb};
             default: begin
                 if (offset >= AG0_PTR + 6'd1 && offset <= AG0_PTR + 6'd4) begin
-                    read_value = {20'd0, ag0_step[ag0_index[1:0]]};
+                    read_value = {20'd0, ag0_step[ag0_index]};
                 end else if (offset >= AG1_PTR + 6'd1 && offset <= AG1_PTR + 6'd4) begin
-                    read_value = {25'd0, ag1_step[ag1_index[1:0]]};
+                    read_value = {25'd0, ag1_step[ag1_index]};
                 end else if (offset[5:4] == 2'd2) begin
                     read_value = {16'd0, coef_rdata};
                 end

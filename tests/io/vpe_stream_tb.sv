@@ -558,7 +558,7 @@ module vpe_stream_tb;
             errors++;
         end
         bus_write(RING_MARGIN, 32'd6);
-        @(posedge clk);
+        repeat (2) @(posedge clk);
         if (!ring_room) begin
             $error("no ring_room with 250 + 6 words");
             errors++;

@@ -98,7 +98,8 @@ Resets
 ``rst_core_n`` is asserted asynchronously and released through a two-stage
 synchronizer, so core-domain logic leaves reset on the second ``clk_core``
 edge after the port rises. ``rst_fabric_n`` is used directly, and the fabric
-logic leaves reset at the first ``clk_fabric`` edge at which it is high.
+logic leaves reset at the first ``clk_fabric`` edge at which it is high. Each
+reset must stay asserted across at least one rising edge of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -134,11 +135,15 @@ AHB-Lite slave
 The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high at a ``clk_fabric`` edge. NONSEQ and SEQ are
 treated alike, and IDLE and BUSY get a zero-wait OKAY. Byte, halfword and word
-sizes are supported for writes to memories; registers take word writes only,
-and reads return the whole word. Every accepted transfer crosses into the core
-domain, so the data phase is stretched with ``ahb_hreadyout`` low. A transfer
-completes within 40 ``clk_fabric`` cycles. An ERROR response takes two cycles:
-``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high.
+sizes are supported for writes to memories. A byte or halfword write to a
+register, and any transfer with ``ahb_hsize`` above 2, is answered with ERROR.
+Reads of every size return the whole word. Every accepted transfer stretches
+the data phase with ``ahb_hreadyout`` low. Transfers to an unmapped address or
+with a refused size, and transfers met while the fabric logic sees the core
+domain in reset, are answered in the fabric domain; all others cross into the
+core domain. A transfer completes within 40 ``clk_fabric`` cycles. An ERROR
+response takes two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then
+both high.
 
 .. list-table:: AHB address map (byte addresses)
    :header-rows: 1
@@ -167,7 +172,7 @@ completes within 40 ``clk_fabric`` cycles. An ERROR response takes two cycles:
      - bit 0 reads the pending interrupt request; writing 1 to bit 0 clears it
    * - ``0x180C``
      - ``ID``
-     - reads ``0x0001_0004`` (version 1, four lanes)
+     - reads ``0x0001_0004`` (version 1, four lanes); writes are ignored
    * - any other address
      - none
      - ERROR
@@ -179,7 +184,9 @@ the other half unchanged.
 
 An AHB write is acknowledged only after the memory or register write has been
 done in the core domain, so a read that follows a completed write returns the
-new value. The interrupt request is a level held in the core domain; ``ahb_irq``
+new value. The coprocessor counts as busy for the microcode rule from the cycle
+after a ``COP_CTRL`` write that starts it, and an access refused in its access
+cycle leaves the memory unchanged. The interrupt request is a level held in the core domain; ``ahb_irq``
 is its two-stage synchronized copy.
 
 Run control

@@ -1,0 +1,37 @@
+# the project's own layout checks: make -f tests/checks.mk rules floorplan-check rules-bad floorplan-bad
+REPO ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(REPO)/tools/tools.mk
+include $(REPO)/flow/config.mk
+
+RESULTS ?= $(REPO)/build/vpe/results/ihp-sg13g2/vpe/base
+REPORTS ?= $(REPO)/build/vpe/reports/ihp-sg13g2/vpe/base
+ROUTED_DB ?= $(RESULTS)/6_final.odb
+CASES ?= $(REPO)/build/scan/cases
+PNR = $(PNR_EXE) -exit
+RUN = cd $(REPO) &&
+
+.PHONY: rules rules-bad floorplan-check floorplan-bad
+
+rules:
+	$(RUN) $(PNR) RULES_DB=$(ROUTED_DB) RULES_REPORT=$(REPORTS)/rules_report.txt flow/scripts/rules_report.tcl
+
+floorplan-check:
+	$(RUN) CHECK_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan $(PNR) tests/floorplan_check.tcl
+	$(RUN) CHECK_DB=$(RESULTS)/3_place.odb CHECK_STAGE=placed $(PNR) tests/floorplan_check.tcl
+
+# each bad case plants violations into a copy and must be refused
+rules-bad:
+	mkdir -p $(CASES)
+	$(RUN) GOOD_DB=$(ROUTED_DB) BAD_DB=$(CASES)/rules_bad.odb $(PNR) tests/cases/rules_bad.tcl
+	$(RUN) ! RULES_DB=$(CASES)/rules_bad.odb RULES_REPORT=$(CASES)/rules_bad.txt $(PNR) flow/scripts/rules_report.tcl
+	grep -q "tracks: net VSS" $(CASES)/rules_bad.txt
+	grep -q "^  trunk:" $(CASES)/rules_bad.txt
+	grep -q "^  padding:" $(CASES)/rules_bad.txt
+
+floorplan-bad:
+	mkdir -p $(CASES)
+	$(RUN) GOOD_DB=$(RESULTS)/3_place.odb BAD_DB=$(CASES)/floorplan_bad.odb $(PNR) tests/cases/floorplan_bad.tcl
+	$(RUN) ! CHECK_DB=$(CASES)/floorplan_bad.odb CHECK_STAGE=placed $(PNR) tests/floorplan_check.tcl > $(CASES)/floorplan_bad.txt
+	grep -q "FAIL keep-out holds no cells" $(CASES)/floorplan_bad.txt
+	grep -q "FAIL nine macros" $(CASES)/floorplan_bad.txt
+	grep -q "FAIL eight chains" $(CASES)/floorplan_bad.txt

@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 set trunk_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set trunk_step [ord::microns_to_dbu 250]
+set trunk_step [ord::microns_to_dbu 400]
 
 # an SRAM counts at the flops that capture its reads, so that its clock pin
 # hangs in their region and at their level of the tree
@@ -53,7 +53,8 @@ foreach clock [all_clocks] {
       }
     }
 
-    # regions: quadrants about the median sink where the clock is large
+    # regions: quadrants about the median sink where the sinks spread over
+    # more than two trunk steps, else one
     set xs {}
     set ys {}
     set points {}
@@ -65,10 +66,12 @@ foreach clock [all_clocks] {
     }
     set x_split [median $xs]
     set y_split [median $ys]
+    set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set split [expr {$spread > 2 * $trunk_step}]
     set regions [dict create]
     set region_points [dict create]
     foreach iterm $sinks x $xs y $ys {
-      set region [expr {[llength $sinks] < 64 ? 0 : ($x >= $x_split) + 2 * ($y >= $y_split)}]
+      set region [expr {$split ? ($x >= $x_split) + 2 * ($y >= $y_split) : 0}]
       dict lappend regions $region $iterm
       dict lappend region_points $region [list $x $y]
     }
@@ -134,5 +137,5 @@ puts "clock trunk: [llength $tap_nets] taps"
 set ::env(CTS_ARGS) [list \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 150 \
   -max_skew 0.1]

@@ -58,8 +58,8 @@ proc output_net {block flop} {
   return $net
 }
 
-# moves the ordinary ungated flop nearest to a point to the end of a unit list
-proc end_on_ordinary {units target} {
+# index of the ordinary ungated flop nearest to a point in a unit list, or -1
+proc nearest_ordinary {units target} {
   lassign $target tx ty
   set best -1
   set best_distance 0
@@ -75,11 +75,7 @@ proc end_on_ordinary {units target} {
       set best_distance $distance
     }
   }
-  if {$best < 0} {
-    error "scan stitch: no ordinary ungated flip-flop to end a chain on"
-  }
-  set unit [lindex $units $best]
-  return [concat [lreplace $units $best $best] [list $unit]]
+  return $best
 }
 
 # scan flops by domain
@@ -156,17 +152,35 @@ if {[llength $core_units] > 0} {
   lset chains end [concat [lindex $chains end] $core_units]
 }
 
-# each chain ends near its scan_out pin on an ordinary ungated flop
+# each chain ends near its scan_out pin on an ordinary ungated flop, which
+# comes from the next chain where all of its own flops are behind clock gates
 for {set i 0} {$i < $chain_count} {incr i} {
-  set port [$block findBTerm "scan_out\[$i\]"]
-  set box [$port getBBox]
-  set target_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  lset chains $i [end_on_ordinary [lindex $chains $i] $target_point]
+  set box [[$block findBTerm "scan_out\[$i\]"] getBBox]
+  set target [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  for {set step 0} {$step < $chain_count} {incr step} {
+    set donor [expr {($i + $step) % $chain_count}]
+    set units [lindex $chains $donor]
+    set usable [expr {$donor < $i ? [llength $units] - 1 : [llength $units]}]
+    set index [nearest_ordinary [lrange $units 0 $usable-1] $target]
+    if {$index >= 0} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan stitch: no ordinary ungated flip-flop to end chain $i on"
+  }
+  set unit [lindex $units $index]
+  lset chains $donor [lreplace $units $index $index]
+  lset chains $i [concat [lindex $chains $i] [list $unit]]
 }
 
 # the fabric segment ends next to the first core flop of chain 0
 set first_core [lindex $chains 0 0 0]
-set fabric_units [end_on_ordinary $fabric_units [inst_center $first_core]]
+set index [nearest_ordinary $fabric_units [inst_center $first_core]]
+if {$index < 0} {
+  error "scan stitch: no ordinary ungated fabric flip-flop to end the fabric segment on"
+}
+set fabric_units [concat [lreplace $fabric_units $index $index] [list [lindex $fabric_units $index]]]
 set fabric_last [lindex $fabric_units end 0]
 
 # lockup latch, open while clk_fabric is low, between the domains

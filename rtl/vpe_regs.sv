@@ -168,6 +168,8 @@ module vpe_regs (
     assign cop_active = cop_busy || cop_start;
 
     // result ring count
+    // Ring room counts a new word at once but a release one cycle late, which keeps the
+    // core's bus off the path to the flag and errs only towards waiting.
     assign count_release = (write && (offset == RES_RELEASE)) ? {2'd0, bus_wdata[8:0]} : 11'd0;
     assign count_sum = {2'd0, res_count} + {10'd0, res_word_done} - {10'd0, out_release_word} - count_release;
     always_comb begin
@@ -190,7 +192,7 @@ module vpe_regs (
             if (write && (offset == RING_MARGIN)) begin
                 ring_margin <= bus_wdata[8:0];
             end
-            ring_room <= ({1'b0, res_count_next} + {1'b0, ring_margin}) <= 10'd256;
+            ring_room <= ({1'b0, res_count} + {9'd0, res_word_done} + {1'b0, ring_margin}) <= 10'd256;
         end
     end
 

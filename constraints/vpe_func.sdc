@@ -36,6 +36,9 @@ set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 # the bus reset is released on a fabric edge and timed by recovery and removal
 set_input_delay {*}$fabric -max 6.7 [get_ports rst_fabric_n]
 set_input_delay {*}$fabric -min 0.0 [get_ports rst_fabric_n]
+# the limits give rst_fabric_n no budget of its own, so its recovery check is bounded to one
+# fabric period after the AHB inputs' arrival, and removal stays checked
+set_max_delay $fabric_period -from [get_ports rst_fabric_n] -to [get_clocks clk_fabric]
 
 # pixel input
 set_input_delay {*}$core -max 3.8 [get_ports {pix_valid pix_data[*]}]
@@ -49,11 +52,15 @@ set_input_delay {*}$core -min 0.0 [get_ports res_ready]
 set_output_delay {*}$core -max 3.4 [get_ports {res_valid res_data[*] res_last}]
 set_output_delay {*}$core -min 0.0 [get_ports {res_valid res_data[*] res_last}]
 
-# scan chain ends, held to the result output budget
-set_input_delay {*}$core -max 3.4 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 3.4 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# scan chain ends
+# the limits give the chain ends no budget, so scan_in is bounded to one core period
+set_max_delay $core_period -from [get_ports {scan_in[*]}]
+# functional use never changes scan_in, so its hold is not checked
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# scan_out leaves within the result output's share of the core period
+set_max_delay [expr {$core_period - 3.4}] -to [get_ports {scan_out[*]}]
+# no hold check on a port that functional use never samples
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # core reset
 set_input_delay {*}$core 0.0 [get_ports rst_core_n]

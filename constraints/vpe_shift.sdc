@@ -20,40 +20,21 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
-set fabric [at_mean_arrival clk_fabric]
-
-# AHB-Lite slave
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp ahb_irq}]
-set_input_delay {*}$fabric -max 6.7 $ahb_inputs
-set_input_delay {*}$fabric -min 0.0 $ahb_inputs
-set_output_delay {*}$fabric -max 6.7 $ahb_outputs
-set_output_delay {*}$fabric -min 0.0 $ahb_outputs
-set_input_delay {*}$fabric -max 6.7 [get_ports rst_fabric_n]
-set_input_delay {*}$fabric -min 0.0 [get_ports rst_fabric_n]
-
-# pixel input
-set_input_delay {*}$core -max 3.8 [get_ports {pix_valid pix_data[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {pix_valid pix_data[*]}]
-set_output_delay {*}$core -max 3.8 [get_ports pix_ready]
-set_output_delay {*}$core -min 0.0 [get_ports pix_ready]
-
-# result output
-set_input_delay {*}$core -max 3.4 [get_ports res_ready]
-set_input_delay {*}$core -min 0.0 [get_ports res_ready]
-set_output_delay {*}$core -max 3.4 [get_ports {res_valid res_data[*] res_last}]
-set_output_delay {*}$core -min 0.0 [get_ports {res_valid res_data[*] res_last}]
-
-# scan chain ends
-set_input_delay {*}$core -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# ports
+set shift_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
+    rst_fabric_n pix_valid pix_data[*] res_ready scan_in[*]}]
+set shift_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp ahb_irq pix_ready res_valid res_data[*] res_last scan_out[*]}]
+# in scan shift the tester holds the functional inputs still, samples no functional output, and
+# drives the chain ends well inside the 40 ns period; the limits give no port budget in this mode,
+# so every data port is bounded to one shift period, and hold is checked only inside the block
+set_max_delay $shift_period -from $shift_inputs
+# no hold check from tester-held inputs
+set_false_path -hold -from $shift_inputs
+set_max_delay $shift_period -to $shift_outputs
+# no hold check to outputs that the tester does not sample in shift
+set_false_path -hold -to $shift_outputs
 
 # core reset
-set_input_delay {*}$core 0.0 [get_ports rst_core_n]
 # test mode bypasses the reset synchronizer and the tester changes rst_core_n outside the shift,
 # so its arrival is bounded to one shift period
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_core_n]

@@ -5,13 +5,6 @@ foreach macro $::env(SRAM_MACROS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-# placement view: cells, memories, blockages and pins, without the supply wiring
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1600 $::env(LAYOUT_PNG)
-
-# supply grid and reserved tracks
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/StdCells" visible false
+# the whole block, then the cells with the VDD straps hidden
 save_image -width 1600 [file rootname $::env(LAYOUT_PNG)]_grid.png
+save_image -width 1600 -display_option {Nets/Power false} $::env(LAYOUT_PNG)

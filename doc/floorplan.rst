@@ -1,0 +1,249 @@
+Floorplan and power grid
+========================
+
+The processing element is one flat block on IHP SG13G2. Its memories form a
+local-memory block in the north-west corner, the program and data memories sit
+along the south edge, and the result buffer sits on the east edge under the
+keep-out, so that data flows from the pixel input on the west edge to the result
+output on the east edge. The floorplan scripts in ``flow/scripts`` derive every
+size below from the synthesized netlist and the macro views, so the numbers in
+this document are those of the first full synthesis and move with the netlist.
+
+Die and core
+------------
+
+The core is sized so that the standard cells fill 52% of the core area that the
+memories, their halos and the keep-out leave free. The cell area is taken from
+the synthesized netlist with every flip-flop counted at the area of its scan
+twin, because the scan swap follows the floorplan. The die is a rectangle whose
+width is 1.4 times its height. The core sits 4.80 um (ten sites) inside the die
+on the east and west sides and 3.78 um (one row) on the north and south sides,
+which keeps the rows and the Metal1 to Metal5 tracks on the die's grid. The
+height is found by bisection, since the free area grows with the die, and the
+core is then rounded up to whole sites and rows.
+
+.. list-table:: Sizes at the first synthesis
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - scan-mapped standard cell area
+     - 537,004 um²
+   * - free area needed (cell area / 0.52)
+     - 1,032,700 um²
+   * - macro area (nine SRAMs)
+     - 528,221 um²
+   * - die
+     - 1,589.76 x 1,137.78 um (width / height 1.397)
+   * - core
+     - 1,580.16 x 1,130.22 um
+   * - free area after rounding
+     - 1,036,241 um²
+   * - utilization of the free area
+     - 51.8%
+
+The plan's estimate of about 1,600 x 1,140 um is met within 1%.
+
+Keep-out
+--------
+
+The keep-out covers the north-east corner of the die, 0.2 of its width by 0.25
+of its height (317.95 x 284.45 um). It holds no rows, carries a hard placement
+blockage, and has routing obstructions on Metal1 to Metal5. TopMetal1 straps
+cross it, since the keep-out leaves the supply layers to the block.
+
+Memories
+--------
+
+Every memory has its pins on one long edge, the south edge of the unflipped
+view. The halo is 20 um on the pin edge and 10 um on the other edges. Halos are
+laid out to abut, never to overlap, so the blocked area is the sum of the halo
+boxes clipped to the core. A hard placement blockage covers each macro with its
+halo, and rows are cut around these blockages.
+
+.. list-table:: Memory placement (core coordinates, lower left corner, um)
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - orientation
+     - x
+     - y
+   * - ``u_bank0``
+     - 256 x 32
+     - R0, pins south
+     - 0
+     - 1,011.44
+   * - ``u_bank1``
+     - 256 x 32
+     - R0, pins south
+     - 436.80
+     - 1,011.44
+   * - ``u_bank2``
+     - 256 x 32
+     - MX, pins north
+     - 39.84
+     - 752.66
+   * - ``u_bank3``
+     - 256 x 32
+     - MX, pins north
+     - 476.64
+     - 752.66
+   * - ``u_curblk``
+     - 64 x 64
+     - MX, pins north
+     - 39.84
+     - 588.30
+   * - ``u_ucode``
+     - 256 x 48
+     - MX, pins north
+     - 0
+     - 330.43
+   * - ``u_pmem``
+     - 512 x 32
+     - MX, pins north
+     - 0
+     - 0
+   * - ``u_dmem``
+     - 512 x 32
+     - MX, pins north
+     - 436.80
+     - 0
+   * - ``u_resbuf_ram``
+     - 256 x 32
+     - R0, pins south
+     - 1,163.52
+     - 720.78
+
+The banks sit flush with the north and west core edges. The x pitch of the
+banks and of the program and data memories is the macro width plus two side
+halos (416.64 + 20 um), rounded to the site. Channel A, between the two bank
+rows, is 140 um, of which 100 um are rows for the bank address logic, the read
+capture registers (128 flip-flops) and the crossbar at its east end. Channel B,
+between the lower banks and the current block, is 100 um, of which 70 um are
+rows for the current-block address logic and its read capture. The lower banks
+and the current block start 40 um east of the west edge, and that corridor
+carries the pixel input from channel A to channel B. The microcode memory lies
+midway between the halos of the current block and of the program memory, with
+the microsequencer between it and the current block. The result buffer's top
+halo abuts the keep-out.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - place
+   * - ``pix_*``
+     - west
+     - Metal3
+     - centred on channel A, 1.26 um (three tracks) apart
+   * - ``res_*``
+     - east
+     - Metal3
+     - from 5 um below the result buffer's halo downward, 1.26 um apart
+   * - ``clk_core``, ``clk_fabric``
+     - south
+     - Metal4
+     - 20 um east of the data memory's halo, 10.08 um apart
+   * - resets, ``ahb_*``, scan
+     - south
+     - Metal2
+     - from 30 um east of the clock pins, 1.92 um (four tracks) apart
+
+Signals route on Metal2 to Metal5. The global router keeps 65% of Metal2, 50%
+of Metal3 and 15% of Metal4 and Metal5 in reserve, since a crowded Metal2 slows
+the detailed router.
+
+Reserved Metal5 tracks
+----------------------
+
+Metal5 runs horizontally on 0.42 um tracks from the die origin. Every fourth
+track from the third is reserved for the chip's frame-memory bus, at
+y = 0.84 + 1.68 m um. Each reserved track carries a routing obstruction as wide
+as a minimum wire (0.21 um) across the whole die, so wires on the neighbouring
+tracks keep their normal spacing (0.42 - 0.21 = 0.21 um) and no signal, clock,
+supply wire or via landing can touch the track. The band between two reserved
+tracks is 1.68 - 0.21 = 1.47 um wide and holds three tracks, centred on a
+multiple of 1.68 um.
+
+The obstructions are added after the grid is built, because the grid generator
+drops any strap near an obstruction on its layer. The grid script then checks
+that no supply shape on Metal5 comes within spacing of a reserved track, and
+stops the flow if one does.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 straps over the memories and TopMetal1
+straps, which are the block's supply pins. TopMetal2 is left to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width
+     - pitch per net
+     - note
+   * - Metal1
+     - rails along the rows
+     - 0.44 um
+     - 3.78 um (VDD and VSS alternate)
+     - the cells' own rails
+   * - TopMetal1
+     - vertical straps, block pins
+     - 2.2 um
+     - 38.4 um, VSS 19.2 um from VDD
+     - first VDD strap 8.5 um from the core edge
+   * - Metal5
+     - horizontal straps over each memory
+     - 0.98 um
+     - 10.08 um, VSS 5.04 um from VDD
+     - centred in free bands, across the Metal4 supply pins
+
+A Metal5 strap must keep 0.24 um (the spacing of a wire 0.39 um or wider) from
+the obstructions on both sides, so its width is at most 1.47 - 2 x 0.24 =
+0.99 um, and 0.98 um is used. The memory straps sit on every third band (6 x
+1.68 um), which leaves two bands in three free for signals that cross the
+memories on Metal5.
+
+The TopMetal1 pitch is set by the rows: row pieces between memory halos can be
+as narrow as about 20 um, and a rail piece that misses a strap of its own net
+floats. With the two nets 19.2 um apart, every piece of 20 um or more meets both
+nets, and the row script drops narrower pieces.
+
+Rail stacks
+~~~~~~~~~~~
+
+The rails are at y = 3.78 (k + 1) um, and 3.78 = 2 x 1.68 + 0.42, so the rails
+fall 0.42, 0.84, -0.42 and 0 um from the nearest band centre in turn. A stacked
+via placed on the rail would therefore land on or next to a reserved track for
+three rails in four. Each crossing of a rail with a TopMetal1 strap of its net
+gets instead this stack:
+
+* Via1, Via2 and Via3, two cuts each, on the rail,
+* a Metal4 jog, 0.70 um wide, from the rail to the nearest band centre (0,
+  0.42 or 0.84 um),
+* Via4 with two cuts and TopVia1 with one cut at the band centre, on a Metal5
+  landing of 0.70 x 0.62 um that stays 0.42 um clear of the reserved tracks.
+
+The grid generator builds its own stacks first, since it keeps only straps that
+connect, and ``pdn_rails.tcl`` replaces them. ``check_power_grid`` then finds
+every supply shape connected.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+At a current density of 22.5 mA/mm² (about 40 mA over the core), a rail
+carries 0.085 uA per um. Between two straps of its net, 38.4 um apart, a rail of
+0.307 ohm per um drops I r L² / 8 = 5 uV. A stack carries the current of 38.4 um
+of rail, about 3.3 uA, through four levels of two 20 ohm cuts, or 0.13 mV. The
+memories draw through Metal5 straps of 0.103 / 0.98 ohm per um fed by TopMetal1
+every 38.4 um. The drop inside the block is therefore well under the 3% (36 mV
+at 1.2 V) that the specification allows. The sign-off's IR check gives the
+figure that counts.

@@ -13,7 +13,7 @@ RUN = cd $(REPO) &&
 .PHONY: rules rules-bad floorplan-check floorplan-bad
 
 rules:
-	$(RUN) $(PNR) RULES_DB=$(ROUTED_DB) RULES_REPORT=$(REPORTS)/rules_report.txt flow/scripts/rules_report.tcl
+	$(RUN) RULES_DB=$(ROUTED_DB) RULES_REPORT=$(REPORTS)/rules_report.txt $(PNR) flow/scripts/rules_report.tcl
 
 floorplan-check:
 	$(RUN) CHECK_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan $(PNR) tests/floorplan_check.tcl

@@ -1,0 +1,592 @@
+package vpe_programs_pkg;
+
+  import vpe_rv32_pkg::*;
+  import vpe_uword_pkg::*;
+  import vpe_model_pkg::*;
+
+  localparam int CORE_REGS = 'h30000;
+  localparam int CORE_RESBUF = 'h20000;
+  localparam int CORE_DMEM = 'h10000;
+
+  // record kinds
+  localparam int KIND_MV = 1;
+  localparam int KIND_COEF = 2;
+  localparam int KIND_DUMP = 3;
+  localparam int KIND_SEARCH_START = 12;
+  localparam int KIND_SEARCH_END = 13;
+  localparam int KIND_TRANSFORM_START = 14;
+  localparam int KIND_TRANSFORM_END = 15;
+
+  // microcode placement
+  localparam int SEARCH_START = 0;
+  localparam int TRANSFORM_START = 72;
+
+  // forward 4 x 4 integer transform rows
+  localparam int TRANSFORM [4][4] = '{'{1, 1, 1, 1}, '{2, 1, -1, -2}, '{1, -1, -1, 1}, '{1, -2, 2, -1}};
+
+  class fw_builder;
+
+    word_t words [$];
+    int labels [string];
+    string fixup_label [$];
+    int fixup_at [$];
+    int unique_id;
+
+    function new();
+      unique_id = 0;
+    endfunction
+
+    function int here();
+      return words.size() * 4;
+    endfunction
+
+    function string fresh(string stem);
+      unique_id++;
+      return $sformatf("%s_%0d", stem, unique_id);
+    endfunction
+
+    function void emit(word_t w);
+      words.push_back(w);
+    endfunction
+
+    function void label(string name);
+      if (labels.exists(name))
+        $error("label %s defined twice", name);
+      labels[name] = here();
+    endfunction
+
+    // branch or jump whose offset is filled in by resolve
+    function void branch(int funct3, int rs1, int rs2, string target);
+      fixup_label.push_back(target);
+      fixup_at.push_back(words.size());
+      emit(rv_branch(funct3, rs1, rs2, 0));
+    endfunction
+
+    function void jump(int rd, string target);
+      fixup_label.push_back(target);
+      fixup_at.push_back(words.size());
+      emit(rv_jal(rd, 0));
+    endfunction
+
+    function void resolve();
+      foreach (fixup_at[i]) begin
+        word_t w;
+        int offset;
+        if (!labels.exists(fixup_label[i])) begin
+          $error("label %s is not defined", fixup_label[i]);
+          continue;
+        end
+        w = words[fixup_at[i]];
+        offset = labels[fixup_label[i]] - fixup_at[i] * 4;
+        if (w[6:0] == 7'b1101111)
+          words[fixup_at[i]] = rv_jal(w[11:7], offset);
+        else
+          words[fixup_at[i]] = rv_branch(w[14:12], w[19:15], w[24:20], offset);
+      end
+      if (words.size() > 512)
+        $error("program of %0d words does not fit", words.size());
+    endfunction
+
+    function void li(int rd, int value);
+      int low;
+      int high;
+      low = value & 'hFFF;
+      if (low >= 2048)
+        low = low - 4096;
+      high = (value - low) >>> 12;
+      if (high != 0) begin
+        emit(rv_lui(rd, high));
+        if (low != 0)
+          emit(rv_addi(rd, rd, low));
+      end else begin
+        emit(rv_addi(rd, ZERO, low));
+      end
+    endfunction
+
+    function void mv(int rd, int rs);
+      emit(rv_addi(rd, rs, 0));
+    endfunction
+
+    function void bases();
+      li(A0, CORE_REGS);
+      li(A1, CORE_RESBUF);
+      li(A2, CORE_DMEM);
+    endfunction
+
+    function void set_reg(int offset, int value);
+      if (value == 0) begin
+        emit(rv_sw(ZERO, A0, offset));
+      end else begin
+        li(T0, value);
+        emit(rv_sw(T0, A0, offset));
+      end
+    endfunction
+
+    function void wait_status_clear(int mask);
+      string top;
+      top = fresh("status_clear");
+      label(top);
+      emit(rv_lw(T0, A0, REG_STATUS));
+      emit(rv_andi(T0, T0, mask));
+      branch(1, T0, ZERO, top);
+    endfunction
+
+    function void wait_status_set(int mask);
+      string top;
+      top = fresh("status_set");
+      label(top);
+      emit(rv_lw(T0, A0, REG_STATUS));
+      emit(rv_andi(T0, T0, mask));
+      branch(0, T0, ZERO, top);
+    endfunction
+
+    function void wait_count(int count);
+      string top;
+      top = fresh("count");
+      li(T1, count);
+      label(top);
+      emit(rv_lw(T0, A0, REG_RES_COUNT));
+      branch(6, T0, T1, top);
+    endfunction
+
+    function void release_words(int count);
+      li(T0, count);
+      emit(rv_sw(T0, A0, REG_RES_RELEASE));
+    endfunction
+
+    function void start_cop(int address);
+      li(T0, 32'h8000_0000 | address);
+      emit(rv_sw(T0, A0, REG_COP_CTRL));
+    endfunction
+
+    // record from result-buffer word address, after the streamer is idle
+    function void send_record(int kind, int address, int count, bit release_words);
+      wait_status_clear(4);
+      set_reg(REG_OUT_ADDR, address);
+      li(T0, 32'h8000_0000 | (release_words << 16) | (kind << 12) | count);
+      emit(rv_sw(T0, A0, REG_OUT_CTRL));
+    endfunction
+
+    function void marker(int kind);
+      li(T0, 32'h8000_0000 | (kind << 12));
+      emit(rv_sw(T0, A0, REG_OUT_CTRL));
+    endfunction
+
+    function void pixel_load(int address, int count);
+      wait_status_clear(2);
+      set_reg(REG_PIX_ADDR, address);
+      set_reg(REG_PIX_COUNT, count);
+      wait_status_clear(2);
+    endfunction
+
+    function void doorbell_wait(int rd);
+      wait_status_set(8);
+      emit(rv_lw(rd, A0, REG_DOORBELL));
+      emit(rv_sw(ZERO, A0, REG_DOORBELL));
+    endfunction
+
+    function void raise_irq();
+      li(T0, 1);
+      emit(rv_sw(T0, A0, REG_IRQ));
+    endfunction
+
+    function void finish();
+      emit(rv_jal(ZERO, 0));
+    endfunction
+
+  endclass
+
+  // images for one macroblock: a 48 x 48 search window, the current
+  // macroblock (16 luma lines, then 8 lines of Cb and Cr side by side) and
+  // its prediction in the same layout
+  class workload_data;
+
+    byte unsigned window [48*48];
+    byte unsigned current [24*16];
+    byte unsigned prediction [24*16];
+    int mv_x;
+    int mv_y;
+
+    function void build(int seed);
+      int unsigned state;
+      state = seed * 2654435761 + 12345;
+      foreach (window[i]) begin
+        state = state * 1103515245 + 12345;
+        window[i] = state[23:16];
+      end
+      state = state * 1103515245 + 12345;
+      mv_x = int'(state[20:16] % 33) - 16;
+      state = state * 1103515245 + 12345;
+      mv_y = int'(state[20:16] % 33) - 16;
+      for (int y = 0; y < 24; y++)
+        for (int x = 0; x < 16; x++) begin
+          int noise;
+          int value;
+          state = state * 1103515245 + 12345;
+          noise = int'(state[18:16]) - 3;
+          if (y < 16)
+            value = window[48 * (16 + mv_y + y) + 16 + mv_x + x] + noise;
+          else
+            value = state[31:24];
+          if (value < 0)
+            value = 0;
+          if (value > 255)
+            value = 255;
+          current[16 * y + x] = value;
+          state = state * 1103515245 + 12345;
+          value = value + int'(state[20:16]) - 16;
+          if (value < 0)
+            value = 0;
+          if (value > 255)
+            value = 255;
+          prediction[16 * y + x] = value;
+        end
+    endfunction
+
+    function void window_beats(ref logic [63:0] beats [$]);
+      for (int a = 0; a < 288; a++) begin
+        logic [63:0] beat;
+        for (int k = 0; k < 8; k++)
+          beat[8*k +: 8] = window[8 * a + k];
+        beats.push_back(beat);
+      end
+    endfunction
+
+    function void current_beats(ref logic [63:0] beats [$]);
+      for (int a = 0; a < 48; a++) begin
+        logic [63:0] beat;
+        for (int k = 0; k < 8; k++)
+          beat[8*k +: 8] = current[8 * a + k];
+        beats.push_back(beat);
+      end
+    endfunction
+
+    // prediction rows in bank 0 (even blocks) and bank 2 (odd blocks), lines 0 to 60
+    function void prediction_beats(ref logic [63:0] beats [$]);
+      byte unsigned lines [61*16];
+      foreach (lines[i])
+        lines[i] = 0;
+      for (int p = 0; p < 12; p++) begin
+        int by;
+        int bx;
+        by = p / 2;
+        bx = 2 * (p % 2);
+        for (int r = 0; r < 4; r++)
+          for (int i = 0; i < 4; i++) begin
+            lines[16 * (5 * p + r) + i] = prediction[16 * (4 * by + r) + 4 * bx + i];
+            lines[16 * (5 * p + 2 + r) + 8 + i] = prediction[16 * (4 * by + r) + 4 * (bx + 1) + i];
+          end
+      end
+      for (int a = 0; a < 122; a++) begin
+        logic [63:0] beat;
+        for (int k = 0; k < 8; k++)
+          beat[8*k +: 8] = lines[8 * a + k];
+        beats.push_back(beat);
+      end
+    endfunction
+
+  endclass
+
+  function automatic op_t zero_result(int wsel);
+    op_t f;
+    f = op_none();
+    f.acc_en = 1;
+    f.first = COND_ALWAYS;
+    f.out = COND_ALWAYS;
+    f.wsel = wsel;
+    return f;
+  endfunction
+
+  // full search: 33 x 33 candidates of 16 rows of two 8-pixel reads, with
+  // bursts of 32 and 31 zero results around it that the firmware times
+  function automatic void search_microcode(ref uword_t ucode [256]);
+    int a;
+    op_t f;
+    a = SEARCH_START;
+    ucode[a] = loop_word(2, a + 35, a + 36, 33, -1, -1);
+    ucode[a+1] = loop_word(1, a + 35, a + 36, 33, 3, 1);
+    ucode[a+2] = loop_word(0, a + 35, a + 36, 16, 2, 1);
+    for (int i = 0; i < 32; i++)
+      ucode[a + 3 + i] = op_word(zero_result(0));
+
+    f = op_none();
+    f.a_rd = 1;
+    f.a_mode = MODE_SEGMENT;
+    f.a_step = 0;
+    f.b_rd = 1;
+    f.b_mode = MODE_SEGMENT;
+    f.b_step = 0;
+    f.alu = ALU_ABSDIFF;
+    f.packed_mode = 1;
+    f.acc_en = 1;
+    f.first = COND_LOOP0;
+    f.wait_sel = WAIT_ROOM_FIRST;
+    ucode[a+35] = op_word(f);
+
+    f.a_step = 1;
+    f.first = COND_NEVER;
+    f.out = COND_LOOP0;
+    f.sat = 1;
+    f.wait_sel = WAIT_NONE;
+    ucode[a+36] = op_word(f);
+
+    for (int i = 0; i < 31; i++)
+      ucode[a + 37 + i] = op_word(zero_result(0));
+    ucode[a+68] = halt_word();
+  endfunction
+
+  // forward transform of 24 blocks taken as 12 pairs; pass 1 reads the
+  // even block of a pair through banks 0 and 1 and the odd one through banks
+  // 2 and 3, and writes each into the other pair of banks, so a write-back 8
+  // cycles after issue always meets a read of the other pair
+  function automatic void transform_microcode(ref uword_t ucode [256]);
+    int a;
+    int burst;
+    int pass1;
+    int pass2;
+    int tail;
+    op_t f;
+    a = TRANSFORM_START;
+    burst = a + 3;
+    pass1 = burst + 32;
+    pass2 = pass1 + 32;
+    tail = pass2 + 4;
+    ucode[a] = loop_word(0, pass1, pass1 + 31, 2, -1, 3);
+    ucode[a+1] = loop_word(1, pass1, pass1 + 31, 6, 3, -1);
+    ucode[a+2] = loop_word(2, pass2, pass2 + 3, 92, 3, -1);
+
+    // row transform of the current pixels of the first pair
+    for (int c = 0; c < 4; c++)
+      for (int t = 0; t < 2; t++)
+        for (int r = 0; r < 4; r++) begin
+          f = op_none();
+          f.b_rd = 1;
+          f.b_mode = MODE_BYTES;
+          f.b_step = (r < 3) ? 0 : (t == 0) ? 1 : 2;
+          f.alu = ALU_ADD;
+          f.mul = 1;
+          f.cset = c;
+          f.acc_en = 1;
+          f.first = COND_ALWAYS;
+          f.out = COND_ALWAYS;
+          f.wsel = 1;
+          ucode[burst + 8 * c + 4 * t + r] = op_word(f);
+        end
+
+    // pass 1: rows of prediction minus current into halfword columns
+    for (int c = 0; c < 4; c++)
+      for (int t = 0; t < 2; t++)
+        for (int r = 0; r < 4; r++) begin
+          f = op_none();
+          f.a_rd = 1;
+          f.a_mode = MODE_BYTES;
+          f.b_rd = 1;
+          f.b_mode = MODE_BYTES;
+          if (r < 3) begin
+            f.a_step = 0;
+            f.b_step = 0;
+          end else if (t == 0) begin
+            f.a_step = 1;
+            f.b_step = 1;
+          end else if (c < 3) begin
+            f.a_step = 2;
+            f.b_step = 2;
+          end else begin
+            f.a_step = 1;
+            f.b_step = 1;
+          end
+          f.alu = ALU_SUB;
+          f.mul = 1;
+          f.cset = c;
+          f.acc_en = 1;
+          f.first = COND_ALWAYS;
+          f.out = COND_ALWAYS;
+          f.wsel = 0;
+          ucode[pass1 + 8 * c + 4 * t + r] = op_word(f);
+        end
+
+    // pass 2: columns 91 down to 0 in the loop, then 95 to 92
+    for (int k = 0; k < 4; k++) begin
+      f = op_none();
+      f.a_rd = 1;
+      f.a_mode = MODE_SEGMENT;
+      f.a_step = (k == 3) ? 1 : -1;
+      f.alu = ALU_PASS;
+      f.mul = 1;
+      f.cset = k;
+      f.acc_en = 1;
+      f.first = COND_ALWAYS;
+      f.out = COND_ALWAYS;
+      f.wsel = 1;
+      ucode[pass2 + k] = op_word(f);
+      for (int col = 0; col < 4; col++)
+        ucode[tail + 4 * col + k] = op_word(f);
+    end
+    ucode[tail + 16] = halt_word();
+  endfunction
+
+  // firmware of the sustained workload: search, motion-vector record,
+  // transform, coefficient record
+  function automatic void workload_firmware(fw_builder b);
+    b.bases();
+    b.doorbell_wait(S0);
+    b.emit(rv_sw(S0, A0, REG_OUT_MB));
+    for (int s = 0; s < 4; s++)
+      for (int l = 0; l < 4; l++)
+        b.set_reg(REG_COEF + 16 * s + 4 * l, TRANSFORM[s][l] & 'hFFFF);
+
+    // window into the banks, macroblock into the current block
+    b.pixel_load(0, 288);
+    b.pixel_load('h8000, 48);
+
+    // search set-up
+    b.set_reg(REG_AG0_PTR, 0);
+    b.set_reg(REG_AG0_STEP + 0, 8);
+    b.set_reg(REG_AG0_STEP + 4, 40);
+    b.set_reg(REG_AG0_STEP + 8, -727 & 'hFFF);
+    b.set_reg(REG_AG0_STEP + 12, -712 & 'hFFF);
+    b.set_reg(REG_AG1_PTR, 0);
+    b.set_reg(REG_AG1_STEP + 0, 2);
+    b.set_reg(REG_AG1_STEP + 4, -62 & 'h7F);
+    b.set_reg(REG_WR0 + 0, 0);
+    b.set_reg(REG_WR0 + 4, 1);
+    b.set_reg(REG_WR0 + 12, 2);
+    b.set_reg(REG_RING_MARGIN, 40);
+    b.start_cop(SEARCH_START);
+
+    // The load below waits behind the burst of results at the start, so the
+    // marker leaves a fixed time after the last word of the burst issued.
+    b.wait_count(2);
+    b.emit(rv_lw(T0, A1, 0));
+    b.marker(KIND_SEARCH_START);
+    b.wait_count(16);
+    b.release_words(16);
+
+    // s1 ring word, s2 words done, s3 best cost, s4 best candidate, s5 candidate
+    b.li(S1, 16);
+    b.li(S2, 0);
+    b.li(S3, 'h10000);
+    b.li(S4, 0);
+    b.li(S5, 0);
+    b.li(S6, 544);
+    b.label("search_word");
+    b.label("search_poll");
+    b.emit(rv_lw(T0, A0, REG_RES_COUNT));
+    b.branch(0, T0, ZERO, "search_poll");
+    b.emit(rv_slli(T1, S1, 2));
+    b.emit(rv_add(T1, T1, A1));
+    b.emit(rv_lw(T2, T1, 0));
+    b.emit(rv_addi(T0, ZERO, 1));
+    b.emit(rv_sw(T0, A0, REG_RES_RELEASE));
+    b.emit(rv_addi(S1, S1, 1));
+    b.emit(rv_andi(S1, S1, 255));
+    b.emit(rv_slli(T4, T2, 16));
+    b.emit(rv_srli(T4, T4, 16));
+    b.branch(7, T4, S3, "search_skip_low");
+    b.mv(S3, T4);
+    b.mv(S4, S5);
+    b.label("search_skip_low");
+    b.emit(rv_srli(T4, T2, 16));
+    b.branch(7, T4, S3, "search_skip_high");
+    b.mv(S3, T4);
+    b.emit(rv_addi(S4, S5, 1));
+    b.label("search_skip_high");
+    b.emit(rv_addi(S5, S5, 2));
+    b.emit(rv_addi(S2, S2, 1));
+    b.branch(1, S2, S6, "search_word");
+
+    // last candidate shares its word with the first result of the end burst
+    b.label("search_last");
+    b.emit(rv_lw(T0, A0, REG_RES_COUNT));
+    b.branch(0, T0, ZERO, "search_last");
+    b.emit(rv_slli(T1, S1, 2));
+    b.emit(rv_add(T1, T1, A1));
+    b.emit(rv_lw(T2, T1, 0));
+    b.marker(KIND_SEARCH_END);
+    b.emit(rv_addi(T0, ZERO, 1));
+    b.emit(rv_sw(T0, A0, REG_RES_RELEASE));
+    b.emit(rv_addi(S1, S1, 1));
+    b.emit(rv_andi(S1, S1, 255));
+    b.emit(rv_slli(T4, T2, 16));
+    b.emit(rv_srli(T4, T4, 16));
+    b.branch(7, T4, S3, "search_skip_final");
+    b.mv(S3, T4);
+    b.mv(S4, S5);
+    b.label("search_skip_final");
+    b.wait_count(15);
+    b.release_words(15);
+    b.emit(rv_addi(S1, S1, 15));
+    b.emit(rv_andi(S1, S1, 255));
+    b.wait_status_clear(1);
+
+    // motion vector record: cost, then dy and dx as halfwords
+    b.li(T0, 33);
+    b.emit(rv_remu(T1, S4, T0));
+    b.emit(rv_divu(T2, S4, T0));
+    b.emit(rv_addi(T1, T1, -16));
+    b.emit(rv_addi(T2, T2, -16));
+    b.emit(rv_slli(T2, T2, 16));
+    b.emit(rv_slli(T1, T1, 16));
+    b.emit(rv_srli(T1, T1, 16));
+    b.emit(rv_or(T2, T2, T1));
+    b.emit(rv_slli(T3, S1, 2));
+    b.emit(rv_add(T3, T3, A1));
+    b.emit(rv_sw(S3, T3, 0));
+    b.emit(rv_sw(T2, T3, 4));
+    b.emit(rv_sw(S3, A2, 'h100));
+    b.emit(rv_sw(T2, A2, 'h104));
+    b.emit(rv_sw(S4, A2, 'h108));
+    b.wait_status_clear(4);
+    b.emit(rv_sw(S1, A0, REG_OUT_ADDR));
+    b.li(T0, 32'h8000_0000 | (KIND_MV << 12) | 2);
+    b.emit(rv_sw(T0, A0, REG_OUT_CTRL));
+    b.emit(rv_addi(S1, S1, 2));
+    b.emit(rv_andi(S1, S1, 255));
+    b.wait_status_clear(4);
+
+    // transform set-up: prediction lines 0 to 60, intermediates from byte 1000
+    b.pixel_load(0, 122);
+    b.set_reg(REG_AG0_PTR, 0);
+    b.set_reg(REG_AG0_STEP + 0, 16);
+    b.set_reg(REG_AG0_STEP + 4, -8 & 'hFFF);
+    b.set_reg(REG_AG0_STEP + 8, -88 & 'hFFF);
+    b.set_reg(REG_AG0_STEP + 12, 760);
+    b.set_reg(REG_AG1_PTR, 0);
+    b.set_reg(REG_AG1_STEP + 0, 4);
+    b.set_reg(REG_AG1_STEP + 4, -11 & 'h7F);
+    b.set_reg(REG_AG1_STEP + 8, -13 & 'h7F);
+    b.set_reg(REG_AG1_STEP + 12, 1);
+    b.set_reg(REG_WR0 + 0, 500);
+    b.set_reg(REG_WR0 + 4, 1);
+    b.set_reg(REG_WR0 + 12, 3);
+    b.emit(rv_slli(T0, S1, 1));
+    b.emit(rv_sw(T0, A0, REG_WR1 + 0));
+    b.set_reg(REG_WR1 + 4, 1);
+    b.set_reg(REG_WR1 + 12, 2);
+    b.start_cop(TRANSFORM_START);
+
+    // both loads wait behind a burst of result writes: the first behind the
+    // row transform before pass 1, the second behind pass 2
+    b.wait_count(2);
+    b.emit(rv_lw(T0, A1, 0));
+    b.marker(KIND_TRANSFORM_START);
+    b.wait_status_clear(4);
+    b.wait_count(18);
+    b.emit(rv_lw(T0, A1, 0));
+    b.marker(KIND_TRANSFORM_END);
+    b.wait_status_clear(1);
+    b.wait_status_clear(4);
+    b.emit(rv_sw(S1, A0, REG_OUT_ADDR));
+    b.li(T0, 32'h8001_0000 | (KIND_COEF << 12) | 208);
+    b.emit(rv_sw(T0, A0, REG_OUT_CTRL));
+    b.wait_status_clear(4);
+    b.emit(rv_lw(T0, A0, REG_RES_COUNT));
+    b.emit(rv_sw(T0, A2, 'h10C));
+    b.li(T0, 32'h600D);
+    b.emit(rv_sw(T0, A2, 'h110));
+    b.raise_irq();
+    b.finish();
+    b.resolve();
+  endfunction
+
+endpackage

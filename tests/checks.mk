@@ -16,8 +16,9 @@ rules:
 	$(RUN) RULES_DB=$(ROUTED_DB) RULES_REPORT=$(REPORTS)/rules_report.txt $(PNR) flow/scripts/rules_report.tcl
 
 floorplan-check:
-	$(RUN) CHECK_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan $(PNR) tests/floorplan_check.tcl
-	$(RUN) CHECK_DB=$(RESULTS)/3_place.odb CHECK_STAGE=placed $(PNR) tests/floorplan_check.tcl
+	$(RUN) CHECK_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan $(PNR) tests/floorplan_check.tcl; \
+	floorplan=$$?; \
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_STAGE=placed $(PNR) tests/floorplan_check.tcl && test $$floorplan -eq 0
 
 # each bad case plants violations into a copy and must be refused
 rules-bad:

@@ -148,6 +148,7 @@ foreach shape $metal5_shapes {
 set metal4_level [[$tech findLayer Metal4] getRoutingLevel]
 set margin [expr {2 * $dbu}]
 set trunk_nets [trunk_clock_nets $block]
+set trunk_length [dict create]
 foreach net $trunk_nets {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -156,7 +157,11 @@ foreach net $trunk_nets {
   }
   foreach shape [net_shapes $net] {
     lassign $shape layer x1 y1 x2 y2
-    if {[$layer getRoutingLevel] >= $metal4_level || [$layer getType] ne "ROUTING"} {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    dict incr trunk_length [$layer getName] [expr {max($x2 - $x1, $y2 - $y1)}]
+    if {[$layer getRoutingLevel] >= $metal4_level} {
       continue
     }
     set at_pin 0
@@ -216,6 +221,11 @@ dict for {y cells} $rows {
 puts $report ""
 puts $report "reserved Metal5 tracks: [llength $reserved], Metal5 shapes: [llength $metal5_shapes], on a reserved track: [dict get $violations tracks]"
 puts $report "trunk clock nets: [llength $trunk_nets], wires below Metal4 away from a pin: [dict get $violations trunk]"
+set lengths {}
+foreach layer [lsort [dict keys $trunk_length]] {
+  lappend lengths "$layer [format %.0f [expr {double([dict get $trunk_length $layer]) / $dbu}]] um"
+}
+puts $report "trunk clock wire by layer, vias and pin stacks included: [join $lengths {, }]"
 puts $report "cells under the padding rule: $padded_count, unpadded: [dict get $violations padding]"
 set total [expr {[dict get $violations tracks] + [dict get $violations trunk] + [dict get $violations padding]}]
 puts $report [expr {$total ? "rules: FAIL ($total violations)" : "rules: PASS"}]

@@ -1,21 +1,31 @@
 module vpe_accum (
     input  logic         clk,
     input  logic         rst_n,
+    // S6
+    input  logic [127:0] products,
+    // S7
     input  logic         update,
     input  logic         first,
-    input  logic [127:0] products,
     output logic [39:0]  acc
 );
 
-    logic signed [39:0] lane_sum;
-    logic signed [39:0] base;
+    // S6: sum of the four lanes
+    logic signed [33:0] lane_sum;
+    logic signed [33:0] lane_sum_q;
 
     always_comb begin
         lane_sum = '0;
         for (int lane = 0; lane < 4; lane++) begin
-            lane_sum = lane_sum + 40'(signed'(products[32*lane +: 32]));
+            lane_sum = lane_sum + 34'(signed'(products[32*lane +: 32]));
         end
     end
+
+    always_ff @(posedge clk) begin
+        lane_sum_q <= lane_sum;
+    end
+
+    // S7: accumulate
+    logic signed [39:0] base;
 
     assign base = first ? 40'sd0 : acc;
 
@@ -23,7 +33,7 @@ module vpe_accum (
         if (!rst_n) begin
             acc <= '0;
         end else if (update) begin
-            acc <= base + lane_sum;
+            acc <= base + 40'(lane_sum_q);
         end
     end
 

@@ -143,7 +143,7 @@ module vpe_cop
     logic         bank_wr_en;
     logic [9:0]   bank_wr_word;
     logic [31:0]  bank_wr_data;
-    logic [31:0]  bank_wr_mask;
+    logic [3:0]   bank_wr_bytes;
     logic [127:0] a_data;
     logic [63:0]  b_data;
 
@@ -158,7 +158,7 @@ module vpe_cop
         .wr_en        (bank_wr_en),
         .wr_word      (bank_wr_word),
         .wr_data      (bank_wr_data),
-        .wr_mask      (bank_wr_mask),
+        .wr_bytes     (bank_wr_bytes),
         .pix_wr_req   (pix_wr_req),
         .pix_wr_dest  (pix_wr_dest),
         .pix_wr_addr  (pix_wr_addr),
@@ -267,15 +267,15 @@ module vpe_cop
         );
     end
 
-    // S7: accumulator
+    // S6 lane sum and S7 accumulator
     logic [39:0] acc;
 
     vpe_accum u_accum (
         .clk      (pipe_clk),
         .rst_n    (rst_n),
+        .products (products),
         .update   (op_valid[7] & ctrl_s7.acc_en),
         .first    (ctrl_s7.first),
-        .products (products),
         .acc      (acc)
     );
 
@@ -311,7 +311,7 @@ module vpe_cop
         .bank_wr_en    (bank_wr_en),
         .bank_wr_word  (bank_wr_word),
         .bank_wr_data  (bank_wr_data),
-        .bank_wr_mask  (bank_wr_mask),
+        .bank_wr_bytes (bank_wr_bytes),
         .bank_wr_claim (write_claim),
         .pending       (write_pending)
     );

@@ -13,7 +13,7 @@ module vpe_lmem
     input  logic         wr_en,
     input  logic [9:0]   wr_word,
     input  logic [31:0]  wr_data,
-    input  logic [31:0]  wr_mask,
+    input  logic [3:0]   wr_bytes,
     // pixel writes
     input  logic         pix_wr_req,
     input  logic         pix_wr_dest,
@@ -87,15 +87,24 @@ module vpe_lmem
         end
     end
 
+    // writes are byte-granular, so one flop drives the eight mask bits of a byte
+    logic [15:0] byte_enable;
+
     always_ff @(posedge clk) begin
         for (int b = 0; b < 4; b++) begin
             if (write_claim[b]) begin
                 bank_wdata[32*b +: 32] <= wr_data;
-                bank_wmask[32*b +: 32] <= wr_mask;
+                byte_enable[4*b +: 4] <= wr_bytes;
             end else if (pix_banks_go && pix_claim[b]) begin
                 bank_wdata[32*b +: 32] <= pix_wr_data[32*(b%2) +: 32];
-                bank_wmask[32*b +: 32] <= '1;
+                byte_enable[4*b +: 4] <= 4'hf;
             end
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < 16; i++) begin
+            bank_wmask[8*i +: 8] = {8{byte_enable[i]}};
         end
     end
 

@@ -24,7 +24,7 @@ module vpe_reswr
     output logic        bank_wr_en,
     output logic [9:0]  bank_wr_word,
     output logic [31:0] bank_wr_data,
-    output logic [31:0] bank_wr_mask,
+    output logic [3:0]  bank_wr_bytes,
     output logic [3:0]  bank_wr_claim,
     // a write of this run is still to be done
     output logic        pending
@@ -44,26 +44,26 @@ module vpe_reswr
     assign step = wr_steps[24*wsel + 12*wstep +: 12];
     assign wr_ptrs = {pointer[1], pointer[0]};
 
-    // word address, lane mask and data by packing
+    // word address, written bytes and data by packing
     logic [9:0]  word;
-    logic [31:0] mask;
+    logic [3:0]  bytes;
     logic [31:0] data;
     logic        last_lane;
 
     always_comb begin
         if (packing == PACK_WORD) begin
             word = current[9:0];
-            mask = '1;
+            bytes = 4'hf;
             data = result;
             last_lane = 1'b1;
         end else if (packing == PACK_HALFWORD) begin
             word = current[10:1];
-            mask = current[0] ? 32'hffff_0000 : 32'h0000_ffff;
+            bytes = current[0] ? 4'hc : 4'h3;
             data = {2{result[15:0]}};
             last_lane = current[0];
         end else begin
             word = current[11:2];
-            mask = 32'h0000_00ff << {current[1:0], 3'b000};
+            bytes = 4'h1 << current[1:0];
             data = {4{result[7:0]}};
             last_lane = current[1:0] == 2'd3;
         end
@@ -72,7 +72,7 @@ module vpe_reswr
     assign bank_wr_en = valid & to_banks;
     assign bank_wr_word = word;
     assign bank_wr_data = data;
-    assign bank_wr_mask = mask;
+    assign bank_wr_bytes = bytes;
     assign bank_wr_claim = bank_wr_en ? 4'b0001 << word[1:0] : 4'd0;
     assign res_word_done = valid & ~to_banks & last_lane;
 
@@ -104,11 +104,19 @@ module vpe_reswr
         end
     end
 
+    logic [3:0] rb_bytes;
+
     always_ff @(posedge clk) begin
         if (valid && !to_banks) begin
             rb_wr_addr <= word[7:0];
             rb_wr_data <= data;
-            rb_wr_mask <= mask;
+            rb_bytes <= bytes;
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            rb_wr_mask[8*i +: 8] = {8{rb_bytes[i]}};
         end
     end
 

@@ -8,56 +8,60 @@ module vpe_shlim
     output logic [31:0] result
 );
 
-    // round half up, then shift
-    logic signed [40:0] rounding;
-    logic signed [40:0] rounded;
-    logic signed [40:0] shifted;
+    // rounding half up adds bit shift-1 of acc to the shifted value, so the
+    // limits are judged on the shifted value while the increment runs beside them
+    logic signed [39:0] shifted;
+    logic               round_bit;
+    logic [15:0]        rounded;
 
-    assign rounding = shift == 4'd0 ? 41'sd0 : 41'sd1 <<< (shift - 4'd1);
-    assign rounded = 41'(signed'(acc)) + rounding;
-    assign shifted = rounded >>> shift;
+    assign shifted = $signed(acc) >>> shift;
+    assign round_bit = shift != 4'd0 && acc[{2'b00, shift - 4'd1}];
+    assign rounded = shifted[15:0] + {15'd0, round_bit};
 
-    logic [31:0] limited;
+    logic signed [39:0] max_value;
+    logic signed [39:0] min_value;
+    logic               above;
+    logic               below;
 
     always_comb begin
         case (sat)
             SAT_S16: begin
-                if (shifted > 41'sd32767) begin
-                    limited = 32'h0000_7fff;
-                end else if (shifted < -41'sd32768) begin
-                    limited = 32'hffff_8000;
-                end else begin
-                    limited = {{16{shifted[15]}}, shifted[15:0]};
-                end
+                max_value = 40'sd32767;
+                min_value = -40'sd32768;
             end
             SAT_U16: begin
-                if (shifted > 41'sd65535) begin
-                    limited = 32'h0000_ffff;
-                end else if (shifted < 41'sd0) begin
-                    limited = 32'h0000_0000;
-                end else begin
-                    limited = {16'd0, shifted[15:0]};
-                end
+                max_value = 40'sd65535;
+                min_value = 40'sd0;
             end
             SAT_S8: begin
-                if (shifted > 41'sd127) begin
-                    limited = 32'h0000_007f;
-                end else if (shifted < -41'sd128) begin
-                    limited = 32'hffff_ff80;
-                end else begin
-                    limited = {{24{shifted[7]}}, shifted[7:0]};
-                end
+                max_value = 40'sd127;
+                min_value = -40'sd128;
             end
             default: begin
-                if (shifted > 41'sd255) begin
-                    limited = 32'h0000_00ff;
-                end else if (shifted < 41'sd0) begin
-                    limited = 32'h0000_0000;
-                end else begin
-                    limited = {24'd0, shifted[7:0]};
-                end
+                max_value = 40'sd255;
+                min_value = 40'sd0;
             end
         endcase
+        above = shifted > max_value || (shifted == max_value && round_bit);
+        below = shifted < min_value;
+    end
+
+    logic [31:0] limited;
+
+    always_comb begin
+        if (above) begin
+            limited = 32'(max_value);
+        end else if (below) begin
+            limited = 32'(min_value);
+        end else if (sat == SAT_S16) begin
+            limited = {{16{rounded[15]}}, rounded};
+        end else if (sat == SAT_U16) begin
+            limited = {16'd0, rounded};
+        end else if (sat == SAT_S8) begin
+            limited = {{24{rounded[7]}}, rounded[7:0]};
+        end else begin
+            limited = {24'd0, rounded[7:0]};
+        end
     end
 
     always_ff @(posedge clk) begin

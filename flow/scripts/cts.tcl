@@ -3,25 +3,45 @@ set trunk_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set trunk_step [ord::microns_to_dbu 400]
 
 # an SRAM counts at the flops that capture its reads, so that its clock pin
-# hangs in their region and at their level of the tree
+# hangs in their region and at their level of the tree; a read may pass a
+# buffer or the select of an enabled register on its way
 proc sink_point {iterm} {
   set inst [$iterm getInst]
   if {[$inst isBlock]} {
     set sum_x 0
     set sum_y 0
     set count 0
+    set nets {}
     foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
       }
-      foreach load [[$output getNet] getITerms] {
-        if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"} {
-          lassign [[$load getInst] getLocation] x y
-          incr sum_x $x
-          incr sum_y $y
-          incr count
+    }
+    for {set level 0} {$level < 3 && $count == 0} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          if {![$load isInputSignal] || [$cell isBlock]} {
+            continue
+          }
+          if {[$cell findITerm SCD] ne "NULL"} {
+            if {[[$load getMTerm] getName] eq "D"} {
+              lassign [$cell getLocation] x y
+              incr sum_x $x
+              incr sum_y $y
+              incr count
+            }
+            continue
+          }
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
         }
       }
+      set nets $next
     }
     if {$count > 0} {
       return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]

@@ -317,6 +317,39 @@
         run_program($sformatf("random program %0d", index), 0, 20000);
     endtask
 
+    // reset in mid-run: everything stops at once, and the next run is whole
+    task automatic test_reset();
+        fill_random();
+        sync_model();
+        load_sad(1, 16, 30);
+        @(posedge clk);
+        start <= 1'b1;
+        start_addr <= 8'd0;
+        @(posedge clk);
+        start <= 1'b0;
+        repeat (200) @(posedge clk);
+        rst_n <= 1'b0;
+        @(posedge clk);
+        #1;
+        if (busy || ucode_en || rb_wr_en || bank_en != 4'd0 || curblk_en || res_word_done || ag0_ptr != 12'd0) begin
+            fail("reset: outputs active during reset");
+        end
+        @(posedge clk);
+        rst_n <= 1'b1;
+        ref_acc = '0;
+        ref_wr = '{0, 0};
+        for (int i = 0; i < 16; i++) ref_coef[i] = '0;
+        @(posedge clk);
+        #1;
+        if (busy || ucode_en || rb_wr_en || bank_en != 4'd0) fail("reset: outputs active after reset");
+        sync_model();
+        load_sad(1, 16, 30);
+        run_program("run after reset", 0, 40000);
+        for (int cx = 0; cx < 16; cx++) begin
+            if (rb_mem[30 + cx] !== 32'(direct_sad(cx, 0))) fail($sformatf("run after reset: SAD %0d wrong", cx));
+        end
+    endtask
+
     task automatic run_tests(input string test);
         if (test == "all" || test == "sad") begin
             test_sad(2, 1'b0);
@@ -331,6 +364,9 @@
         end
         if (test == "all" || test == "ring") begin
             test_ring();
+        end
+        if (test == "all" || test == "reset") begin
+            test_reset();
         end
         if (test == "all" || test == "random") begin
             for (int i = 0; i < 12; i++) test_random(i);

@@ -46,6 +46,8 @@ $(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
 		taskset -c $(CPUS) $(synth_command) > $(LOGS)/1_1_synth.log 2>&1 || (tail -30 $(LOGS)/1_1_synth.log; false)
 	mv $(RESULTS)/$(DESIGN).v $@
 	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
+	# the layout flow is told that the netlist is old, so a new one clears every later stage
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
 
 floorplan: synth
 	$(FLOW) floorplan
@@ -65,15 +67,22 @@ route: groute
 final: route
 	$(FLOW) finish
 
+# hand-off views; each corner's timing model is written in a session of its own, since with
+# several corners loaded every model gets the slow corner's clock-to-output
 views: final
-	$(FLOW) generate_abstract
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/$(DESIGN).lef $(VIEWS)/
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
-	for corner in slow fast; do \
-		$(FLOW) CORNERS=$$corner do-generate_abstract && \
-		cp $(RESULTS)/$(DESIGN)_typ.lib $(VIEWS)/$(DESIGN)_$$corner.lib ; \
+	# the flow writes the final constraints with the slow library named in set_driving_cell,
+	# which a session with one other corner cannot read
+	sed -i 's/ -library [^ ]*//' $(RESULTS)/6_final.sdc
+	for corner in slow typ fast; do \
+		$(FLOW) CORNERS=$$corner do-generate_abstract || exit 1; \
+		cp $(RESULTS)/$(DESIGN)_$$corner.lib $(VIEWS)/ ; \
 	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(RESULTS)/$(DESIGN).lef $(VIEWS)/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
 
 clean:
 	rm -rf $(WORK)

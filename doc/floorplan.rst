@@ -198,8 +198,8 @@ straps, which are the block's supply pins. TopMetal2 is left to the chip.
    * - TopMetal1
      - vertical straps, block pins
      - 2.2 um
-     - 38.4 um, VSS 19.2 um from VDD
-     - first VDD strap 8.5 um from the core edge
+     - about 38.4 um (38.57 um here), VDD half a pitch from VSS
+     - outer straps 8.64 um inside the east and west core edges
    * - Metal5
      - horizontal straps over each memory
      - 0.98 um
@@ -214,8 +214,11 @@ memories on Metal5.
 
 The TopMetal1 pitch is set by the rows: row pieces between memory halos can be
 as narrow as about 20 um, and a rail piece that misses a strap of its own net
-floats. With the two nets 19.2 um apart, every piece of 20 um or more meets both
-nets, and the row script drops narrower pieces.
+floats. With the two nets about 19.2 um apart, every piece of 20 um or more
+meets both nets, and the row script drops narrower pieces. The pitch is fitted
+to the core width so that the outermost straps stand 8.64 um inside the core
+edges, because a rail that runs 35 um past its last strap was the worst point of
+the first grid.
 
 Rail stacks
 ~~~~~~~~~~~
@@ -226,24 +229,40 @@ via placed on the rail would therefore land on or next to a reserved track for
 three rails in four. Each crossing of a rail with a TopMetal1 strap of its net
 gets instead this stack:
 
-* Via1, Via2 and Via3, two cuts each, on the rail,
-* a Metal4 jog, 0.70 um wide, from the rail to the nearest band centre (0,
+* Via1, Via2 and Via3 on the rail, four cuts in a row each, with 1.52 x 0.29 um
+  pads,
+* a Metal4 jog, 1.52 um wide, from the rail to the nearest band centre (0,
   0.42 or 0.84 um),
-* Via4 with two cuts and TopVia1 with one cut at the band centre, on a Metal5
-  landing of 0.70 x 0.62 um that stays 0.42 um clear of the reserved tracks.
+* Via4 with four cuts and TopVia1 with two cuts at the band centre, on a Metal5
+  landing of 1.52 x 0.62 um that stays 0.42 um clear of the reserved tracks.
 
-The grid generator builds its own stacks first, since it keeps only straps that
-connect, and ``pdn_rails.tcl`` replaces them. ``check_power_grid`` then finds
-every supply shape connected.
+At the ends of a strap the landing moves one band inward, so that the TopMetal1
+enclosure of TopVia1 stays on the strap. The grid generator builds its own
+stacks first, since it keeps only straps that connect, and ``pdn_rails.tcl``
+replaces them. ``check_power_grid`` then finds every supply shape connected.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-At a current density of 22.5 mA/mm² (about 40 mA over the core), a rail
-carries 0.085 uA per um. Between two straps of its net, 38.4 um apart, a rail of
-0.307 ohm per um drops I r L² / 8 = 5 uV. A stack carries the current of 38.4 um
-of rail, about 3.3 uA, through four levels of two 20 ohm cuts, or 0.13 mV. The
-memories draw through Metal5 straps of 0.103 / 0.98 ohm per um fed by TopMetal1
-every 38.4 um. The drop inside the block is therefore well under the 3% (36 mV
-at 1.2 V) that the specification allows. The sign-off's IR check gives the
-figure that counts.
+Each via cut has 20 ohm in the technology LEF, so the stacks set the drop.
+The flow's vectorless analysis at the slow corner gives 92 mW, and the busiest
+stacks, beside the lanes, carry about 0.35 mA. With two cuts a level a stack had
+44 ohm and the worst drop was 33 mV on VSS. With four cuts a level and two
+TopVia1 cuts it has 22 ohm.
+
+.. list-table:: Worst static drop, flow analysis at the slow corner
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - two cuts a level
+     - 20.5 mV (1.71%)
+     - 33.2 mV (2.76%)
+   * - four cuts a level, fitted strap pitch
+     - 14.1 mV (1.18%)
+     - 18.3 mV (1.53%)
+
+These figures rest on vectorless activity. The specification's limit is 3% a
+rail, and the sign-off's IR check, with the workload's activity and the
+TopMetal1 pins as sources, gives the figure that counts.

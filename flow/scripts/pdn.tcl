@@ -9,11 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and the TopMetal1 straps, which are the block's supply pins
 # the stacks made here at each rail crossing are replaced by pdn_rails.tcl with stacks that land on Metal5 between reserved tracks
+# the pitch is fitted to the core, close to 38.4 um, so that straps of both nets stand 8.64 um inside
+# its east and west edges and no rail runs far past its last strap
 set strap_width 2.2
-set strap_pitch 38.4
+set strap_edge 8.64
+set core_width [expr {double([[[ord::get_db_block] getCoreArea] dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set strap_pairs [expr {round(($core_width - 2 * $strap_edge) / 38.4 + 0.5)}]
+set strap_pitch [expr {0.01 * round(($core_width - 2 * $strap_edge) / ($strap_pairs - 0.5) / 0.01)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 8.5 \
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_edge \
     -spacing [expr {$strap_pitch / 2 - $strap_width}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 

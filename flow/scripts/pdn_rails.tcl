@@ -29,16 +29,18 @@ proc make_via {name bottom cut top cut_size spacing columns bottom_enclosure top
     return $via
 }
 
+# four cuts in a row (20 ohm each) fit on the rail; a single row keeps the cuts at their least spacing
 set lower_vias [list \
-    [make_via rail_via1 Metal1 Via1 Metal2 0.19 0.22 2 0.05 0.05] \
-    [make_via rail_via2 Metal2 Via2 Metal3 0.19 0.22 2 0.05 0.05] \
-    [make_via rail_via3 Metal3 Via3 Metal4 0.19 0.22 2 0.05 0.05]]
-set via4 [make_via rail_via4 Metal4 Via4 Metal5 0.19 0.22 2 0.05 0.05]
-set top_via [make_via rail_topvia1 Metal5 TopVia1 TopMetal1 0.42 0.42 1 0.1 0.42]
+    [make_via rail_via1 Metal1 Via1 Metal2 0.19 0.22 4 0.05 0.05] \
+    [make_via rail_via2 Metal2 Via2 Metal3 0.19 0.22 4 0.05 0.05] \
+    [make_via rail_via3 Metal3 Via3 Metal4 0.19 0.22 4 0.05 0.05]]
+set via4 [make_via rail_via4 Metal4 Via4 Metal5 0.19 0.22 4 0.05 0.05]
+set top_via [make_via rail_topvia1 Metal5 TopVia1 TopMetal1 0.42 0.42 2 0.1 0.42]
 set metal4 [$tech findLayer Metal4]
-set half_width [to_dbu 0.35]
+set half_width [to_dbu 0.76]
 set half_height [to_dbu 0.145]
 set band [to_dbu 1.68]
+set enclosure_half [to_dbu 0.63]
 
 set stacks 0
 foreach net_name {VDD VSS} {
@@ -83,7 +85,14 @@ foreach net_name {VDD VSS} {
             lassign $rail rail_left rail_right y
             if {$x - $half_width < $rail_left || $x + $half_width > $rail_right} continue
             if {$y < $strap_bottom || $y > $strap_top} continue
+            # the landing's TopMetal1 enclosure must stay on the strap at its ends
             set landing [expr {round(double($y) / $band) * $band}]
+            if {$landing - $enclosure_half < $strap_bottom} {
+                incr landing $band
+            }
+            if {$landing + $enclosure_half > $strap_top} {
+                incr landing -$band
+            }
             foreach via $lower_vias {
                 odb::dbSBox_create $swire $via $x $y STRIPE
             }

@@ -1,0 +1,112 @@
+include $(REPO)/tools/equiv.mk
+
+# checks of the sign-off's function group; coverage joins at RTL freeze
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# a build of its own, so that CI never touches a full run
+CI_BUILD ?= $(REPO)/build/ci
+CI_WORK = $(CI_BUILD)/$(DESIGN)
+CI_RESULTS = $(CI_WORK)/results/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+CI_LOGS = $(CI_BUILD)/logs
+CI_PLACED = $(CI_BUILD)/placed
+CI_EQUIV = $(CI_BUILD)/equiv
+
+# cores: the flow and the checks after it on one set, the sign-off's function checks on the other
+CI_JOBS ?= 8
+CI_FLOW_CPUS ?= 0-7
+CI_FLOW_CORES ?= 8
+CI_FUNCTION_CPUS ?= 8-14
+CI_FUNCTION_CORES ?= 6
+CI_EQUIV_THREADS ?= 4
+CI_EARLY_CORES ?= 2
+CI_EQUIV_WALL ?= 600
+
+CI_CLOCKS = clk_core clk_fabric
+CI_SCAN_HOLD = scan_en=0 scan_mode=0
+CI_SCAN_OUTPUTS = scan_out
+
+CI_ON_FLOW_CPUS = taskset -c $(CI_FLOW_CPUS)
+CI_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)"
+
+# runs one step into its log, prints the lines of the log that match $(3), and the log's end on a failure
+define ci_step
+@mkdir -p $(CI_LOGS)
+@start=$$(date +%s); \
+	( $(2) ) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$seconds $$status" >> $(CI_LOGS)/times.txt; \
+	$(if $(3),grep -h -e '$(3)' $(CI_LOGS)/$(1).log;) \
+	if [ $$status -ne 0 ]; then tail -n 40 $(CI_LOGS)/$(1).log; fi; \
+	echo "ci: $(1) $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$seconds s ($(CI_LOGS)/$(1).log)"; \
+	exit $$status
+endef
+
+.PHONY: ci ci-steps ci-function ci-place ci-export ci-reference ci-placed-func ci-placed-shift ci-placed-bad \
+	ci-equiv ci-early ci-floorplan
+
+ci:
+	rm -rf $(CI_BUILD)
+	mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps; status=$$?; \
+	echo "step seconds exit"; cat $(CI_LOGS)/times.txt; \
+	echo "ci: $$(awk '$$3 == 0' $(CI_LOGS)/times.txt | wc -l) passed, $$(awk '$$3 != 0' $(CI_LOGS)/times.txt | wc -l) failed"; \
+	exit $$status
+
+ci-steps: ci-function ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad ci-equiv ci-early
+
+# sign-off of the RTL and the testbench; only FAIL and ERROR exit non-zero
+ci-function:
+	$(call ci_step,function,taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) \
+		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function,^SIGNOFF)
+
+# synthesis through global placement, with scan swap and stitch
+ci-place:
+	$(call ci_step,place,$(MAKE) --no-print-directory place BUILD=$(CI_BUILD) LEAVE_OUT= \
+		NUM_CORES=$(CI_FLOW_CORES) CPUS=$(CI_FLOW_CPUS))
+
+# placed DEF and netlist, and a copy of the netlist without the scan outputs for the equivalence check
+ci-export: ci-place
+	mkdir -p $(CI_PLACED) $(CI_EQUIV)/in
+	$(call ci_step,export,PLACED_ODB=$(CI_RESULTS)/3_place.odb PLACED_DEF=$(CI_PLACED)/3_place.def \
+		PLACED_NETLIST=$(CI_PLACED)/3_place.v EQUIV_NETLIST=$(CI_EQUIV)/in/netlist.v \
+		$(CI_ON_FLOW_CPUS) $(PNR_EXE) -exit tests/ci/placed_export.tcl)
+
+ci-reference:
+	mkdir -p $(CI_EQUIV)/in
+	$(call ci_step,reference,$(call equiv_reference,$(DESIGN),$(SLOW_LIB_FILES),$(CI_SCAN_OUTPUTS),$(CI_EQUIV)/in/reference.v,$(RTL_FILES)))
+
+# constraints, macros and supplies of the placed design, in each mode
+ci-placed-func: ci-export
+	$(call ci_step,placed-func,$(CI_CHECK_ENV) CHECK_DEF=$(CI_PLACED)/3_place.def CHECK_SDC=$(SDC_FUNC) CHECK_LAYOUT=1 \
+		$(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/ci/placed_check.tcl,^ok\|^FAIL)
+
+ci-placed-shift: ci-export
+	$(call ci_step,placed-shift,$(CI_CHECK_ENV) CHECK_DEF=$(CI_PLACED)/3_place.def CHECK_SDC=$(SDC_SHIFT) CHECK_LAYOUT=0 \
+		$(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/ci/placed_check.tcl,^ok\|^FAIL)
+
+# the placed check must refuse a copy with planted faults and name each of them
+ci-placed-bad: ci-export
+	mkdir -p $(CI_BUILD)/cases
+	$(call ci_step,placed-bad,$(CI_CHECK_ENV) GOOD_DEF=$(CI_PLACED)/3_place.def BAD_DEF=$(CI_BUILD)/cases/placed_bad.def \
+		GOOD_SDC=$(SDC_FUNC) BAD_SDC=$(CI_BUILD)/cases/placed_bad.sdc $(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/cases/placed_bad.tcl && \
+		! $(CI_CHECK_ENV) CHECK_DEF=$(CI_BUILD)/cases/placed_bad.def CHECK_SDC=$(CI_BUILD)/cases/placed_bad.sdc CHECK_LAYOUT=1 \
+		$(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/ci/placed_check.tcl > $(CI_BUILD)/cases/placed_bad.txt && \
+		grep "^FAIL placed_bad.sdc reads with every object found" $(CI_BUILD)/cases/placed_bad.txt && \
+		grep "^FAIL placed_bad.sdc leaves no endpoint untimed" $(CI_BUILD)/cases/placed_bad.txt && \
+		grep "^FAIL .* macros placed inside the core" $(CI_BUILD)/cases/placed_bad.txt && \
+		grep "^FAIL every supply pin on VDD or VSS" $(CI_BUILD)/cases/placed_bad.txt)
+
+# the placed netlist against the RTL, with scan held off
+ci-equiv: ci-export ci-reference
+	$(call equiv_job,$(DESIGN),$(SLOW_LIB_FILES),$(CI_CLOCKS),$(CI_SCAN_HOLD),$(CI_EQUIV_THREADS),$(CI_EQUIV_WALL),$(CI_EQUIV)/job.yaml)
+	$(call ci_step,equiv,$(call equiv_check,$(CI_EQUIV),$(CI_ON_FLOW_CPUS),job.yaml),Verdict)
+
+# the sign-off's early checks on the placed DEF; PARTIAL is the best verdict
+ci-early: ci-export
+	$(call ci_step,early,$(CI_ON_FLOW_CPUS) signoff run signoff/$(DESIGN).toml --early $(CI_PLACED)/3_place.def \
+		-j $(CI_EARLY_CORES) --out build/signoff/ci-early,^SIGNOFF)
+
+# floorplan and scan targets on the floorplan and placed databases
+ci-floorplan: ci-place
+	$(call ci_step,floorplan,$(CI_ON_FLOW_CPUS) $(MAKE) --no-print-directory -f tests/checks.mk floorplan-check \
+		REPO=$(REPO) RESULTS=$(CI_RESULTS),^ok\|^FAIL\|floorplan check)

@@ -28,12 +28,12 @@ LEAVE_OUT ?=
 
 include flow/config.mk
 
-FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(REPO)/flow/config.mk REPO=$(REPO) WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LEAVE_OUT="$(LEAVE_OUT)" \
-	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+PNR_FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(REPO)/flow/config.mk REPO=$(REPO) WORK_HOME=$(WORK) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LEAVE_OUT="$(LEAVE_OUT)"
+FLOW = $(PNR_FLOW) FLOW_VARIANT=$(FLOW_VARIANT) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts groute route final views clean
+.PHONY: all synth floorplan place cts groute route final views eco clean
 all: views
 
 synth: $(RESULTS)/1_2_yosys.v
@@ -81,8 +81,27 @@ views: final
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	cp $(RESULTS)/$(DESIGN).lef $(VIEWS)/
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
+	# the abstract leaves the reserved Metal5 tracks open for the chip
+	cd $(REPO) && ABSTRACT_DB=$(RESULTS)/6_final.odb ABSTRACT_LEF_IN=$(RESULTS)/$(DESIGN).lef ABSTRACT_LEF_OUT=$(VIEWS)/$(DESIGN).lef \
+		$(PNR_EXE) -exit flow/scripts/abstract_lef.tcl > $(LOGS)/abstract_lef.log 2>&1 || (tail -20 $(LOGS)/abstract_lef.log; false)
+
+# timing ECO on the routed database, written as a flow variant of its own; a database is written
+# only where the final layout misses setup, hold, slew, capacitance or fanout, or with ECO_FORCE=1
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(WORK)/results/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
+ECO_REPORTS := $(WORK)/reports/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
+ECO_LOGS := $(WORK)/logs/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
+eco: final
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/6_*
+	cd $(REPO) && PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc \
+		ECO_SPEF=$(RESULTS)/6_final.spef ECO_SIGNOFF_SPEF=$(BUILD)/signoff/$(DESIGN)/parasitics \
+		ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+		taskset -c $(CPUS) $(PNR_EXE) -threads $(NUM_CORES) -exit flow/scripts/eco.tcl > $(ECO_LOGS)/6_eco.log 2>&1 \
+		|| (tail -30 $(ECO_LOGS)/6_eco.log; false)
+	grep "FLW-096" $(ECO_LOGS)/6_eco.log
+	if [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then $(PNR_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds; fi
 
 clean:
 	rm -rf $(WORK)

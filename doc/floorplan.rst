@@ -7,7 +7,7 @@ along the south edge, and the result buffer sits on the east edge under the
 keep-out, so that data flows from the pixel input on the west edge to the result
 output on the east edge. The floorplan scripts in ``flow/scripts`` derive every
 size below from the synthesized netlist and the macro views, so the numbers in
-this document are those of the first full synthesis and move with the netlist.
+this document are those of the current netlist and move with it.
 
 Die and core
 ------------
@@ -22,25 +22,42 @@ which keeps the rows and the Metal1 to Metal5 tracks on the die's grid. The
 height is found by bisection, since the free area grows with the die, and the
 core is then rounded up to whole sites and rows.
 
-.. list-table:: Sizes at the first synthesis
+The cell library has no flip-flop without a reset pin, so every register
+without a reset is a reset flip-flop with RESET_B tied high, and about 3,000
+pins are tied high or low. Synthesis drives them all from one tie cell. Before
+the die is sized, ``ties.tcl`` splits each tie net into groups of at most eight
+loads, the library's fanout limit, with a tie cell for each group, so that the
+cell area that sizes the die is the area that is placed. Loads are grouped in
+name order, which keeps a group within one register or module. The flow's own
+tie repair, which gives every load a tie cell of its own, is turned off,
+because at about 3,800 cells it raised the starting utilization from 52% to
+54.4%. Placement later adds tie cells where a group lies too far apart (about
+750), which the starting utilization does not count.
+
+.. list-table:: Sizes at the current synthesis
    :header-rows: 1
 
    * - quantity
      - value
-   * - scan-mapped standard cell area
-     - 537,004 um²
+   * - scan-mapped standard cell area, 471 tie cells included
+     - 539,145 um²
    * - free area needed (cell area / 0.52)
-     - 1,032,700 um²
+     - 1,036,817 um²
    * - macro area (nine SRAMs)
      - 528,221 um²
    * - die
-     - 1,589.76 x 1,137.78 um (width / height 1.397)
+     - 1,591.68 x 1,137.78 um (width / height 1.399)
    * - core
-     - 1,580.16 x 1,130.22 um
+     - 1,582.08 x 1,130.22 um
    * - free area after rounding
-     - 1,036,241 um²
-   * - utilization of the free area
+     - 1,038,303 um²
+   * - utilization of the free area, as sized
+     - 51.9%
+   * - utilization in the floorplan database
      - 51.8%
+
+The floorplan step's first timing repair runs after the die is sized and
+changes the cell area by less than 0.1 point.
 
 The plan's estimate of about 1,600 x 1,140 um is met within 1%.
 
@@ -48,7 +65,7 @@ Keep-out
 --------
 
 The keep-out covers the north-east corner of the die, 0.2 of its width by 0.25
-of its height (317.95 x 284.45 um). It holds no rows, carries a hard placement
+of its height (318.34 x 284.45 um). It holds no rows, carries a hard placement
 blockage, and has routing obstructions on Metal1 to Metal5. TopMetal1 straps
 cross it, since the keep-out leaves the supply layers to the block.
 
@@ -112,7 +129,7 @@ halo, and rows are cut around these blockages.
    * - ``u_resbuf_ram``
      - 256 x 32
      - R0, pins south
-     - 1,163.52
+     - 1,165.44
      - 720.78
 
 The banks sit flush with the north and west core edges. The x pitch of the
@@ -165,11 +182,15 @@ Reserved Metal5 tracks
 Metal5 runs horizontally on 0.42 um tracks from the die origin. Every fourth
 track from the third is reserved for the chip's frame-memory bus, at
 y = 0.84 + 1.68 m um. Each reserved track carries a routing obstruction as wide
-as a minimum wire (0.21 um) across the whole die, so wires on the neighbouring
-tracks keep their normal spacing (0.42 - 0.21 = 0.21 um) and no signal, clock,
-supply wire or via landing can touch the track. The band between two reserved
-tracks is 1.68 - 0.21 = 1.47 um wide and holds three tracks, centred on a
-multiple of 1.68 um.
+as a minimum wire (0.20 um) across the whole die, so wires on the neighbouring
+tracks keep their normal spacing (0.42 - 0.20 = 0.22 um against 0.21 um) and no
+signal, clock, supply wire or via landing can touch the track. The band between
+two reserved tracks is 1.68 - 0.20 = 1.48 um wide and holds three tracks,
+centred on a multiple of 1.68 um.
+
+``reserved_tracks.tcl`` finds the reserved tracks on the Metal5 track grid. The
+grid scripts, the rules report and the abstract take their positions from it,
+so the pattern is written down once.
 
 The obstructions are added after the grid is built, because the grid generator
 drops any strap near an obstruction on its layer. The grid script then checks
@@ -207,8 +228,8 @@ straps, which are the block's supply pins. TopMetal2 is left to the chip.
      - centred in free bands, across the Metal4 supply pins
 
 A Metal5 strap must keep 0.24 um (the spacing of a wire 0.39 um or wider) from
-the obstructions on both sides, so its width is at most 1.47 - 2 x 0.24 =
-0.99 um, and 0.98 um is used. The memory straps sit on every third band (6 x
+the obstructions on both sides, so its width is at most 1.48 - 2 x 0.24 =
+1.00 um, and 0.98 um is used. The memory straps sit on every third band (6 x
 1.68 um), which leaves two bands in three free for signals that cross the
 memories on Metal5.
 
@@ -266,3 +287,36 @@ TopVia1 cuts it has 22 ohm.
 These figures rest on vectorless activity. The specification's limit is 3% a
 rail, and the sign-off's IR check, with the workload's activity and the
 TopMetal1 pins as sources, gives the figure that counts.
+
+Abstract view
+-------------
+
+The abstract (``views/vpe.lef``) gives the block's outline, its signal pins and
+its TopMetal1 supply straps as pins. Its obstructions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - obstruction
+   * - Metal1 to Metal4, TopMetal1
+     - the whole block
+   * - Metal5
+     - the whole block but an open strip along each reserved track, and the
+       whole keep-out
+   * - TopMetal2
+     - none
+
+An open strip is 0.62 um wide, centred on the reserved track: a minimum wire
+(0.20 um) with the minimum spacing (0.21 um) on each side, which is where the
+block's own wires end. The Metal5 obstructions carry a design-rule width of
+0.20 um, so the chip's router spaces its wires from them as from minimum
+wires, as the block's router did from the track obstructions. The chip routes
+its frame-memory bus on the open strips across the block, west of the keep-out
+in the north quarter. The keep-out is obstructed on Metal1 to Metal5 as a whole,
+reserved tracks included, and is left for the chip's process monitor and
+thermal sensor.
+
+``abstract_lef.tcl`` writes these Metal5 obstructions in place of the single
+one that the flow's abstract gives, after ``make views`` has written the
+abstract.

@@ -28,7 +28,9 @@ export LOAD_ADDITIONAL_FILES = 0
 export DIE_AREA = derived
 export CORE_AREA = derived
 export CORE_UTILIZATION_TARGET = 0.52
-export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/die_size.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_pre.tcl
+# ties.tcl shares the tie cells before the die is sized, in place of one tie cell per load
+export SKIP_REPAIR_TIE_FANOUT = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl
@@ -57,5 +59,7 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
+# antenna diodes of the detailed routing step are legalised against padded cells
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding_hook.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -22,16 +22,18 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
     -spacing [expr {$strap_pitch / 2 - $strap_width}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# memories: Metal5 straps across their Metal4 supply pins, each centred between two reserved tracks
-# reserved tracks lie at 0.84 um plus multiples of 1.68 um, so the free bands are centred on multiples of 1.68 um
-set band 1.68
+# memories: Metal5 straps across their Metal4 supply pins, each centred in a free band between two reserved tracks
+source $::env(FLOW_SCRIPTS)/reserved_tracks.tcl
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+lassign [reserved_metal5_pattern [ord::get_db_block]] first_reserved reserved_pitch
+set band [expr {double($reserved_pitch) / $dbu}]
+set band_centre [expr {fmod(double($first_reserved) / $dbu + $band / 2, $band)}]
 set mem_width 0.98
 set mem_pitch [expr {6 * $band}]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set bottom [expr {double([[$inst getBBox] yMin]) / $dbu}]
-    set first_centre [expr {(floor($bottom / $band) + 2) * $band}]
+    set first_centre [expr {$band_centre + (floor(($bottom - $band_centre) / $band) + 2) * $band}]
     set grid memory_[string map {. _ / _} [$inst getName]]
     define_pdn_grid -macro -name $grid -instances "^[string map {. \\.} [$inst getName]]\$" -voltage_domains CORE
     add_pdn_stripe -grid $grid -layer Metal5 -width $mem_width -pitch $mem_pitch \

@@ -39,8 +39,13 @@ set top_via [make_via rail_topvia1 Metal5 TopVia1 TopMetal1 0.42 0.42 2 0.1 0.42
 set metal4 [$tech findLayer Metal4]
 set half_width [to_dbu 0.76]
 set half_height [to_dbu 0.145]
-set band [to_dbu 1.68]
 set enclosure_half [to_dbu 0.63]
+
+# free bands lie between reserved Metal5 tracks, with their centres half a band from each
+source $::env(FLOW_SCRIPTS)/reserved_tracks.tcl
+set reserved [reserved_metal5_tracks $block]
+lassign [reserved_metal5_pattern $block] first_reserved band
+set band_centre [expr {($first_reserved + $band / 2) % $band}]
 
 set stacks 0
 foreach net_name {VDD VSS} {
@@ -86,7 +91,7 @@ foreach net_name {VDD VSS} {
             if {$x - $half_width < $rail_left || $x + $half_width > $rail_right} continue
             if {$y < $strap_bottom || $y > $strap_top} continue
             # the landing's TopMetal1 enclosure must stay on the strap at its ends
-            set landing [expr {round(double($y) / $band) * $band}]
+            set landing [expr {$band_centre + round(double($y - $band_centre) / $band) * $band}]
             if {$landing - $enclosure_half < $strap_bottom} {
                 incr landing $band
             }
@@ -112,8 +117,7 @@ utl::info FLW 930 "$stacks rail stacks to the TopMetal1 straps"
 set metal5 [$tech findLayer Metal5]
 set die [$block getDieArea]
 set reserved_half [expr {[$metal5 getWidth] / 2}]
-set reserved_pitch [to_dbu 1.68]
-for {set y [to_dbu 0.84]} {$y < [$die yMax]} {incr y $reserved_pitch} {
+foreach y $reserved {
     odb::dbObstruction_create $block $metal5 [$die xMin] [expr {$y - $reserved_half}] [$die xMax] [expr {$y + $reserved_half}]
 }
 
@@ -136,8 +140,8 @@ foreach net_name {VDD VSS} {
             foreach shape $shapes {
                 lassign $shape low high
                 set reach [expr {$reserved_half + [$metal5 getSpacing]}]
-                set track [expr {int(ceil(double($low - $reach - [to_dbu 0.84]) / $reserved_pitch))}]
-                set centre [expr {[to_dbu 0.84] + $track * $reserved_pitch}]
+                set track [expr {int(ceil(double($low - $reach - $first_reserved) / $band))}]
+                set centre [expr {$first_reserved + $track * $band}]
                 if {$centre - $reach < $high} {
                     incr touching
                     if {[llength $examples] < 5} {

@@ -14,3 +14,9 @@ proc reserved_metal5_tracks {block} {
   }
   return $reserved
 }
+
+# first reserved track and the distance between reserved tracks, in database units
+proc reserved_metal5_pattern {block} {
+  set reserved [reserved_metal5_tracks $block]
+  list [lindex $reserved 0] [expr {[lindex $reserved 1] - [lindex $reserved 0]}]
+}

@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/ties.tcl
+source $::env(FLOW_SCRIPTS)/die_size.tcl

@@ -109,8 +109,11 @@ clean:
 # layout pictures of a saved stage, for example make picture STAGE=3_place
 STAGE ?= 3_place
 .PHONY: def picture
-def:
-	LAYOUT_ODB=$(RESULTS)/$(STAGE).odb LAYOUT_DEF=$(RESULTS)/$(STAGE).def $(PNR_EXE) -exit flow/scripts/export_def.tcl > $(LOGS)/$(STAGE)_def.log 2>&1
+def: $(RESULTS)/$(STAGE).def
+
+# a DEF newer than its database is kept, so that the final step's 6_final.def, which sign-off reads, stays as written
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(PNR_EXE) -exit flow/scripts/export_def.tcl > $(LOGS)/$*_def.log 2>&1
 
 picture: def
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" LAYOUT_DEF=$(RESULTS)/$(STAGE).def \

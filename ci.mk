@@ -10,6 +10,7 @@ CI_RESULTS = $(CI_WORK)/results/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
 CI_LOGS = $(CI_BUILD)/logs
 CI_PLACED = $(CI_BUILD)/placed
 CI_EQUIV = $(CI_BUILD)/equiv
+CI_CASES = $(CI_BUILD)/cases
 
 # cores: the flow and the checks after it on one set, the sign-off's function checks on the other
 CI_JOBS ?= 8
@@ -28,15 +29,15 @@ CI_SCAN_OUTPUTS = scan_out
 CI_ON_FLOW_CPUS = taskset -c $(CI_FLOW_CPUS)
 CI_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)"
 
-# runs one step into its log, prints the lines of the log that match $(3), and the log's end on a failure
+# runs one step into its log and prints its time, with the lines of the log that match $(3), or the
+# log's end on a failure
 define ci_step
 @mkdir -p $(CI_LOGS)
 @start=$$(date +%s); \
 	( $(2) ) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$(1) $$seconds $$status" >> $(CI_LOGS)/times.txt; \
-	$(if $(3),grep -h -e '$(3)' $(CI_LOGS)/$(1).log;) \
-	if [ $$status -ne 0 ]; then tail -n 40 $(CI_LOGS)/$(1).log; fi; \
+	if [ $$status -ne 0 ]; then tail -n 40 $(CI_LOGS)/$(1).log; $(if $(3),else grep -h -e '$(3)' $(CI_LOGS)/$(1).log;) fi; \
 	echo "ci: $(1) $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$seconds s ($(CI_LOGS)/$(1).log)"; \
 	exit $$status
 endef
@@ -45,9 +46,9 @@ endef
 	ci-equiv ci-early ci-floorplan
 
 ci:
-	rm -rf $(CI_BUILD)
-	mkdir -p $(CI_LOGS)
-	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps; status=$$?; \
+	@rm -rf $(CI_BUILD)
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps; status=$$?; \
 	echo "step seconds exit"; cat $(CI_LOGS)/times.txt; \
 	echo "ci: $$(awk '$$3 == 0' $(CI_LOGS)/times.txt | wc -l) passed, $$(awk '$$3 != 0' $(CI_LOGS)/times.txt | wc -l) failed"; \
 	exit $$status
@@ -66,13 +67,13 @@ ci-place:
 
 # placed DEF and netlist, and a copy of the netlist without the scan outputs for the equivalence check
 ci-export: ci-place
-	mkdir -p $(CI_PLACED) $(CI_EQUIV)/in
+	@mkdir -p $(CI_PLACED) $(CI_EQUIV)/in
 	$(call ci_step,export,PLACED_ODB=$(CI_RESULTS)/3_place.odb PLACED_DEF=$(CI_PLACED)/3_place.def \
 		PLACED_NETLIST=$(CI_PLACED)/3_place.v EQUIV_NETLIST=$(CI_EQUIV)/in/netlist.v \
 		$(CI_ON_FLOW_CPUS) $(PNR_EXE) -exit tests/ci/placed_export.tcl)
 
 ci-reference:
-	mkdir -p $(CI_EQUIV)/in
+	@mkdir -p $(CI_EQUIV)/in
 	$(call ci_step,reference,$(call equiv_reference,$(DESIGN),$(SLOW_LIB_FILES),$(CI_SCAN_OUTPUTS),$(CI_EQUIV)/in/reference.v,$(RTL_FILES)))
 
 # constraints, macros and supplies of the placed design, in each mode
@@ -86,19 +87,19 @@ ci-placed-shift: ci-export
 
 # the placed check must refuse a copy with planted faults and name each of them
 ci-placed-bad: ci-export
-	mkdir -p $(CI_BUILD)/cases
-	$(call ci_step,placed-bad,$(CI_CHECK_ENV) GOOD_DEF=$(CI_PLACED)/3_place.def BAD_DEF=$(CI_BUILD)/cases/placed_bad.def \
-		GOOD_SDC=$(SDC_FUNC) BAD_SDC=$(CI_BUILD)/cases/placed_bad.sdc $(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/cases/placed_bad.tcl && \
-		! $(CI_CHECK_ENV) CHECK_DEF=$(CI_BUILD)/cases/placed_bad.def CHECK_SDC=$(CI_BUILD)/cases/placed_bad.sdc CHECK_LAYOUT=1 \
-		$(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/ci/placed_check.tcl > $(CI_BUILD)/cases/placed_bad.txt && \
-		grep "^FAIL placed_bad.sdc reads with every object found" $(CI_BUILD)/cases/placed_bad.txt && \
-		grep "^FAIL placed_bad.sdc leaves no endpoint untimed" $(CI_BUILD)/cases/placed_bad.txt && \
-		grep "^FAIL .* macros placed inside the core" $(CI_BUILD)/cases/placed_bad.txt && \
-		grep "^FAIL every supply pin on VDD or VSS" $(CI_BUILD)/cases/placed_bad.txt)
+	@mkdir -p $(CI_CASES)
+	$(call ci_step,placed-bad,$(CI_CHECK_ENV) GOOD_DEF=$(CI_PLACED)/3_place.def BAD_DEF=$(CI_CASES)/placed_bad.def \
+		GOOD_SDC=$(SDC_FUNC) BAD_SDC=$(CI_CASES)/placed_bad.sdc BAD_EXPECT=$(CI_CASES)/placed_bad.expect \
+		$(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/cases/placed_bad.tcl && \
+		! $(CI_CHECK_ENV) CHECK_DEF=$(CI_CASES)/placed_bad.def CHECK_SDC=$(CI_CASES)/placed_bad.sdc CHECK_LAYOUT=1 \
+		$(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/ci/placed_check.tcl > $(CI_CASES)/placed_bad.txt && \
+		while read -r text; do \
+			grep -qF -- "$$text" $(CI_CASES)/placed_bad.txt || { echo "not reported: $$text"; exit 1; }; \
+		done < $(CI_CASES)/placed_bad.expect && grep "^FAIL\|not found" $(CI_CASES)/placed_bad.txt,^FAIL\|not found)
 
 # the placed netlist against the RTL, with scan held off
 ci-equiv: ci-export ci-reference
-	$(call equiv_job,$(DESIGN),$(SLOW_LIB_FILES),$(CI_CLOCKS),$(CI_SCAN_HOLD),$(CI_EQUIV_THREADS),$(CI_EQUIV_WALL),$(CI_EQUIV)/job.yaml)
+	@$(call equiv_job,$(DESIGN),$(SLOW_LIB_FILES),$(CI_CLOCKS),$(CI_SCAN_HOLD),$(CI_EQUIV_THREADS),$(CI_EQUIV_WALL),$(CI_EQUIV)/job.yaml)
 	$(call ci_step,equiv,$(call equiv_check,$(CI_EQUIV),$(CI_ON_FLOW_CPUS),job.yaml),Verdict)
 
 # the sign-off's early checks on the placed DEF; PARTIAL is the best verdict

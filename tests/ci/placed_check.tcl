@@ -30,7 +30,7 @@ set messages [utl::redirectStringEnd]
 puts -nonewline $messages
 set unmatched [regexp -all -line {not found|no valid objects} $messages]
 check [expr {!$read_error && $unmatched == 0}] \
-  "$sdc reads with every object found ($unmatched warnings[expr {$read_error ? ", error: $message" : ""}])"
+  "$sdc reads with every object found ($unmatched unmatched[expr {$read_error ? ", error: $message" : ""}])"
 
 # unconstrained endpoints
 # an endpoint that only a set_max_delay times (the scan chain heads, whose hold is cut) is listed
@@ -55,8 +55,9 @@ foreach line [split $listing "\n"] {
     lappend untimed $name
   }
 }
+set untimed [lsort $untimed]
 check [expr {[llength $untimed] == 0}] \
-  "$sdc leaves no endpoint untimed ([llength $untimed]: [lrange $untimed 0 4]; $bounded by a maximum delay alone)"
+  "$sdc leaves no endpoint untimed ([llength $untimed] untimed [lrange $untimed 0 5], $bounded timed by a maximum delay alone)"
 
 # layout, once for all modes
 if {$::env(CHECK_LAYOUT)} {
@@ -96,7 +97,7 @@ if {$::env(CHECK_LAYOUT)} {
     }
   }
   check [expr {[llength $macros] > 0 && [llength $problems] == 0}] \
-    "[llength $macros] macros placed inside the core, apart and on the [expr {double($grid) / $dbu}] um grid ([lrange $problems 0 4])"
+    "[llength $macros] macros placed inside the core, apart and on the [expr {double($grid) / $dbu}] um grid ([lrange $problems 0 5])"
 
   # supplies
   set supply {POWER VDD GROUND VSS}
@@ -113,8 +114,9 @@ if {$::env(CHECK_LAYOUT)} {
       }
     }
   }
+  set unconnected [lsort $unconnected]
   check [expr {[llength $unconnected] == 0}] \
-    "every supply pin on VDD or VSS ([llength $unconnected]: [lrange $unconnected 0 4])"
+    "every supply pin on VDD or VSS ([llength $unconnected] off [lrange $unconnected 0 5])"
   foreach net {VDD VSS} {
     set grid_error [catch {check_power_grid -net $net} message]
     check [expr {!$grid_error}] "$net grid connected[expr {$grid_error ? " ($message)" : ""}]"

@@ -890,7 +890,7 @@ package vpe_model_pkg;
             4: result = rs1 ^ imm_i;
             5: begin
               if (funct7 == 7'h20)
-                result = $signed(rs1) >>> inst[24:20];
+                result = int'(rs1) >>> inst[24:20];
               else
                 result = rs1 >> inst[24:20];
               if (funct7 != 0 && funct7 != 7'h20) error("undefined shift encoding");
@@ -908,9 +908,23 @@ package vpe_model_pkg;
               1: result = mulh(rs1, rs2, 1, 1);
               2: result = mulh(rs1, rs2, 1, 0);
               3: result = mulh(rs1, rs2, 0, 0);
-              4: result = (rs2 == 0) ? 32'hFFFF_FFFF : (rs1 == 32'h8000_0000 && rs2 == 32'hFFFF_FFFF) ? rs1 : $signed(rs1) / $signed(rs2);
+              4: begin
+                if (rs2 == 0)
+                  result = 32'hFFFF_FFFF;
+                else if (rs1 == 32'h8000_0000 && rs2 == 32'hFFFF_FFFF)
+                  result = rs1;
+                else
+                  result = int'(rs1) / int'(rs2);
+              end
               5: result = (rs2 == 0) ? 32'hFFFF_FFFF : rs1 / rs2;
-              6: result = (rs2 == 0) ? rs1 : (rs1 == 32'h8000_0000 && rs2 == 32'hFFFF_FFFF) ? 0 : $signed(rs1) % $signed(rs2);
+              6: begin
+                if (rs2 == 0)
+                  result = rs1;
+                else if (rs1 == 32'h8000_0000 && rs2 == 32'hFFFF_FFFF)
+                  result = 0;
+                else
+                  result = int'(rs1) % int'(rs2);
+              end
               default: result = (rs2 == 0) ? rs1 : rs1 % rs2;
             endcase
           end else begin
@@ -922,7 +936,12 @@ package vpe_model_pkg;
               2: result = ($signed(rs1) < $signed(rs2)) ? 1 : 0;
               3: result = (rs1 < rs2) ? 1 : 0;
               4: result = rs1 ^ rs2;
-              5: result = funct7[5] ? $signed(rs1) >>> rs2[4:0] : rs1 >> rs2[4:0];
+              5: begin
+                if (funct7[5])
+                  result = int'(rs1) >>> rs2[4:0];
+                else
+                  result = rs1 >> rs2[4:0];
+              end
               6: result = rs1 | rs2;
               default: result = rs1 & rs2;
             endcase

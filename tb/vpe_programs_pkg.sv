@@ -589,4 +589,238 @@ package vpe_programs_pkg;
     b.resolve();
   endfunction
 
+  // a coprocessor job: register settings, a start address and the result
+  // words that go out as one record afterwards
+  class cop_job;
+    int start;
+    int offsets [$];
+    int values [$];
+    int words;
+    int kind;
+
+    function void set(int offset, int value);
+      offsets.push_back(offset);
+      values.push_back(value);
+    endfunction
+  endclass
+
+  // firmware that runs jobs one after the other; the load right after busy
+  // falls checks that the last result is already in the buffer
+  function automatic void job_firmware(fw_builder b, cop_job jobs [$]);
+    b.bases();
+    b.li(T1, 0);
+    b.label("clear_resbuf");
+    b.emit(rv_add(T2, A1, T1));
+    b.emit(rv_sw(ZERO, T2, 0));
+    b.emit(rv_addi(T1, T1, 4));
+    b.li(T0, 1024);
+    b.branch(1, T1, T0, "clear_resbuf");
+    foreach (jobs[j]) begin
+      foreach (jobs[j].offsets[i])
+        b.set_reg(jobs[j].offsets[i], jobs[j].values[i]);
+      b.start_cop(jobs[j].start);
+      b.wait_status_clear(1);
+      b.emit(rv_lw(T2, A1, 4 * ((jobs[j].words + 255) % 256)));
+      b.emit(rv_sw(T2, A2, 4 * j));
+      b.emit(rv_lw(T2, A0, REG_RES_COUNT));
+      b.emit(rv_sw(T2, A2, 4 * j + 'h100));
+      if (jobs[j].words > 0)
+        b.send_record(jobs[j].kind, 0, jobs[j].words, 1);
+      b.wait_status_clear(4);
+      b.release_words(511);
+    end
+    b.raise_irq();
+    b.finish();
+    b.resolve();
+  endfunction
+
+  // ring consumer: a microprogram writes more words than the ring holds and
+  // the firmware streams them out in records of a block as they arrive
+  function automatic void ring_firmware(fw_builder b, int start, int blocks, int block_words);
+    b.bases();
+    b.set_reg(REG_WR0 + 0, 0);
+    b.set_reg(REG_WR0 + 4, 1);
+    b.set_reg(REG_WR0 + 12, 0);
+    b.set_reg(REG_RING_MARGIN, 16);
+    b.set_reg(REG_AG0_PTR, 0);
+    b.set_reg(REG_AG0_STEP, 4);
+    b.start_cop(start);
+    b.li(S1, 0);
+    b.li(S2, blocks);
+    b.label("ring_block");
+    b.wait_count(block_words);
+    b.wait_status_clear(4);
+    b.emit(rv_sw(S1, A0, REG_OUT_ADDR));
+    b.li(T0, 32'h8001_0000 | (KIND_DUMP << 12) | block_words);
+    b.emit(rv_sw(T0, A0, REG_OUT_CTRL));
+    b.emit(rv_addi(S1, S1, block_words));
+    b.emit(rv_andi(S1, S1, 255));
+    b.emit(rv_addi(S2, S2, -1));
+    b.branch(1, S2, ZERO, "ring_block");
+    b.wait_status_clear(4);
+    b.wait_status_clear(1);
+    b.emit(rv_lw(T0, A0, REG_RES_COUNT));
+    b.emit(rv_sw(T0, A2, 0));
+    b.raise_irq();
+    b.finish();
+    b.resolve();
+  endfunction
+
+  // every instruction of RV32IM on chosen and random operands, results to data memory from word 128
+  function automatic void isa_firmware(fw_builder b, int seed);
+    int unsigned state;
+    int slot;
+    int operands [$];
+    state = seed * 747796405 + 2891336453;
+    slot = 0;
+    state = state * 1103515245 + 12345;
+    operands = '{32'h8000_0000, -1, -7, 0, 32'h7FFF_FFFF, 3, 0, 0};
+    operands[6] = state;
+    state = state * 1103515245 + 12345;
+    operands[7] = state ^ 32'h0F0F_0000;
+    b.bases();
+    b.li(S11, CORE_DMEM + 256);
+
+    // register operations and their immediate forms
+    for (int i = 0; i < operands.size(); i += 2) begin
+      int x;
+      int y;
+      x = operands[i];
+      y = operands[i + 1];
+      b.li(T1, x);
+      b.li(T2, y);
+      for (int f3 = 0; f3 < 8; f3++)
+        for (int v = 0; v < 3; v++) begin
+          int f7;
+          f7 = (v == 0) ? 0 : (v == 1) ? 1 : 'h20;
+          if (v == 2 && f3 != 0 && f3 != 5)
+            continue;
+          b.emit(rv_op(f7, f3, T3, T1, T2));
+          b.emit(rv_sw(T3, S11, 4 * slot));
+          slot++;
+        end
+      for (int f3 = 0; f3 < 8; f3++) begin
+        int imm;
+        state = state * 1103515245 + 12345;
+        imm = int'(state[27:16]) - 2048;
+        if (f3 == 1)
+          b.emit(rv_slli(T3, T1, imm));
+        else if (f3 == 5)
+          b.emit((imm & 1) ? rv_srai(T3, T1, imm) : rv_srli(T3, T1, imm));
+        else
+          b.emit(rv_opimm(f3, T3, T1, imm));
+        b.emit(rv_sw(T3, S11, 4 * slot));
+        slot++;
+      end
+      // branches both ways
+      for (int f3 = 0; f3 < 8; f3++) begin
+        string skip;
+        if (f3 == 2 || f3 == 3)
+          continue;
+        skip = b.fresh("branch");
+        b.emit(rv_addi(T3, ZERO, 0));
+        b.branch(f3, T1, T2, skip);
+        b.emit(rv_addi(T3, ZERO, 1));
+        b.label(skip);
+        b.emit(rv_sw(T3, S11, 4 * slot));
+        slot++;
+      end
+    end
+
+    // dependent chains, division followed at once by its use, load-use
+    b.li(T1, 1000003);
+    b.li(T2, 97);
+    b.emit(rv_muldiv(4, T3, T1, T2));
+    b.emit(rv_add(T4, T3, T3));
+    b.emit(rv_muldiv(6, T5, T4, T2));
+    b.emit(rv_sw(T5, S11, 4 * slot));
+    slot++;
+    b.emit(rv_sw(T4, S11, 4 * slot));
+    b.emit(rv_lw(T5, S11, 4 * slot));
+    b.emit(rv_addi(T5, T5, 1));
+    b.emit(rv_sw(T5, S11, 4 * slot + 4));
+    slot += 2;
+
+    // sizes and alignment in data memory and the result buffer
+    b.li(T1, 32'h8899_AABB);
+    b.emit(rv_sw(T1, A2, 0));
+    b.emit(rv_sw(T1, A1, 16));
+    b.emit(rv_sb(T1, A2, 1));
+    b.emit(rv_sh(T1, A2, 2));
+    b.emit(rv_sb(T2, A1, 19));
+    b.emit(rv_sh(T2, A1, 16));
+    for (int k = 0; k < 4; k++) begin
+      b.emit(rv_lb(T3, A2, k));
+      b.emit(rv_sw(T3, S11, 4 * slot));
+      b.emit(rv_lbu(T3, A1, 16 + k));
+      b.emit(rv_sw(T3, S11, 4 * slot + 4));
+      b.emit(rv_lh(T3, A2, k));
+      b.emit(rv_sw(T3, S11, 4 * slot + 8));
+      b.emit(rv_lhu(T3, A1, 16 + k));
+      b.emit(rv_sw(T3, S11, 4 * slot + 12));
+      b.emit(rv_lw(T3, A2, k));
+      b.emit(rv_sw(T3, S11, 4 * slot + 16));
+      slot += 5;
+    end
+
+    // upper address bits ignored, the empty region reads 0 and drops stores
+    b.li(T1, 32'hABC1_0000);
+    b.emit(rv_lw(T3, T1, 0));
+    b.emit(rv_sw(T3, S11, 4 * slot));
+    b.li(T1, 32'h0000_1000);
+    b.emit(rv_sw(T1, T1, 0));
+    b.emit(rv_lw(T3, T1, 0));
+    b.emit(rv_sw(T3, S11, 4 * slot + 4));
+    slot += 2;
+
+    // jumps and upper immediates
+    b.emit(rv_jal(RA, 8));
+    b.emit(rv_addi(RA, ZERO, 0));
+    b.emit(rv_sw(RA, S11, 4 * slot));
+    b.emit(rv_auipc(T3, 5));
+    b.emit(rv_sw(T3, S11, 4 * slot + 4));
+    b.emit(rv_auipc(T1, 0));
+    b.emit(rv_jalr(RA, T1, 16));
+    b.emit(rv_addi(T3, ZERO, 9));
+    b.emit(rv_sw(T3, S11, 4 * slot + 8));
+    b.emit(rv_sw(RA, S11, 4 * slot + 12));
+    b.emit(rv_lui(T3, 'hABCDE));
+    b.emit(rv_sw(T3, S11, 4 * slot + 16));
+    slot += 5;
+
+    // system instructions do nothing, writes to x0 are lost
+    b.li(T3, 32'h1234_5678);
+    b.li(T1, 32'h0000_0088);
+    b.emit(rv_fence());
+    b.emit(rv_ecall());
+    b.emit(rv_ebreak());
+    b.emit(rv_csr(1, T3, 'h300, T1));
+    b.emit(rv_csr(2, T3, 'h305, T1));
+    b.emit(rv_csr(5, T3, 'hF14, 3));
+    b.emit(rv_sw(T3, S11, 4 * slot));
+    b.emit(rv_addi(ZERO, ZERO, 5));
+    b.emit(rv_sw(ZERO, S11, 4 * slot + 4));
+    slot += 2;
+
+    // control registers read back
+    for (int k = 0; k < 10; k++) begin
+      int offsets [10];
+      offsets = '{REG_RING_MARGIN, REG_AG0_PTR, REG_AG0_STEP + 8, REG_AG1_PTR, REG_AG1_STEP + 4, REG_WR0, REG_WR1 + 12, REG_PIX_ADDR, REG_OUT_ADDR, REG_OUT_MB};
+      if (k > 0) begin
+        state = state * 1103515245 + 12345;
+        b.set_reg(offsets[k], state[31:16] & ((k == 7) ? 'h81FF : 'hFFFF));
+      end
+      b.emit(rv_lw(T3, A0, offsets[k]));
+      b.emit(rv_sw(T3, S11, 4 * slot));
+      slot++;
+    end
+    b.emit(rv_lw(T3, A0, REG_STATUS));
+    b.emit(rv_sw(T3, S11, 4 * slot));
+    b.emit(rv_lw(T3, A0, REG_PIX_COUNT));
+    b.emit(rv_sw(T3, S11, 4 * slot + 4));
+    b.raise_irq();
+    b.finish();
+    b.resolve();
+  endfunction
+
 endpackage

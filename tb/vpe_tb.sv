@@ -145,13 +145,19 @@ module vpe_tb;
       $display("ERROR %0t: %s", $time, text);
   endfunction
 
-  // port rules that hold in every test
+  // port rules that hold in every test; the reset is taken from the falling
+  // edge so that an assertion right at a rising edge is not judged early
+  bit core_reset_low;
+
+  always @(negedge clk_core)
+    core_reset_low <= !rst_core_n;
+
   always @(posedge clk_core) begin
     if (checks_on) begin
       if (scan_out !== 8'd0)
         fail($sformatf("scan_out is %h", scan_out));
-      if (!rst_core_n && (pix_ready !== 1'b0 || res_valid !== 1'b0))
-        fail("pix_ready or res_valid high during core reset");
+      if (core_reset_low && !rst_core_n && (pix_ready !== 1'b0 || res_valid !== 1'b0))
+        fail($sformatf("pix_ready %b res_valid %b during core reset", pix_ready, res_valid));
       if (!run_set && (pix_ready !== 1'b0 || res_valid !== 1'b0))
         fail("pix_ready or res_valid moved before RUN was set");
     end
@@ -171,7 +177,7 @@ module vpe_tb;
   always @(negedge rst_core_n) begin
     #0.1;
     if (checks_on && (pix_ready !== 1'b0 || res_valid !== 1'b0))
-      fail("pix_ready or res_valid not low at core reset assertion");
+      fail($sformatf("pix_ready %b res_valid %b at core reset assertion", pix_ready, res_valid));
   end
 
   // watchdog
@@ -572,6 +578,799 @@ module vpe_tb;
       fail("a transfer exceeded the bound");
   endtask
 
+
+  // whole window and current block from random bytes
+  function automatic void random_images(ref logic [63:0] beats [$], input int unsigned state);
+    for (int a = 0; a < 512 + 64; a++) begin
+      logic [63:0] beat;
+      for (int k = 0; k < 8; k++) begin
+        state = state * 1103515245 + 12345;
+        beat[8*k +: 8] = state[23:16];
+      end
+      beats.push_back(beat);
+    end
+  endfunction
+
+  function automatic cop_job load_job();
+    cop_job j;
+    j = new();
+    return j;
+  endfunction
+
+  // firmware prologue: full window and current block through the dma
+  function automatic void images_prologue(fw_builder b);
+    b.bases();
+    b.pixel_load(0, 512);
+    b.pixel_load('h8000, 64);
+  endfunction
+
+  // runs a program built by the caller against the model and checks records and data memory
+  task automatic run_checked(fw_builder b, logic [63:0] beats [$], longint cycles, int first_word, int words);
+    model_start(b, beats);
+    model_finish();
+    u_sink.expected = model.records;
+    u_dma.load(beats);
+    u_dma.poison = 1;
+    u_dma.enable = 1;
+    load_program(b.words);
+    load_microcode(0, 256);
+    set_run(1);
+    wait_irq(cycles, test);
+    check_records_done(20000);
+    check_dmem(first_word, words);
+    clear_irq();
+  endtask
+
+  // lane selector sets for dumps: set s passes lane s
+  function automatic void dump_coefficients(cop_job j);
+    for (int s = 0; s < 4; s++)
+      for (int l = 0; l < 4; l++)
+        j.set(REG_COEF + 16 * s + 4 * l, (s == l) ? 1 : 0);
+  endfunction
+
+  // bank lines 192 to 255 as 512 halfwords into the whole result buffer
+  function automatic cop_job dump_job(int address);
+    cop_job j;
+    op_t f;
+    j = new();
+    j.start = address;
+    j.words = 256;
+    j.kind = KIND_DUMP;
+    dump_coefficients(j);
+    j.set(REG_AG0_PTR, 3072);
+    j.set(REG_AG0_STEP, 8);
+    j.set(REG_WR0 + 0, 0);
+    j.set(REG_WR0 + 4, 1);
+    j.set(REG_WR0 + 12, 2);
+    ucode[address] = loop_word(0, address + 3, address + 6, 128, -1, -1);
+    ucode[address + 1] = nop_word();
+    ucode[address + 2] = ctrl_word(CTRL_DRAIN, 0);
+    for (int k = 0; k < 4; k++) begin
+      f = op_none();
+      f.a_rd = 1;
+      f.a_mode = MODE_SEGMENT;
+      f.a_step = (k == 3) ? 0 : -1;
+      f.alu = ALU_PASS;
+      f.mul = 1;
+      f.cset = k;
+      f.acc_en = 1;
+      f.first = COND_ALWAYS;
+      f.out = COND_ALWAYS;
+      ucode[address + 3 + k] = op_word(f);
+    end
+    ucode[address + 7] = halt_word();
+    return j;
+  endfunction
+
+  task automatic test_isa();
+    fw_builder b;
+    logic [63:0] none [$];
+    b = new();
+    isa_firmware(b, seed);
+    clear_ucode();
+    run_checked(b, none, 60000, 0, 512);
+  endtask
+
+  // one-word loops, nested loops ending on one word, exit steps, jumps,
+  // drains, write-back into the banks read back, operand and lane variety
+  task automatic test_loops();
+    fw_builder b;
+    cop_job jobs [$];
+    cop_job j;
+    logic [63:0] beats [$];
+    op_t f;
+    int a;
+
+    clear_ucode();
+    random_images(beats, seed + 99);
+
+    // one-word loops
+    a = 0;
+    j = new();
+    j.start = a;
+    j.words = 8;
+    j.kind = KIND_DUMP;
+    j.set(REG_AG0_PTR, 100);
+    j.set(REG_AG0_STEP, 8);
+    j.set(REG_AG1_PTR, 3);
+    j.set(REG_AG1_STEP, 1);
+    j.set(REG_WR0 + 0, 0);
+    j.set(REG_WR0 + 4, 1);
+    j.set(REG_WR0 + 12, 0);
+    ucode[a] = loop_word(0, a + 3, a + 3, 5, -1, -1);
+    ucode[a + 1] = nop_word();
+    ucode[a + 2] = ctrl_word(CTRL_NOP, 0);
+    f = op_none();
+    f.a_rd = 1;
+    f.a_mode = MODE_BYTES;
+    f.a_step = 0;
+    f.b_rd = 1;
+    f.b_mode = MODE_BYTES;
+    f.b_step = 0;
+    f.alu = ALU_ABSDIFF;
+    f.acc_en = 1;
+    f.first = COND_LOOP0;
+    f.out = COND_LOOP0;
+    f.sat = 1;
+    ucode[a + 3] = op_word(f);
+    f.first = COND_ALWAYS;
+    f.out = COND_ALWAYS;
+    ucode[a + 4] = op_word(f);
+    ucode[a + 5] = loop_word(1, a + 8, a + 8, 0, -1, -1);
+    ucode[a + 6] = nop_word();
+    ucode[a + 7] = ctrl_word(CTRL_DRAIN, 0);
+    f.out = COND_LOOP1;
+    ucode[a + 8] = op_word(f);
+    ucode[a + 9] = loop_word(0, a + 12, a + 12, 4095, -1, -1);
+    ucode[a + 10] = nop_word();
+    ucode[a + 11] = nop_word();
+    f = op_none();
+    f.a_rd = 1;
+    f.a_mode = MODE_SEGMENT;
+    f.a_step = 0;
+    f.alu = ALU_ADD;
+    f.packed_mode = 1;
+    f.acc_en = 1;
+    f.first = COND_LOOP0;
+    f.out = COND_LOOP0;
+    f.shift = 8;
+    f.sat = 1;
+    ucode[a + 12] = op_word(f);
+    ucode[a + 13] = halt_word();
+    jobs.push_back(j);
+
+    // three loops ending on one word, with exit steps
+    a = 16;
+    j = new();
+    j.start = a;
+    j.words = 64;
+    j.kind = KIND_DUMP;
+    j.set(REG_AG0_PTR, 40);
+    j.set(REG_AG0_STEP + 0, 3);
+    j.set(REG_AG0_STEP + 4, 200);
+    j.set(REG_AG0_STEP + 8, 4000);
+    j.set(REG_AG0_STEP + 12, 17);
+    j.set(REG_AG1_PTR, 5);
+    j.set(REG_AG1_STEP + 0, 1);
+    j.set(REG_AG1_STEP + 4, 9);
+    j.set(REG_AG1_STEP + 8, 120);
+    j.set(REG_AG1_STEP + 12, 2);
+    j.set(REG_WR0 + 0, 0);
+    j.set(REG_WR0 + 4, 1);
+    j.set(REG_WR0 + 8, 2);
+    j.set(REG_WR0 + 12, 2);
+    for (int s = 0; s < 4; s++)
+      for (int l = 0; l < 4; l++)
+        j.set(REG_COEF + 16 * s + 4 * l, ((s * 4 + l) * 2731 - 20000) & 'hFFFF);
+    ucode[a] = loop_word(2, a + 4, a + 6, 2, 2, -1);
+    ucode[a + 1] = loop_word(1, a + 5, a + 6, 3, 1, 1);
+    ucode[a + 2] = loop_word(0, a + 5, a + 6, 2, -1, 2);
+    ucode[a + 3] = nop_word();
+    f = op_none();
+    f.a_rd = 1;
+    f.a_mode = MODE_SEGMENT;
+    f.b_rd = 1;
+    f.b_mode = MODE_SEGMENT;
+    f.b_step = 3;
+    f.alu = ALU_SUB;
+    f.acc_en = 1;
+    f.first = COND_ALWAYS;
+    f.out = COND_ALWAYS;
+    f.wstep = 1;
+    ucode[a + 4] = op_word(f);
+    f.a_mode = MODE_BYTES;
+    f.a_step = 0;
+    f.b_step = -1;
+    f.alu = ALU_ABSDIFF;
+    f.packed_mode = 0;
+    f.mul = 1;
+    f.cset = 2;
+    f.first = COND_LOOP1;
+    f.out = COND_LOOP0;
+    f.sat = 2;
+    f.wstep = 0;
+    ucode[a + 5] = op_word(f);
+    f.a_mode = MODE_SEGMENT;
+    f.a_step = 3;
+    f.b_step = 0;
+    f.alu = ALU_ADD;
+    f.cset = 1;
+    f.first = COND_LOOP0;
+    f.out = COND_LOOP1;
+    f.shift = 3;
+    f.sat = 0;
+    ucode[a + 6] = op_word(f);
+    ucode[a + 7] = halt_word();
+    jobs.push_back(j);
+
+    // jumps, no-operation kinds, a loop with a drain in it
+    a = 32;
+    j = new();
+    j.start = a;
+    j.words = 16;
+    j.kind = KIND_DUMP;
+    j.set(REG_WR0 + 0, 1);
+    j.set(REG_WR0 + 4, 1);
+    j.set(REG_WR0 + 12, 4);
+    f = op_none();
+    f.a_rd = 1;
+    f.a_mode = MODE_BYTES;
+    f.a_step = 0;
+    f.alu = ALU_PASS;
+    f.acc_en = 1;
+    f.first = COND_ALWAYS;
+    f.out = COND_ALWAYS;
+    f.sat = 3;
+    ucode[a] = op_word(f);
+    ucode[a + 1] = ctrl_word(CTRL_JUMP, a + 4);
+    ucode[a + 2] = op_word(f);
+    ucode[a + 3] = halt_word();
+    ucode[a + 4] = op_word(f);
+    ucode[a + 5] = nop_word();
+    ucode[a + 6] = ctrl_word(CTRL_NOP, 0);
+    ucode[a + 7] = loop_word(0, a + 10, a + 11, 3, 1, -1);
+    ucode[a + 8] = nop_word();
+    ucode[a + 9] = nop_word();
+    f.wait_sel = WAIT_DRAIN;
+    ucode[a + 10] = op_word(f);
+    f.wait_sel = WAIT_NONE;
+    f.packed_mode = 1;
+    ucode[a + 11] = op_word(f);
+    ucode[a + 12] = ctrl_word(CTRL_JUMP, a + 14);
+    ucode[a + 13] = op_word(f);
+    ucode[a + 14] = halt_word();
+    jobs.push_back(j);
+
+    // write-back into the banks in every packing, then read back after a drain
+    for (int packing = 0; packing < 3; packing++) begin
+      a = 48 + 16 * packing;
+      j = new();
+      j.start = a;
+      j.words = 32;
+      j.kind = KIND_DUMP;
+      j.set(REG_AG0_PTR, 8 * packing + 1);
+      j.set(REG_AG0_STEP + 0, 5);
+      j.set(REG_AG0_STEP + 4, 3072 + 64 * packing - 8 * packing - 36);
+      j.set(REG_AG0_STEP + 8, 2);
+      j.set(REG_WR1 + 0, (packing == 0) ? 768 + 16 * packing : (packing == 1) ? 2 * (768 + 16 * packing) : 4 * (768 + 16 * packing));
+      j.set(REG_WR1 + 4, 1);
+      j.set(REG_WR1 + 8, 3);
+      j.set(REG_WR1 + 12, 1 | (packing << 1));
+      j.set(REG_WR0 + 0, 0);
+      j.set(REG_WR0 + 4, 1);
+      j.set(REG_WR0 + 12, 0);
+      if (packing == 0)
+        dump_coefficients(j);
+      for (int n = 0; n < 8; n++) begin
+        f = op_none();
+        f.a_rd = 1;
+        f.a_mode = MODE_SEGMENT;
+        f.a_step = (n == 7) ? 1 : 0;
+        f.b_rd = n % 2;
+        f.b_mode = MODE_BYTES;
+        f.alu = n % 4;
+        f.packed_mode = n / 4;
+        f.acc_en = 1;
+        f.first = COND_ALWAYS;
+        f.out = COND_ALWAYS;
+        f.shift = n;
+        f.sat = n % 4;
+        f.wsel = 1;
+        f.wstep = n % 2;
+        ucode[a + n] = op_word(f);
+      end
+      for (int n = 0; n < 6; n++) begin
+        f = op_none();
+        f.a_rd = 1;
+        f.a_mode = (n < 4) ? MODE_SEGMENT : MODE_BYTES;
+        f.a_step = (n % 2) ? 2 : -1;
+        f.alu = ALU_PASS;
+        f.mul = 1;
+        f.cset = n % 4;
+        f.acc_en = 1;
+        f.first = COND_ALWAYS;
+        f.out = COND_ALWAYS;
+        f.wait_sel = (n == 0) ? WAIT_DRAIN : WAIT_NONE;
+        ucode[a + 8 + n] = op_word(f);
+      end
+      ucode[a + 14] = halt_word();
+      jobs.push_back(j);
+    end
+
+    // every operand mode, lane operation, shift and saturation
+    a = 96;
+    j = new();
+    j.start = a;
+    j.words = 64;
+    j.kind = KIND_DUMP;
+    j.set(REG_AG0_PTR, 1234);
+    for (int k = 0; k < 4; k++) begin
+      j.set(REG_AG0_STEP + 4 * k, 37 * k + 1);
+      j.set(REG_AG1_STEP + 4 * k, 5 * k + 1);
+    end
+    j.set(REG_AG1_PTR, 7);
+    j.set(REG_WR0 + 0, 0);
+    j.set(REG_WR0 + 4, 1);
+    j.set(REG_WR0 + 12, 0);
+    for (int s = 0; s < 4; s++)
+      for (int l = 0; l < 4; l++)
+        j.set(REG_COEF + 16 * s + 4 * l, (s == 3) ? ((l % 2) ? 'h7FFF : 'h8000) : (((s + 1) * (l + 3) * 977) & 'hFFFF));
+    for (int n = 0; n < 64; n++) begin
+      f = op_none();
+      f.a_rd = (n % 7) != 6;
+      f.a_mode = n % 4;
+      f.a_step = (n % 5) - 1;
+      f.b_rd = (n % 5) != 4;
+      f.b_mode = (n / 4) % 4;
+      f.b_step = (n % 3) - 1;
+      f.alu = (n / 2) % 4;
+      f.packed_mode = (n / 8) % 2;
+      f.mul = (n / 16) % 2 == 0;
+      f.cset = (n / 3) % 4;
+      f.acc_en = 1;
+      f.first = (n % 4 == 0) ? COND_ALWAYS : COND_NEVER;
+      f.out = COND_ALWAYS;
+      f.shift = n % 16;
+      f.sat = (n / 5) % 4;
+      ucode[a + n] = op_word(f);
+    end
+    ucode[a + 64] = halt_word();
+    jobs.push_back(j);
+
+    jobs.push_back(dump_job(200));
+
+    b = new();
+    images_prologue(b);
+    begin
+      fw_builder body;
+      body = new();
+      job_firmware(body, jobs);
+      foreach (body.words[i])
+        b.emit(body.words[i]);
+      b.resolve();
+    end
+    run_checked(b, beats, 400000, 0, 256);
+  endtask
+
+  // a ring of results longer than the buffer, released by the streamer
+  task automatic test_ring();
+    fw_builder b;
+    logic [63:0] beats [$];
+    op_t f;
+    clear_ucode();
+    random_images(beats, seed + 5);
+    ucode[0] = loop_word(0, 3, 4, 400, -1, -1);
+    ucode[1] = nop_word();
+    ucode[2] = nop_word();
+    f = op_none();
+    f.a_rd = 1;
+    f.a_mode = MODE_SEGMENT;
+    f.a_step = 0;
+    f.alu = ALU_PASS;
+    f.packed_mode = 1;
+    f.acc_en = 1;
+    f.first = COND_ALWAYS;
+    f.out = COND_ALWAYS;
+    f.wait_sel = WAIT_ROOM;
+    ucode[3] = op_word(f);
+    f.wait_sel = WAIT_ROOM_FIRST;
+    f.alu = ALU_ADD;
+    ucode[4] = op_word(f);
+    ucode[5] = halt_word();
+    b = new();
+    images_prologue(b);
+    begin
+      fw_builder body;
+      body = new();
+      ring_firmware(body, 0, 25, 32);
+      for (int i = 3; i < body.words.size(); i++)
+        b.emit(body.words[i]);
+    end
+    b.resolve();
+    u_sink.ready_percent = 30;
+    u_sink.stall_percent = 10;
+    u_sink.stall_min = 100;
+    u_sink.stall_max = 1500;
+    run_checked(b, beats, 600000, 0, 4);
+  endtask
+
+  // random microprograms checked against the model, each followed by a bank dump
+  task automatic test_random();
+    fw_builder b;
+    cop_job jobs [$];
+    logic [63:0] beats [$];
+    int unsigned state;
+
+    clear_ucode();
+    random_images(beats, seed * 31 + 7);
+    state = seed * 2246822519 + 3266489917;
+    for (int n = 0; n < 3; n++) begin
+      int a;
+      int tries;
+      bit good;
+      cop_job j;
+      a = 64 * n;
+      tries = 0;
+      do begin
+        vpe_cop trial;
+        op_t f;
+        int loop_at [3];
+        j = new();
+        j.start = a;
+        j.words = 256;
+        j.kind = KIND_DUMP;
+        for (int k = 0; k < 4; k++) begin
+          state = state * 1103515245 + 12345;
+          j.set(REG_AG0_STEP + 4 * k, state[27:16]);
+          state = state * 1103515245 + 12345;
+          j.set(REG_AG1_STEP + 4 * k, state[22:16]);
+        end
+        state = state * 1103515245 + 12345;
+        j.set(REG_AG0_PTR, state[27:16]);
+        j.set(REG_AG1_PTR, state[22:16]);
+        for (int s = 0; s < 4; s++)
+          for (int l = 0; l < 4; l++) begin
+            state = state * 1103515245 + 12345;
+            j.set(REG_COEF + 16 * s + 4 * l, (state[17:16] == 0) ? state[31:16] : (int'(state[23:16]) - 128) & 'hFFFF);
+          end
+        state = state * 1103515245 + 12345;
+        j.set(REG_WR0 + 0, state[25:16]);
+        j.set(REG_WR0 + 4, 1);
+        j.set(REG_WR0 + 8, state[29:27] + 1);
+        j.set(REG_WR0 + 12, (state[31:30] % 3) << 1);
+        state = state * 1103515245 + 12345;
+        j.set(REG_WR1 + 0, (state[16] ? 1536 : 768) * (state[17] ? 2 : 1) + state[23:18]);
+        j.set(REG_WR1 + 4, 1);
+        j.set(REG_WR1 + 8, 2);
+        j.set(REG_WR1 + 12, 1 | (state[17] << 1));
+
+        for (int i = a; i < a + 64; i++)
+          ucode[i] = nop_word();
+        for (int k = 0; k < 3; k++) begin
+          int start;
+          int last;
+          state = state * 1103515245 + 12345;
+          start = a + 4 + state[20:16];
+          last = start + state[24:21] % 12;
+          state = state * 1103515245 + 12345;
+          ucode[a + k] = loop_word(k, start, last, state[17:16], state[18] ? int'(state[20:19]) : -1, state[21] ? int'(state[23:22]) : -1);
+        end
+        ucode[a + 3] = nop_word();
+        for (int i = a + 4; i < a + 60; i++) begin
+          state = state * 1103515245 + 12345;
+          f = op_none();
+          f.a_rd = state[16];
+          f.a_mode = state[18:17];
+          f.a_step = int'(state[21:19]) - 4;
+          f.b_rd = state[22];
+          f.b_mode = state[24:23];
+          f.b_step = int'(state[27:25]) - 4;
+          f.alu = state[29:28];
+          f.packed_mode = state[30];
+          f.mul = state[31];
+          state = state * 1103515245 + 12345;
+          f.cset = state[17:16];
+          f.acc_en = state[20:18] != 0;
+          f.first = (i == a + 4) ? COND_ALWAYS : state[22:21];
+          f.out = state[24:23];
+          f.shift = state[28:25];
+          f.sat = state[30:29];
+          f.wsel = state[31];
+          state = state * 1103515245 + 12345;
+          f.wstep = state[16];
+          f.wait_sel = (state[21:17] == 0) ? WAIT_DRAIN : WAIT_NONE;
+          if (state[26:22] == 0)
+            ucode[i] = ctrl_word(CTRL_DRAIN, 0);
+          else if (state[26:22] == 1)
+            ucode[i] = nop_word();
+          else
+            ucode[i] = op_word(f);
+        end
+        ucode[a + 60] = halt_word();
+
+        // keep the program only if the model finds it well formed
+        trial = new();
+        foreach (ucode[i])
+          trial.ucode[i] = ucode[i];
+        for (int k = 0; k < 4096; k++) begin
+          trial.win[k] = 0;
+          trial.win_valid[k] = 1;
+        end
+        for (int k = 0; k < 512; k++)
+          trial.cur_valid[k] = 1;
+        foreach (j.offsets[i]) begin
+          vpe_system holder;
+          holder = new();
+          holder.cop = trial;
+          holder.reg_write(j.offsets[i], j.values[i]);
+        end
+        trial.start(a);
+        trial.run_to_halt(20000);
+        good = trial.errors.size() == 0 && trial.res_count < 240 && trial.issued < 5000;
+        tries++;
+      end while (!good && tries < 200);
+      if (!good)
+        fail("no well-formed random microprogram found");
+      jobs.push_back(j);
+    end
+    jobs.push_back(dump_job(200));
+
+    b = new();
+    images_prologue(b);
+    begin
+      fw_builder body;
+      body = new();
+      job_firmware(body, jobs);
+      foreach (body.words[i])
+        b.emit(body.words[i]);
+    end
+    b.resolve();
+    run_checked(b, beats, 600000, 0, 256);
+  endtask
+
+
+  // workload images, program and microcode in place, model run, not started
+  task automatic workload_setup(ref logic [63:0] beats [$]);
+    workload_data d;
+    fw_builder b;
+    d = new();
+    d.build(seed);
+    b = new();
+    workload_firmware(b);
+    clear_ucode();
+    search_microcode(ucode);
+    transform_microcode(ucode);
+    d.window_beats(beats);
+    d.current_beats(beats);
+    d.prediction_beats(beats);
+    model_start(b, beats);
+    model.add_doorbell(32'h0000_0100 + seed);
+    model_finish();
+    load_program(b.words);
+    load_microcode(0, TRANSFORM_START + 88);
+    u_dma.poison = 1;
+  endtask
+
+  task automatic workload_go(logic [63:0] beats [$]);
+    u_sink.expected = model.records;
+    u_dma.restart(beats);
+    u_dma.enable = 1;
+    set_run(1);
+    u_ahb.write_ok(AHB_DOORBELL, 32'h0000_0100 + seed);
+  endtask
+
+  task automatic workload_finish();
+    wait_irq(400000, "the end of the workload");
+    check_records_done(20000);
+    check_dmem('h40, 5);
+    clear_irq();
+  endtask
+
+  // a core reset in the middle of the run; the dma starts its stream again
+  task automatic core_reset_now(logic [63:0] beats [$]);
+    core_reset_pulse(3);
+    u_dma.restart(beats);
+    u_sink.expected = model.records;
+    wait_core_ready();
+    u_ahb.read_expect(AHB_RUN_CTRL, 0);
+    u_ahb.read_expect(AHB_IRQ, 0);
+  endtask
+
+  // a transfer with a reset of one domain at a given delay after its address phase
+  task automatic reset_during_transfer(bit core, int kind, int index, real delay, output bit error, output bit aborted,
+                                       output logic [31:0] rdata);
+    logic [15:0] address;
+    logic [31:0] value;
+    bit write_access;
+    write_access = kind != 1;
+    address = (kind == 0) ? AHB_DMEM + 16'(4 * (200 + index)) : (kind == 1) ? AHB_DMEM + 16'(4 * 300) : AHB_DOORBELL;
+    value = 32'hC0DE_0000 + index;
+    fork
+      u_ahb.transfer(write_access, address, 2, value, rdata, error, aborted);
+      begin
+        @(posedge clk_fabric);
+        while (!u_ahb.in_data_phase)
+          @(posedge clk_fabric);
+        #(delay);
+        if (core) begin
+          rst_core_n = 0;
+          u_sink.cut();
+          repeat (2 + index % 3) @(posedge clk_core);
+          #(core_period * 0.37);
+          rst_core_n = 1;
+          run_set = 0;
+        end else begin
+          @(posedge clk_fabric);
+          #0.5;
+          rst_fabric_n = 0;
+          repeat (1 + index % 3) @(posedge clk_fabric);
+          #0.5;
+          rst_fabric_n = 1;
+        end
+      end
+    join
+  endtask
+
+  task automatic test_core_reset();
+    logic [63:0] beats [$];
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+
+    // every phase of the handshake
+    u_ahb.write_ok(AHB_DMEM + 16'(4 * 300), 32'h3003_0003);
+    for (int k = 0; k < 40; k++) begin
+      int kind;
+      longint released;
+      int error_count;
+      kind = k % 3;
+      u_ahb.write_ok(AHB_DMEM + 16'(4 * (200 + k)), 32'h0);
+      reset_during_transfer(1, kind, k, 3.3 * k, error, aborted, data);
+      released = core_cycle;
+      if (kind == 1 && !error && !aborted && data !== 32'h3003_0003)
+        fail($sformatf("read across a core reset gave %h", data));
+
+      // from the first cycle after the reset: ERROR for a while, then the right answer
+      error_count = 0;
+      do begin
+        u_ahb.read(AHB_ID, data, error);
+        if (error)
+          error_count++;
+        else if (data !== 32'h0001_0004)
+          fail($sformatf("ID read after a core reset gave %h", data));
+      end while (error && error_count < 20);
+      if (error)
+        fail("ERROR long after the core reset ended");
+      if ((core_cycle - released) * core_period > 2 * core_period + 5 * FABRIC_PERIOD + 3 * 13 * FABRIC_PERIOD)
+        fail($sformatf("core side answered %0d cycles after its reset", core_cycle - released));
+      u_ahb.read(AHB_DMEM + 16'(4 * (200 + k)), data, error);
+      if (error || (data !== 0 && !(kind == 0 && data === 32'hC0DE_0000 + k)))
+        fail($sformatf("data-memory word after a write cut by a core reset is %h", data));
+      u_ahb.read(AHB_DOORBELL, data, error);
+      if (error || (data !== 0 && !(kind == 2 && data === 32'hC0DE_0000 + k)))
+        fail($sformatf("DOORBELL after a core reset is %h", data));
+      u_ahb.read_expect(AHB_RUN_CTRL, 0);
+    end
+
+    // in mid-traffic: pixel descriptor half done, search running with a
+    // transfer in flight, record half sent with res_ready low
+    workload_setup(beats);
+    u_dma.gap_percent = 50;
+    workload_go(beats);
+    while (u_dma.accepted < 100)
+      @(posedge clk_core);
+    core_reset_now(beats);
+
+    u_dma.gap_percent = 0;
+    workload_go(beats);
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        u_ahb.read(AHB_RUN_CTRL, data, error);
+        polls++;
+      end while (!data[1] && polls < 2000);
+      if (!data[1])
+        fail("search never seen busy");
+    end
+    reset_during_transfer(1, 1, 5, 40.0, error, aborted, data);
+    u_dma.restart(beats);
+    u_sink.expected = model.records;
+    wait_core_ready();
+
+    workload_go(beats);
+    begin
+      int base;
+      base = u_sink.beats_taken;
+      while (u_sink.beats_taken - base < model.records.size() - 40)
+        @(posedge clk_core);
+    end
+    u_sink.ready_percent = 0;
+    repeat (300) @(posedge clk_core);
+    if (res_valid !== 1'b1)
+      fail("no record waiting with res_ready low");
+    core_reset_now(beats);
+    u_sink.ready_percent = 80;
+
+    workload_go(beats);
+    workload_finish();
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [63:0] beats [$];
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+
+    // every phase of the handshake, then a transfer in the first cycle after
+    u_ahb.write_ok(AHB_DMEM + 16'(4 * 300), 32'h3003_0003);
+    for (int k = 0; k < 40; k++) begin
+      int kind;
+      logic [31:0] previous;
+      kind = k % 3;
+      u_ahb.write_ok(AHB_DMEM + 16'(4 * (200 + k)), 32'h0);
+      u_ahb.read(AHB_DOORBELL, previous, error);
+      reset_during_transfer(0, kind, k, 3.3 * k, error, aborted, data);
+      if (!aborted && kind == 1 && !error && data !== 32'h3003_0003)
+        fail($sformatf("read across a fabric reset gave %h", data));
+      if (k % 2)
+        u_ahb.read_expect(AHB_ID, 32'h0001_0004);
+      else
+        u_ahb.read_expect(AHB_DMEM + 16'(4 * 300), 32'h3003_0003);
+      u_ahb.read(AHB_DMEM + 16'(4 * (200 + k)), data, error);
+      if (error || (data !== 0 && !(kind == 0 && data === 32'hC0DE_0000 + k)))
+        fail($sformatf("data-memory word after a write cut by a fabric reset is %h", data));
+      u_ahb.read(AHB_DOORBELL, data, error);
+      if (error || (data !== previous && !(kind == 2 && data === 32'hC0DE_0000 + k)))
+        fail($sformatf("DOORBELL after a fabric reset is %h", data));
+    end
+
+    // the mailbox and a pending interrupt outlive a fabric reset
+    u_ahb.write_ok(AHB_DOORBELL, 32'h0000_0000);
+    workload_setup(beats);
+    model = null;
+    begin
+      fw_builder b;
+      logic [63:0] none [$];
+      b = new();
+      b.bases();
+      b.emit(rv_sw(ZERO, A0, REG_DOORBELL));
+      b.raise_irq();
+      b.doorbell_wait(S0);
+      b.emit(rv_sw(S0, A2, 'h40));
+      b.raise_irq();
+      b.finish();
+      b.resolve();
+      load_program(b.words);
+      set_run(1);
+      wait_irq(2000, "the first request");
+      fabric_reset_pulse(3);
+      repeat (4) @(posedge clk_fabric);
+      if (ahb_irq !== 1'b1)
+        fail("ahb_irq did not come back after the fabric reset");
+      u_ahb.read_expect(AHB_IRQ, 1);
+      u_ahb.write_ok(AHB_IRQ, 1);
+      u_ahb.write_ok(AHB_DOORBELL, 32'h0000_5555);
+      fabric_reset_pulse(2);
+      u_ahb.read_expect(AHB_DOORBELL, 32'h0000_5555);
+      wait_irq(2000, "the second request");
+      u_ahb.read_expect(AHB_DMEM + 16'h40, 32'h0000_5555);
+      clear_irq();
+      set_run(0);
+    end
+
+    // the core keeps working through fabric resets
+    core_reset_pulse(3);
+    wait_core_ready();
+    workload_setup(beats);
+    workload_go(beats);
+    repeat (5) begin
+      repeat ($urandom_range(9000, 3000)) @(posedge clk_core);
+      fabric_reset_pulse($urandom_range(5, 1));
+    end
+    workload_finish();
+  endtask
+
   initial begin
     errors = 0;
     checks_on = 0;
@@ -589,6 +1388,12 @@ module vpe_tb;
       "workload": test_workload(0);
       "backpressure": test_workload(1);
       "boot": test_boot();
+      "isa": test_isa();
+      "loops": test_loops();
+      "ring": test_ring();
+      "random": test_random();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
     errors += u_ahb.errors + u_dma.errors + u_sink.errors;

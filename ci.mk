@@ -61,8 +61,9 @@ ci-function:
 		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function,^SIGNOFF)
 
 # synthesis through global placement, with scan swap and stitch
+# the layout flow's makefile writes some files as side effects of others, so it runs one job at a time
 ci-place:
-	$(call ci_step,place,$(MAKE) --no-print-directory place BUILD=$(CI_BUILD) LEAVE_OUT= \
+	$(call ci_step,place,$(MAKE) -j 1 --no-print-directory place BUILD=$(CI_BUILD) LEAVE_OUT= \
 		NUM_CORES=$(CI_FLOW_CORES) CPUS=$(CI_FLOW_CPUS))
 
 # placed DEF and netlist, and a copy of the netlist without the scan outputs for the equivalence check
@@ -109,5 +110,5 @@ ci-early: ci-export
 
 # floorplan and scan targets on the floorplan and placed databases
 ci-floorplan: ci-place
-	$(call ci_step,floorplan,$(CI_ON_FLOW_CPUS) $(MAKE) --no-print-directory -f tests/checks.mk floorplan-check \
+	$(call ci_step,floorplan,$(CI_ON_FLOW_CPUS) $(MAKE) -j 1 --no-print-directory -f tests/checks.mk floorplan-check \
 		REPO=$(REPO) RESULTS=$(CI_RESULTS),^ok\|^FAIL\|floorplan check)

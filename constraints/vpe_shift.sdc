@@ -34,6 +34,19 @@ set_max_delay $shift_period -to $shift_outputs
 # no hold check to outputs that the tester does not sample in shift
 set_false_path -hold -to $shift_outputs
 
+# clock domain crossings
+# every flop takes its scan input in shift, so the functional paths between the domains carry no data.
+# They are bounded to one shift period from the fabric flip-flops alone, which leaves the scan step out
+# of the lockup latch into the core segment timed for setup and hold
+set fabric_flops [all_registers -edge_triggered -clock clk_fabric]
+set_max_delay $shift_period -ignore_clock_latency -from $fabric_flops -to [get_clocks clk_core]
+# no hold check on functional fabric to core paths, whose data no flop takes in shift
+set_false_path -hold -from $fabric_flops -to [get_clocks clk_core]
+# core to fabric carries no scan step and is bounded the same way
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# no hold check on functional core to fabric paths, whose data no flop takes in shift
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
 # core reset
 # test mode bypasses the reset synchronizer and the tester changes rst_core_n outside the shift,
 # so its arrival is bounded to one shift period

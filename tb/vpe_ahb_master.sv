@@ -227,7 +227,7 @@ module vpe_ahb_master (
       end
       if (i < n) begin
         in_data_phase = 1;
-        ahb_hwdata <= values[i];
+        ahb_hwdata <= #1 values[i];
         if (i + 1 < n) begin
           ahb_haddr <= addresses[i + 1];
         end else begin

@@ -18,6 +18,8 @@ module vpe_pix_dma (
   bit holding;
   int idle_cycles;
   longint ready_cycles;
+  int waiting;
+  int longest_wait;
 
   initial begin
     accepted = 0;
@@ -29,6 +31,8 @@ module vpe_pix_dma (
     holding = 0;
     idle_cycles = 0;
     ready_cycles = 0;
+    waiting = 0;
+    longest_wait = 0;
     pix_valid = 0;
     pix_data = 0;
   end
@@ -54,6 +58,13 @@ module vpe_pix_dma (
       ready_cycles <= ready_cycles + 1;
     if (pix_ready !== 1'b0 && pix_ready !== 1'b1)
       fail("pix_ready unknown");
+    if (holding && pix_ready !== 1'b1) begin
+      waiting++;
+      if (waiting > longest_wait)
+        longest_wait = waiting;
+    end else begin
+      waiting = 0;
+    end
     if (pix_valid && pix_ready === 1'b1) begin
       if (!holding)
         fail("beat accepted beyond the descriptors");

@@ -427,7 +427,7 @@ package vpe_programs_pkg;
 
   // firmware of the sustained workload: search, motion-vector record,
   // transform, coefficient record
-  function automatic void workload_firmware(fw_builder b);
+  function automatic void workload_firmware(fw_builder b, bit overlap = 0);
     b.bases();
     b.doorbell_wait(S0);
     b.emit(rv_sw(S0, A0, REG_OUT_MB));
@@ -461,6 +461,13 @@ package vpe_programs_pkg;
     b.marker(KIND_SEARCH_START);
     b.wait_count(16);
     b.release_words(16);
+
+    // spare current-block words filled while the search reads that memory
+    // every cycle, so the beats wait for the whole search
+    if (overlap) begin
+      b.set_reg(REG_PIX_ADDR, 'h8000 | 48);
+      b.set_reg(REG_PIX_COUNT, 16);
+    end
 
     // s1 ring word, s2 words done, s3 best cost, s4 best candidate, s5 candidate
     b.li(S1, 16);

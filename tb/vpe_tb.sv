@@ -226,6 +226,8 @@ module vpe_tb;
     repeat (4) @(posedge clk_fabric);
     checks_on = 1;
     u_ahb.enable_checks = 1;
+    u_dma.poison = 1;
+    u_dma.enable = 1;
     #0.5;
     rst_fabric_n = 1;
     #(core_period * 0.7);
@@ -370,12 +372,15 @@ module vpe_tb;
     d = new();
     d.build(seed);
     b = new();
-    workload_firmware(b);
+    workload_firmware(b, pressure);
     clear_ucode();
     search_microcode(ucode);
     transform_microcode(ucode);
     d.window_beats(beats);
     d.current_beats(beats);
+    if (pressure)
+      for (int i = 0; i < 16; i++)
+        beats.push_back({32'hFACE_0000 + i, 32'h1234_5678 * i});
     d.prediction_beats(beats);
     model_start(b, beats);
     model.add_doorbell(32'h0000_0100 + seed);
@@ -406,6 +411,8 @@ module vpe_tb;
     check_records_done(20000);
     check_dmem('h40, 5);
     clear_irq();
+    if (pressure && u_dma.longest_wait < 20000)
+      fail($sformatf("pixel beats waited at most %0d cycles behind the search", u_dma.longest_wait));
 
     // Each mark leaves a fixed time after a load that waited behind a burst of
     // result writes, so the differences below count issue cycles exactly: the
@@ -1397,8 +1404,8 @@ module vpe_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
     errors += u_ahb.errors + u_dma.errors + u_sink.errors;
-    $display("ahb transfers %0d, longest %0d fabric cycles, pixel beats %0d, result beats %0d",
-             u_ahb.transfers, u_ahb.longest, u_dma.accepted, u_sink.beats_taken);
+    $display("ahb transfers %0d, longest %0d fabric cycles, pixel beats %0d, result beats %0d, %0d core cycles",
+             u_ahb.transfers, u_ahb.longest, u_dma.accepted, u_sink.beats_taken, core_cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else

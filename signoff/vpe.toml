@@ -31,3 +31,52 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the fabric-domain scan segment and the core-domain flops"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are handled alike, as are IDLE and BUSY, so only htrans[1] is read"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "core reset port, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2"]
+reason = "the synchronized core reset clears the fabric side's handshake synchronizers, which hold 0 while it is released"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_bridge.u_request.stage1", "u_bridge.u_request.stage2", "u_bridge.u_fabric_ready.stage1", "u_bridge.u_fabric_ready.stage2"]
+reason = "the fabric reset clears the core side's synchronizers of the request and of the fabric's reset state"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fabric_n"]
+reason = "bus reset, released synchronously to clk_fabric by the fabric and used without a synchronizer; its recovery and removal are timed against clk_fabric"
+
+# handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_regs.irq_request"]
+reason = "four-phase request and acknowledge levels of the bridge, and the interrupt request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_addr", "u_bridge.hold_write", "u_bridge.hold_wdata", "u_bridge.hold_mask"]
+reason = "holding registers loaded at launch and stable while the request is high; the core side uses them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_rdata", "u_bridge.hold_error"]
+reason = "holding registers loaded with the answer before the acknowledge rises; the fabric side reads them only after its synchronized acknowledge"

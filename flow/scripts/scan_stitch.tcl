@@ -209,6 +209,18 @@ foreach cell [list $latch $tie] {
 }
 
 # stitch
+# port buffers are kept with set_dont_touch, since timing repair removes buffers put in by hand
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+
+# a port buffer's place: the pin, moved into the core
+proc port_site {bterm} {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+}
+
 set chain_file [expr {[info exists ::env(RESULTS_DIR)] ? "$::env(RESULTS_DIR)/scan_chains.txt" : "scan_chains.txt"}]
 set listing [open $chain_file w]
 set lengths {}
@@ -234,10 +246,10 @@ for {set i 0} {$i < $chain_count} {incr i} {
   }
   lappend lengths $index
 
-  # scan_out is tied low in the RTL: cut the tie where it reaches this
-  # port's own buffers and feed the last flop in its place
-  set load [$block findBTerm "scan_out\[$i\]"]
-  set net [$load getNet]
+  # scan_out is tied low in the RTL: the tie and the buffers after it are taken off the port,
+  # which a buffer of its own then drives from the last flop
+  set port [$block findBTerm "scan_out\[$i\]"]
+  set net [$port getNet]
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -256,17 +268,45 @@ for {set i 0} {$i < $chain_count} {incr i} {
     if {[llength $inputs] != 1} {
       error "scan stitch: scan_out\[$i\] is driven by logic, not by a tie"
     }
-    set load [lindex $inputs 0]
-    set net [$load getNet]
+    set upstream [[lindex $inputs 0] getNet]
+    odb::dbInst_destroy $cell
+    if {$net ne [$port getNet]} {
+      odb::dbNet_destroy $net
+    }
+    set net $upstream
   }
-  $load disconnect
-  $load connect $previous
+  if {$net eq [$port getNet]} {
+    $port disconnect
+    $port connect [odb::dbNet_create $block "scan_out_$i"]
+  }
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $net
   }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_${i}_buffer"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect [$port getNet]
+  $buffer setLocation {*}[port_site $port]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$buffer getName]]
 }
 close $listing
+
+# input buffers on the scan ports, which the flow's port buffering passed over because
+# scan_in was unread and scan_en and scan_mode are held by case analysis
+set scan_inputs {scan_en scan_mode}
+for {set i 0} {$i < $chain_count} {incr i} {
+  lappend scan_inputs "scan_in\[$i\]"
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach name $scan_inputs {
+  set port [$block findBTerm $name]
+  set location [lmap value [port_site $port] {expr {double($value) / $dbu}}]
+  set buffer [insert_buffer -buffer_cell [$port_buffer getName] -net [get_nets [[$port getNet] getName]] \
+    -location $location -buffer_name "[string map {[ _ ] {}} $name]_buffer" \
+    -net_name "[string map {[ _ ] {}} $name]_buffered"]
+  set_dont_touch $buffer
+}
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]

@@ -25,11 +25,15 @@ module vpe_ahb_master (
   bit abort_request;
   longint cycle;
 
-  // a single slave on the bus, so HREADY follows HREADYOUT
-  assign ahb_hready = ahb_hreadyout;
+  // a single slave on the bus, so HREADY follows HREADYOUT, except while
+  // another slave is made to hold the bus
+  bit other_slave_waits;
+
+  assign ahb_hready = other_slave_waits ? 1'b0 : ahb_hreadyout;
 
   initial begin
     errors = 0;
+    other_slave_waits = 0;
     enable_checks = 0;
     transfers = 0;
     error_responses = 0;
@@ -139,6 +143,31 @@ module vpe_ahb_master (
     if (error)
       error_responses++;
     in_data_phase = 0;
+  endtask
+
+  // IDLE and BUSY with the slave selected, and a NONSEQ that the slave must
+  // ignore because HREADY is low
+  task automatic idle_and_busy(input logic [15:0] address);
+    ahb_hsel <= 1;
+    ahb_haddr <= address;
+    ahb_hwrite <= 1;
+    ahb_hsize <= 3'd2;
+    ahb_htrans <= 2'b00;
+    @(posedge clk);
+    ahb_htrans <= 2'b01;
+    @(posedge clk);
+    ahb_htrans <= 2'b10;
+    ahb_hwdata <= 32'hBAD0_BAD0;
+    other_slave_waits = 1;
+    @(posedge clk);
+    @(posedge clk);
+    ahb_htrans <= 2'b00;
+    ahb_hsel <= 0;
+    @(posedge clk);
+    other_slave_waits = 0;
+    @(posedge clk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail("slave answered IDLE, BUSY or a transfer with HREADY low");
   endtask
 
   task automatic idle();

@@ -475,6 +475,21 @@ module vpe_tb;
     u_ahb.write_ok(AHB_UCODE + 16'h7FC, 32'h0000_1111);
     u_ahb.read_expect(AHB_UCODE + 16'h7F8, 32'h0102_0304);
 
+    // IDLE, BUSY and HREADY low leave the memories alone
+    u_ahb.idle_and_busy(AHB_DMEM + 16'h7FC);
+    u_ahb.read_expect(AHB_DMEM + 16'h7FC, 32'h4242_EEDF);
+
+    // sizes the document leaves open: any answer, within the bound
+    begin
+      logic [31:0] unused;
+      bit aborted;
+      u_ahb.transfer(1, AHB_DMEM + 16'h7F8, 3, 32'h1111_2222, unused, error, aborted);
+      u_ahb.transfer(1, AHB_RUN_CTRL, 0, 32'h0000_0000, unused, error, aborted);
+      u_ahb.transfer(0, AHB_ID, 1, 32'h0, unused, error, aborted);
+      u_ahb.read_expect(AHB_ID, 32'h0001_0004);
+      u_ahb.read_expect(AHB_RUN_CTRL, 0);
+    end
+
     // mailbox registers
     u_ahb.write_ok(AHB_DOORBELL, 32'h8765_4321);
     u_ahb.read_expect(AHB_DOORBELL, 32'h8765_4321);

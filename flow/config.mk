@@ -49,13 +49,18 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding_hook.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding_hook.tcl
+# the sign-off extracts the slow corner with 12% more capacitance than the flow's nominal rules,
+# so slew and capacitance are repaired to 80% of their limits
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# setup is repaired to 0.3 ns for the same reason, which a path with a long wire needs
+export SETUP_SLACK_MARGIN = 0.3
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl

@@ -10,6 +10,6 @@ rtl/vpe_shlim.sv
 rtl/vpe_reswr.sv
 rtl/vpe_clock_gate.sv
 rtl/vpe_cop.sv
-tests/cop/sg13g2_slgcp_1.sv
+tests/models/sg13g2_slgcp_1.sv
 +incdir+tests/cop
 tests/cop/vpe_cop_tb.sv

@@ -6,5 +6,5 @@ rtl/vpe_cpu_alu.sv
 rtl/vpe_cpu_mul.sv
 rtl/vpe_cpu_div.sv
 rtl/vpe_clock_gate.sv
-tests/cpu/sg13g2_slgcp_1.sv
+tests/models/sg13g2_slgcp_1.sv
 tests/cpu/vpe_cpu_tb.sv

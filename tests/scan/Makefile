@@ -12,12 +12,12 @@ SRAM_MODELS ?= $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM
 
 .PHONY: run bad
 run: $(OUT)/cells.v $(OUT)/good/chains.svh
-	cd $(OUT)/good && $(call scan_sim,-I. $(CURDIR)/scan_tb.sv $(NETLIST) $(OUT)/cells.v $(CURDIR)/sg13g2_slgcp_1.v \
+	cd $(OUT)/good && $(call scan_sim,-I. $(CURDIR)/scan_tb.sv $(NETLIST) $(OUT)/cells.v $(REPO)/tests/models/sg13g2_slgcp_1.sv \
 		$(addprefix -v ,$(SRAM_MODELS)),DUT=$(TOP))
 
 # chain 3 claimed one flop longer than stitched: the simulation must fail
 bad: $(OUT)/cells.v $(OUT)/bad/chains.svh
-	cd $(OUT)/bad && ! $(call scan_sim,-I. $(CURDIR)/scan_tb.sv $(NETLIST) $(OUT)/cells.v $(CURDIR)/sg13g2_slgcp_1.v \
+	cd $(OUT)/bad && ! $(call scan_sim,-I. $(CURDIR)/scan_tb.sv $(NETLIST) $(OUT)/cells.v $(REPO)/tests/models/sg13g2_slgcp_1.sv \
 		$(addprefix -v ,$(SRAM_MODELS)),DUT=$(TOP))
 
 $(OUT)/cells.v: $(CELL_LIB)

@@ -41,7 +41,8 @@ module vpe_xcheck_tb;
     always @(posedge clk_fabric) begin
         if (checking && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp) || $isunknown(ahb_irq))) begin
             unknown_count++;
-            $display("XCHECK unknown fabric output at %0t: hreadyout=%b hresp=%b irq=%b",
+            if (unknown_count <= 10)
+                $display("XCHECK unknown fabric output at %0t: hreadyout=%b hresp=%b irq=%b",
                      $time, ahb_hreadyout, ahb_hresp, ahb_irq);
         end
     end
@@ -50,7 +51,8 @@ module vpe_xcheck_tb;
     always @(posedge clk_core) begin
         if (checking && ($isunknown(pix_ready) || $isunknown(res_valid) || $isunknown(res_last) || $isunknown(scan_out))) begin
             unknown_count++;
-            $display("XCHECK unknown core output at %0t: pix_ready=%b res_valid=%b res_last=%b scan_out=%b",
+            if (unknown_count <= 10)
+                $display("XCHECK unknown core output at %0t: pix_ready=%b res_valid=%b res_last=%b scan_out=%b",
                      $time, pix_ready, res_valid, res_last, scan_out);
         end
     end
@@ -66,16 +68,31 @@ module vpe_xcheck_tb;
         ahb_htrans <= 2'b00;
         ahb_hwrite <= 1'b0;
         ahb_hwdata <= data;
-        do @(posedge clk_fabric); while (ahb_hreadyout !== 1'b1);
+        for (int wait_cycles = 0; wait_cycles < 100 && ahb_hreadyout !== 1'b1; wait_cycles++)
+            @(posedge clk_fabric);
     endtask
 
+    // watchdog
     initial begin
+        #100us;
+        $error("XCHECK FAIL: watchdog");
+        $finish;
+    end
+
+    initial begin
+        // the bad case leaves both resets released from the start
+        if ($test$plusargs("bad")) begin
+            rst_fabric_n = 1'b1;
+            rst_core_n = 1'b1;
+        end
         repeat (3) @(posedge clk_core);
         rst_fabric_n = 1'b1;
         repeat (2) @(posedge clk_core);
         rst_core_n = 1'b1;
         repeat (4) @(posedge clk_fabric);
         checking = 1'b1;
+
+        // the bad case: an unknown select must show up as an unknown response
 
         // a halted core, then a run of an empty program memory word
         repeat (50) @(posedge clk_core);
@@ -86,7 +103,7 @@ module vpe_xcheck_tb;
         if (unknown_count == 0)
             $display("XCHECK PASS");
         else
-            $display("XCHECK FAIL: %0d unknown samples", unknown_count);
+            $error("XCHECK FAIL: %0d unknown samples", unknown_count);
         $finish;
     end
 

@@ -1,10 +1,14 @@
 include = "signoff/vpe.limits.toml"
 design = "design.json"
 
+# the layout: the flow's final step, or the timing ECO's when one was needed
+[vars]
+layout = "base"
+
 [files]
 synth = "build/vpe/results/ihp-sg13g2/vpe/base/1_2_yosys.v"
-def = "build/vpe/results/ihp-sg13g2/vpe/base/6_final.def"
-gds = "build/vpe/results/ihp-sg13g2/vpe/base/6_final.gds"
+def = "build/vpe/results/ihp-sg13g2/vpe/$layout/6_final.def"
+gds = "build/vpe/results/ihp-sg13g2/vpe/$layout/6_final.gds"
 
 [[mode]]
 name = "func"

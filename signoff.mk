@@ -1,0 +1,43 @@
+# make signoff: the layout from the checkout, the timing ECO where it is needed, the sign-off command
+# and the project's own checks; every step runs, and the target fails if any did
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_CORES ?= 8
+OWN_CHECKS = rules floorplan-check rules-bad floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad
+
+# the ECO's database, where it wrote one, is the layout that sign-off reads
+signoff_layout = $(if $(wildcard $(ECO_RESULTS)/6_final.def),$(ECO_VARIANT),$(FLOW_VARIANT))
+signoff_results = $(WORK)/results/$(PLATFORM)/$(DESIGN)/$(signoff_layout)
+
+.PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
+
+signoff: views
+	$(MAKE) eco
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	cd $(REPO) && signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) -D layout=$(signoff_layout) --out $(SIGNOFF_OUT) \
+		2>&1 | tee $(BUILD)/signoff_$(DESIGN).log; \
+	tail -n 1 $(BUILD)/signoff_$(DESIGN).log | grep -q "^SIGNOFF PASS"
+
+own-checks: $(OWN_CHECKS)
+
+rules rules-bad:
+	$(MAKE) -f tests/checks.mk ROUTED_DB=$(signoff_results)/6_final.odb $@
+
+floorplan-check floorplan-bad:
+	$(MAKE) -f tests/checks.mk RESULTS=$(RESULTS) $@
+
+scan-sim:
+	$(MAKE) -C tests/scan RESULTS=$(signoff_results) run
+
+scan-sim-bad:
+	$(MAKE) -C tests/scan RESULTS=$(signoff_results) bad
+
+xcheck:
+	$(MAKE) -C tests/xcheck run
+
+xcheck-bad:
+	$(MAKE) -C tests/xcheck bad

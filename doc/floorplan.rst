@@ -172,6 +172,12 @@ Pins
      - Metal2
      - from 30 um east of the clock pins, 1.92 um (four tracks) apart
 
+Every signal port meets a buffer at its pin. The flow buffers the functional
+ports before global placement. The scan ports are buffered when the chains are
+stitched, because before the stitch ``scan_in`` is unread and ``scan_en`` and
+``scan_mode`` are held by case analysis. These buffers are marked dont-touch,
+since timing repair removes buffers that it did not insert itself.
+
 Signals route on Metal2 to Metal5. The global router keeps 65% of Metal2, 50%
 of Metal3 and 15% of Metal4 and Metal5 in reserve, since a crowded Metal2 slows
 the detailed router.

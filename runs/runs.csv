@@ -2,3 +2,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,area_um2
 full-flow-scan,7e4eeb7,2026-12-19,final,0.201,0.000,0.084,0,0,51.8,38650,597217,default make with scan swap and stitch and shared tie cells; wns at slow and hold at fast by the flow's extraction; util at the start; cells and area are standard cells without fill
 eco-force,7e4eeb7,2026-12-19,eco final,0.201,0.000,0.123,0,0,51.8,39421,602853,ECO_FORCE=1 round on full-flow-scan with nothing to fix; 771 hold buffers pad 27 ends to the 0.1 ns margin; detailed route clean
 signoff-full1,518565b,2026-12-19,signoff,0.177,0.000,-2.169,0,0,51.8,38650,597217,whole sign-off run; hold is shift mode (func hold 0.071 at fast); drc and lvs clean; see signoff-full1.rst
+scan-ports-shift-hold,518565b,2026-12-20,final,0.106,0.000,0.049,0,0,51.8,39230,599735,sign-off figures (setup at slow and hold at fast in func); scan ports buffered at the stitch; shift crossings bounded; slew and capacitance repaired to 80% of the limits and setup to 0.3 ns; drc is the router's count

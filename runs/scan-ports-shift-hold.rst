@@ -104,19 +104,19 @@ Slack is the sign-off's, with its own extraction at each corner.
      - +0.387 / +0.117 ns
      - +0.310 / +0.104 ns
    * - hold, func, fast
-     - +0.136 ns
+     - +0.071 ns
      - +0.065 ns
      - +0.049 ns
      - +0.063 ns
      - +0.082 ns
    * - setup, func, slow
-     - +1.371 ns
+     - +0.177 ns
      - -0.472 ns
      - +0.106 ns
      - +0.205 ns
      - +0.225 ns
    * - setup, shift, slow
-     - +18.4 ns
+     - +18.37 ns
      - +18.34 ns
      - +18.39 ns
      - +18.39 ns

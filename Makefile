@@ -120,3 +120,4 @@ picture: def
 		LAYOUT_PNG=$(REPORTS)/$(STAGE).png QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit flow/scripts/picture.tcl > $(LOGS)/$(STAGE)_picture.log 2>&1
 
 include ci.mk
+include signoff.mk

@@ -308,6 +308,9 @@ foreach name $scan_inputs {
   set_dont_touch $buffer
 }
 
+# supplies of the lockup latch, its tie cell and the port buffers
+global_connect
+
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 puts "scan stitch: $total flip-flops, $fabric_total on clk_fabric, chains $lengths"

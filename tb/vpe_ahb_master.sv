@@ -16,6 +16,11 @@ module vpe_ahb_master (
 
   localparam int BOUND = 40;
 
+  // Outputs change this long after the rising edge. Verilator runs the
+  // nonblocking assignments of a task as blocking ones, so a change right at
+  // the edge would race the slave's registers.
+  localparam real SKEW = 1.0;
+
   int errors;
   bit enable_checks;
   int transfers;
@@ -82,23 +87,27 @@ module vpe_ahb_master (
       aborted = 1;
       return;
     end
-    ahb_hsel <= 1;
-    ahb_haddr <= address;
-    ahb_htrans <= 2'b10;
-    ahb_hwrite <= write;
-    ahb_hsize <= 3'(size);
+    if (clk === 1'b1)
+      #(SKEW);
+    ahb_hsel = 1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = 3'(size);
     do
       @(posedge clk);
     while (rst_n && ahb_hreadyout !== 1'b1);
     if (!rst_n) begin
       aborted = 1;
+      #(SKEW);
       idle();
       return;
     end
     in_data_phase = 1;
-    ahb_hsel <= 0;
-    ahb_htrans <= 2'b00;
-    ahb_hwdata <= write ? wdata : 32'hxxxx_xxxx;
+    #(SKEW);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? wdata : 32'hxxxx_xxxx;
     wait_cycles = 0;
     first_error_cycle = 1;
     forever begin
@@ -107,6 +116,7 @@ module vpe_ahb_master (
       if (!rst_n || abort_request) begin
         aborted = 1;
         in_data_phase = 0;
+        #(SKEW);
         idle();
         return;
       end
@@ -128,6 +138,7 @@ module vpe_ahb_master (
         fail($sformatf("transfer to %04h hangs", address));
         aborted = 1;
         in_data_phase = 0;
+        #(SKEW);
         idle();
         return;
       end
@@ -148,22 +159,28 @@ module vpe_ahb_master (
   // IDLE and BUSY with the slave selected, and a NONSEQ that the slave must
   // ignore because HREADY is low
   task automatic idle_and_busy(input logic [15:0] address);
-    ahb_hsel <= 1;
-    ahb_haddr <= address;
-    ahb_hwrite <= 1;
-    ahb_hsize <= 3'd2;
-    ahb_htrans <= 2'b00;
     @(posedge clk);
-    ahb_htrans <= 2'b01;
+    #(SKEW);
+    ahb_hsel = 1;
+    ahb_haddr = address;
+    ahb_hwrite = 1;
+    ahb_hsize = 3'd2;
+    ahb_htrans = 2'b00;
     @(posedge clk);
-    ahb_htrans <= 2'b10;
-    ahb_hwdata <= 32'hBAD0_BAD0;
+    #(SKEW);
+    ahb_htrans = 2'b01;
+    @(posedge clk);
+    #(SKEW);
+    ahb_htrans = 2'b10;
+    ahb_hwdata = 32'hBAD0_BAD0;
     other_slave_waits = 1;
     @(posedge clk);
     @(posedge clk);
-    ahb_htrans <= 2'b00;
-    ahb_hsel <= 0;
+    #(SKEW);
+    ahb_htrans = 2'b00;
+    ahb_hsel = 0;
     @(posedge clk);
+    #(SKEW);
     other_slave_waits = 0;
     @(posedge clk);
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
@@ -171,9 +188,9 @@ module vpe_ahb_master (
   endtask
 
   task automatic idle();
-    ahb_hsel <= 0;
-    ahb_htrans <= 2'b00;
-    ahb_hwrite <= 0;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
   endtask
 
   task automatic write(input logic [15:0] address, input logic [31:0] data, output bit error);
@@ -225,11 +242,13 @@ module vpe_ahb_master (
     n = addresses.size();
     if (n == 0)
       return;
-    ahb_hsel <= 1;
-    ahb_haddr <= addresses[0];
-    ahb_htrans <= 2'b10;
-    ahb_hwrite <= 1;
-    ahb_hsize <= 3'(size);
+    if (clk === 1'b1)
+      #(SKEW);
+    ahb_hsel = 1;
+    ahb_haddr = addresses[0];
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1;
+    ahb_hsize = 3'(size);
     for (int i = 0; i <= n; i++) begin
       wait_cycles = 0;
       do begin
@@ -237,6 +256,7 @@ module vpe_ahb_master (
         wait_cycles++;
         if (!rst_n) begin
           in_data_phase = 0;
+          #(SKEW);
           idle();
           return;
         end
@@ -245,6 +265,7 @@ module vpe_ahb_master (
         if (wait_cycles > BOUND + 4) begin
           fail("pipelined write hangs");
           in_data_phase = 0;
+          #(SKEW);
           idle();
           return;
         end
@@ -256,16 +277,18 @@ module vpe_ahb_master (
       end
       if (i < n) begin
         in_data_phase = 1;
-        ahb_hwdata <= #1 values[i];
+        #(SKEW);
+        ahb_hwdata = values[i];
         if (i + 1 < n) begin
-          ahb_haddr <= addresses[i + 1];
+          ahb_haddr = addresses[i + 1];
         end else begin
-          ahb_hsel <= 0;
-          ahb_htrans <= 2'b00;
+          ahb_hsel = 0;
+          ahb_htrans = 2'b00;
         end
       end
     end
     in_data_phase = 0;
+    #(SKEW);
     idle();
   endtask
 

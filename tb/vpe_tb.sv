@@ -236,7 +236,7 @@ module vpe_tb;
   endtask
 
   // loading over the bus
-  task automatic load_program(word_t words [$], bit pipelined = 0);
+  task automatic load_program(word_t words [$], bit pipelined = 1);
     logic [15:0] addresses [$];
     logic [31:0] values [$];
     foreach (words[i]) begin
@@ -251,7 +251,7 @@ module vpe_tb;
     end
   endtask
 
-  task automatic load_microcode(int first, int count, bit pipelined = 0);
+  task automatic load_microcode(int first, int count, bit pipelined = 1);
     logic [15:0] addresses [$];
     logic [31:0] values [$];
     for (int n = first; n < first + count; n++) begin
@@ -538,11 +538,21 @@ module vpe_tb;
     check_microcode(16, 6);
     begin
       logic [31:0] values [$];
+      logic [15:0] addresses [$];
       for (int n = 0; n < 6; n++)
         values.push_back(32'(n * 40503 + 99));
       load_dmem(100, values, 1);
       for (int n = 0; n < 6; n++)
         u_ahb.read_expect(AHB_DMEM + 16'(4 * (100 + n)), values[n]);
+
+      // a second burst straight after the first
+      for (int n = 0; n < 6; n++) begin
+        addresses.push_back(AHB_DMEM + 16'(4 * (110 + n)));
+        values[n] = 32'(n * 7919 + 5);
+      end
+      u_ahb.write_pipelined(addresses, values);
+      for (int n = 0; n < 6; n++)
+        u_ahb.read_expect(AHB_DMEM + 16'(4 * (110 + n)), values[n]);
     end
     load_program(b.words, 1);
     foreach (b.words[i])

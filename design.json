@@ -66,13 +66,25 @@
       "tb/vpe_rv32_pkg.sv",
       "tb/vpe_uword_pkg.sv",
       "tb/vpe_programs_pkg.sv",
+      "tb/vpe_ahb_master.sv",
+      "tb/vpe_pix_dma.sv",
+      "tb/vpe_res_sink.sv",
       "tb/vpe_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=boot",
+      "+test=isa",
+      "+test=loops",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset",
+      "+test=fabric_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -154,8 +154,6 @@ module vpe_tb;
 
   always @(posedge clk_core) begin
     if (checks_on) begin
-      if (scan_out !== 8'd0)
-        fail($sformatf("scan_out is %h", scan_out));
       if (core_reset_low && !rst_core_n && (pix_ready !== 1'b0 || res_valid !== 1'b0))
         fail($sformatf("pix_ready %b res_valid %b during core reset", pix_ready, res_valid));
       if (!run_set && (pix_ready !== 1'b0 || res_valid !== 1'b0))

@@ -261,23 +261,24 @@ package vpe_programs_pkg;
       end
     endfunction
 
-    // prediction rows in bank 0 (even blocks) and bank 2 (odd blocks), lines 0 to 60
+    // Prediction row r of block b (raster order, four blocks to a row of the
+    // macroblock) sits at line 4b + r, bytes 0 to 3, which is bank 0. The
+    // first two blocks have a second copy in bytes 8 to 11 (bank 2), read
+    // while the first intermediates go to banks 0 and 1. Lines 0 to 95.
     function void prediction_beats(ref logic [63:0] beats [$]);
-      byte unsigned lines [61*16];
+      byte unsigned lines [96*16];
       foreach (lines[i])
         lines[i] = 0;
-      for (int p = 0; p < 12; p++) begin
-        int by;
-        int bx;
-        by = p / 2;
-        bx = 2 * (p % 2);
+      for (int b = 0; b < 24; b++)
         for (int r = 0; r < 4; r++)
           for (int i = 0; i < 4; i++) begin
-            lines[16 * (5 * p + r) + i] = prediction[16 * (4 * by + r) + 4 * bx + i];
-            lines[16 * (5 * p + 2 + r) + 8 + i] = prediction[16 * (4 * by + r) + 4 * (bx + 1) + i];
+            byte unsigned value;
+            value = prediction[16 * (4 * (b / 4) + r) + 4 * (b % 4) + i];
+            lines[16 * (4 * b + r) + i] = value;
+            if (b < 2)
+              lines[16 * (4 * b + r) + 8 + i] = value;
           end
-      end
-      for (int a = 0; a < 122; a++) begin
+      for (int a = 0; a < 192; a++) begin
         logic [63:0] beat;
         for (int k = 0; k < 8; k++)
           beat[8*k +: 8] = lines[8 * a + k];
@@ -335,94 +336,111 @@ package vpe_programs_pkg;
     ucode[a+68] = halt_word();
   endfunction
 
-  // forward transform of 24 blocks taken as 12 pairs; pass 1 reads the
-  // even block of a pair through banks 0 and 1 and the odd one through banks
-  // 2 and 3, and writes each into the other pair of banks, so a write-back 8
-  // cycles after issue always meets a read of the other pair
+  // Forward transform of the 24 blocks of a macroblock. Pass 1 forms one
+  // row of (prediction - current) x coefficient set c per word, block by
+  // block, and writes it as a halfword into the banks nine issue cycles
+  // later. Groups of four results (rows 0 to 3 of one column) fill one
+  // 8-byte pair of words, which pass 2 reads four times.
+  //
+  // A pass-1 read claims banks 0 and 1, so its write-backs go to banks 2
+  // and 3. The first three groups are the exception: their write-backs land
+  // while the first block and the start of the second read the bank 2 copy
+  // of the prediction, so they go to banks 0 and 1. Pass 2 reads those three
+  // groups first, which keeps it clear of the last nine write-backs of
+  // pass 1 (banks 2 and 3).
+  localparam int TRANSFORM_BURST = 3;
+  localparam int TRANSFORM_ROW0 = TRANSFORM_BURST + 32;
+  localparam int TRANSFORM_BODY = TRANSFORM_ROW0 + 64;
+  localparam int TRANSFORM_PASS2 = TRANSFORM_BODY + 16;
+  localparam int TRANSFORM_PASS2_BODY = TRANSFORM_PASS2 + 12;
+  localparam int TRANSFORM_WORDS = TRANSFORM_PASS2_BODY + 5;
+
+  // AG0 steps: next row, back to row 0, from a bank 2 copy to bank 0
+  localparam int AG0_ROW = 0;
+  localparam int AG0_BACK = 1;
+  localparam int AG0_COPY = 2;
+
+  // AG1 steps: next row, back to row 0, next block, next row of blocks
+  localparam int AG1_ROW = 0;
+  localparam int AG1_BACK = 1;
+  localparam int AG1_BLOCK = 2;
+  localparam int AG1_BLOCK_ROW = 3;
+
+  function automatic op_t pass1_word(int block, int c, int r);
+    op_t f;
+    f = op_none();
+    f.a_rd = 1;
+    f.a_mode = MODE_BYTES;
+    f.b_rd = 1;
+    f.b_mode = MODE_BYTES;
+    if (r < 3) begin
+      f.a_step = AG0_ROW;
+      f.b_step = AG1_ROW;
+    end else if (c < 3) begin
+      f.a_step = AG0_BACK;
+      f.b_step = AG1_BACK;
+    end else begin
+      f.a_step = AG0_ROW;
+      f.b_step = (block % 4 == 3) ? AG1_BLOCK_ROW : AG1_BLOCK;
+    end
+    if (block == 1 && c == 1 && r == 0)
+      f.a_step = AG0_COPY;
+    f.alu = ALU_SUB;
+    f.mul = 1;
+    f.cset = c;
+    f.acc_en = 1;
+    f.first = COND_ALWAYS;
+    f.out = COND_ALWAYS;
+    f.wsel = 0;
+    f.wstep = (r == 3) && !(block == 0 && c == 2);
+    return f;
+  endfunction
+
+  function automatic op_t pass2_word(int k, int step);
+    op_t f;
+    f = op_none();
+    f.a_rd = 1;
+    f.a_mode = MODE_SEGMENT;
+    f.a_step = (k == 3) ? step : -1;
+    f.alu = ALU_PASS;
+    f.mul = 1;
+    f.cset = k;
+    f.acc_en = 1;
+    f.first = COND_ALWAYS;
+    f.out = COND_ALWAYS;
+    f.wsel = 1;
+    return f;
+  endfunction
+
   function automatic void transform_microcode(ref uword_t ucode [256]);
     int a;
-    int burst;
-    int pass1;
-    int pass2;
-    int tail;
-    op_t f;
     a = TRANSFORM_START;
-    burst = a + 3;
-    pass1 = burst + 32;
-    pass2 = pass1 + 32;
-    tail = pass2 + 4;
-    ucode[a] = loop_word(0, pass1, pass1 + 31, 2, -1, 3);
-    ucode[a+1] = loop_word(1, pass1, pass1 + 31, 6, 3, -1);
-    ucode[a+2] = loop_word(2, pass2, pass2 + 3, 92, 3, -1);
 
-    // row transform of the current pixels of the first pair
+    // blocks 4 to 23: four to a row of blocks, five rows
+    ucode[a] = loop_word(0, a + TRANSFORM_BODY, a + TRANSFORM_BODY + 15, 4, -1, AG1_BLOCK_ROW);
+    ucode[a+1] = loop_word(1, a + TRANSFORM_BODY, a + TRANSFORM_BODY + 15, 5, -1, -1);
+    ucode[a+2] = loop_word(2, a + TRANSFORM_PASS2_BODY, a + TRANSFORM_PASS2_BODY + 3, 93, -1, -1);
+
+    // zero results that the firmware times the start of pass 1 by
+    for (int i = 0; i < 32; i++)
+      ucode[a + TRANSFORM_BURST + i] = op_word(zero_result(1));
+
+    // pass 1
+    for (int block = 0; block < 4; block++)
+      for (int c = 0; c < 4; c++)
+        for (int r = 0; r < 4; r++)
+          ucode[a + TRANSFORM_ROW0 + 16 * block + 4 * c + r] = op_word(pass1_word(block, c, r));
     for (int c = 0; c < 4; c++)
-      for (int t = 0; t < 2; t++)
-        for (int r = 0; r < 4; r++) begin
-          f = op_none();
-          f.b_rd = 1;
-          f.b_mode = MODE_BYTES;
-          f.b_step = (r < 3) ? 0 : (t == 0) ? 1 : 2;
-          f.alu = ALU_ADD;
-          f.mul = 1;
-          f.cset = c;
-          f.acc_en = 1;
-          f.first = COND_ALWAYS;
-          f.out = COND_ALWAYS;
-          f.wsel = 1;
-          ucode[burst + 8 * c + 4 * t + r] = op_word(f);
-        end
+      for (int r = 0; r < 4; r++)
+        ucode[a + TRANSFORM_BODY + 4 * c + r] = op_word(pass1_word(4, c, r));
 
-    // pass 1: rows of prediction minus current into halfword columns
-    for (int c = 0; c < 4; c++)
-      for (int t = 0; t < 2; t++)
-        for (int r = 0; r < 4; r++) begin
-          f = op_none();
-          f.a_rd = 1;
-          f.a_mode = MODE_BYTES;
-          f.b_rd = 1;
-          f.b_mode = MODE_BYTES;
-          if (r < 3) begin
-            f.a_step = 0;
-            f.b_step = 0;
-          end else if (t == 0) begin
-            f.a_step = 1;
-            f.b_step = 1;
-          end else if (c < 3) begin
-            f.a_step = 2;
-            f.b_step = 2;
-          end else begin
-            f.a_step = 1;
-            f.b_step = 1;
-          end
-          f.alu = ALU_SUB;
-          f.mul = 1;
-          f.cset = c;
-          f.acc_en = 1;
-          f.first = COND_ALWAYS;
-          f.out = COND_ALWAYS;
-          f.wsel = 0;
-          ucode[pass1 + 8 * c + 4 * t + r] = op_word(f);
-        end
-
-    // pass 2: columns 91 down to 0 in the loop, then 95 to 92
-    for (int k = 0; k < 4; k++) begin
-      f = op_none();
-      f.a_rd = 1;
-      f.a_mode = MODE_SEGMENT;
-      f.a_step = (k == 3) ? 1 : -1;
-      f.alu = ALU_PASS;
-      f.mul = 1;
-      f.cset = k;
-      f.acc_en = 1;
-      f.first = COND_ALWAYS;
-      f.out = COND_ALWAYS;
-      f.wsel = 1;
-      ucode[pass2 + k] = op_word(f);
-      for (int col = 0; col < 4; col++)
-        ucode[tail + 4 * col + k] = op_word(f);
-    end
-    ucode[tail + 16] = halt_word();
+    // pass 2: the three groups in banks 0 and 1, then 93 groups in banks 2 and 3
+    for (int g = 0; g < 3; g++)
+      for (int k = 0; k < 4; k++)
+        ucode[a + TRANSFORM_PASS2 + 4 * g + k] = op_word(pass2_word(k, (g == 2) ? AG0_COPY : AG0_ROW));
+    for (int k = 0; k < 4; k++)
+      ucode[a + TRANSFORM_PASS2_BODY + k] = op_word(pass2_word(k, AG0_ROW));
+    ucode[a + TRANSFORM_PASS2_BODY + 4] = halt_word();
   endfunction
 
   // firmware of the sustained workload: search, motion-vector record,
@@ -551,20 +569,21 @@ package vpe_programs_pkg;
     b.emit(rv_andi(S1, S1, 255));
     b.wait_status_clear(4);
 
-    // transform set-up: prediction lines 0 to 60, intermediates from byte 1000
-    b.pixel_load(0, 122);
-    b.set_reg(REG_AG0_PTR, 0);
-    b.set_reg(REG_AG0_STEP + 0, 16);
-    b.set_reg(REG_AG0_STEP + 4, -8 & 'hFFF);
-    b.set_reg(REG_AG0_STEP + 8, -88 & 'hFFF);
-    b.set_reg(REG_AG0_STEP + 12, 760);
+    // transform set-up: prediction in lines 0 to 95 from the bank 2 copy of
+    // block 0, intermediates from line 96
+    b.pixel_load(0, 192);
+    b.set_reg(REG_AG0_PTR, 8);
+    b.set_reg(REG_AG0_STEP + 4 * AG0_ROW, 16);
+    b.set_reg(REG_AG0_STEP + 4 * AG0_BACK, -48 & 'hFFF);
+    b.set_reg(REG_AG0_STEP + 4 * AG0_COPY, 8);
     b.set_reg(REG_AG1_PTR, 0);
-    b.set_reg(REG_AG1_STEP + 0, 4);
-    b.set_reg(REG_AG1_STEP + 4, -11 & 'h7F);
-    b.set_reg(REG_AG1_STEP + 8, -13 & 'h7F);
-    b.set_reg(REG_AG1_STEP + 12, 1);
-    b.set_reg(REG_WR0 + 0, 500);
+    b.set_reg(REG_AG1_STEP + 4 * AG1_ROW, 4);
+    b.set_reg(REG_AG1_STEP + 4 * AG1_BACK, -12 & 'h7F);
+    b.set_reg(REG_AG1_STEP + 4 * AG1_BLOCK, -11 & 'h7F);
+    b.set_reg(REG_AG1_STEP + 4 * AG1_BLOCK_ROW, 1);
+    b.set_reg(REG_WR0 + 0, 4 * 2 * 96);
     b.set_reg(REG_WR0 + 4, 1);
+    b.set_reg(REG_WR0 + 8, 5);
     b.set_reg(REG_WR0 + 12, 3);
     b.emit(rv_slli(T0, S1, 1));
     b.emit(rv_sw(T0, A0, REG_WR1 + 0));
@@ -573,7 +592,7 @@ package vpe_programs_pkg;
     b.start_cop(TRANSFORM_START);
 
     // both loads wait behind a burst of result writes: the first behind the
-    // row transform before pass 1, the second behind pass 2
+    // zero results before pass 1, the second behind pass 2
     b.wait_count(2);
     b.emit(rv_lw(T0, A1, 0));
     b.marker(KIND_TRANSFORM_START);
@@ -582,9 +601,12 @@ package vpe_programs_pkg;
     b.emit(rv_lw(T0, A1, 0));
     b.marker(KIND_TRANSFORM_END);
     b.wait_status_clear(1);
+    b.release_words(16);
+    b.emit(rv_addi(S1, S1, 16));
+    b.emit(rv_andi(S1, S1, 255));
     b.wait_status_clear(4);
     b.emit(rv_sw(S1, A0, REG_OUT_ADDR));
-    b.li(T0, 32'h8001_0000 | (KIND_COEF << 12) | 208);
+    b.li(T0, 32'h8001_0000 | (KIND_COEF << 12) | 192);
     b.emit(rv_sw(T0, A0, REG_OUT_CTRL));
     b.wait_status_clear(4);
     b.emit(rv_lw(T0, A0, REG_RES_COUNT));

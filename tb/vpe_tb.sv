@@ -402,7 +402,7 @@ module vpe_tb;
     end
 
     load_program(b.words);
-    load_microcode(0, TRANSFORM_START + 88);
+    load_microcode(0, TRANSFORM_START + TRANSFORM_WORDS);
     set_run(1);
     u_ahb.write_ok(AHB_DOORBELL, 32'h0000_0100 + seed);
     wait_irq(pressure ? 400000 : 120000, "the end of the workload");
@@ -427,6 +427,13 @@ module vpe_tb;
       products_per_cycle = real'(4 * model.cop.product_words) / real'(transform_end - transform_start);
       $display("FIGURE candidate_cycles %0.2f", candidate_cycles);
       $display("FIGURE products_per_cycle %0.2f", products_per_cycle);
+
+      // Both programs are laid out so that no word has to wait, so every
+      // cycle between the marks issues one word.
+      if (search_end - search_start - 31 != 32 * 1089)
+        fail($sformatf("search took %0d cycles for %0d words", search_end - search_start - 31, 32 * 1089));
+      if (transform_end - transform_start != model.cop.product_words)
+        fail($sformatf("transform took %0d cycles for %0d words", transform_end - transform_start, model.cop.product_words));
     end
   endtask
 
@@ -1177,7 +1184,7 @@ module vpe_tb;
     model.add_doorbell(32'h0000_0100 + seed);
     model_finish();
     load_program(b.words);
-    load_microcode(0, TRANSFORM_START + 88);
+    load_microcode(0, TRANSFORM_START + TRANSFORM_WORDS);
     u_dma.poison = 1;
   endtask
 

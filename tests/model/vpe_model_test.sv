@@ -105,20 +105,18 @@ module vpe_model_test;
       beats_in = header[31:16];
       $display("record %0d kind %0d mb %h beats %0d", record, kind, header[47:32], beats_in);
       if (kind == KIND_COEF) begin
-        // halfword h of the record: 32 activity values, then pass 2 columns 91..0, 95..92
+        // halfword h of the record: group n is column n % 4 of block n / 4
         for (int n = 0; n < 96; n++) begin
-          int column;
           int block;
           int c;
-          column = (n < 92) ? 91 - n : 95 - (n - 92);
-          block = 2 * (column / 8) + (column % 2);
-          c = (column % 8) / 2;
+          block = n / 4;
+          c = n % 4;
           for (int k = 0; k < 4; k++) begin
             int h;
             logic [63:0] b64;
             logic [15:0] value;
             int expected;
-            h = 32 + 4 * n + k;
+            h = 4 * n + k;
             b64 = sys.records[beat + 1 + h / 4][63:0];
             value = b64[16 * (h % 4) +: 16];
             expected = reference_coefficient(d, block, k, c);

@@ -695,6 +695,69 @@ package vpe_programs_pkg;
     b.resolve();
   endfunction
 
+  localparam int REGISTER_WORDS = 256;
+
+  localparam int WRITABLE_REGISTERS [38] = '{
+      REG_RING_MARGIN, REG_AG0_PTR, REG_AG0_STEP, REG_AG0_STEP + 4, REG_AG0_STEP + 8, REG_AG0_STEP + 12,
+      REG_AG1_PTR, REG_AG1_STEP, REG_AG1_STEP + 4, REG_AG1_STEP + 8, REG_AG1_STEP + 12,
+      REG_WR0, REG_WR0 + 4, REG_WR0 + 8, REG_WR0 + 12, REG_WR1, REG_WR1 + 4, REG_WR1 + 8, REG_WR1 + 12,
+      REG_PIX_ADDR, REG_OUT_ADDR, REG_OUT_MB,
+      REG_COEF, REG_COEF + 4, REG_COEF + 8, REG_COEF + 12, REG_COEF + 16, REG_COEF + 20, REG_COEF + 24, REG_COEF + 28,
+      REG_COEF + 32, REG_COEF + 36, REG_COEF + 40, REG_COEF + 44, REG_COEF + 48, REG_COEF + 52, REG_COEF + 56, REG_COEF + 60};
+
+  localparam int READABLE_REGISTERS [7] = '{REG_COP_CTRL, REG_STATUS, REG_RES_COUNT, REG_DOORBELL, REG_IRQ, REG_PIX_COUNT, REG_OUT_CTRL};
+
+  // Run right after a core reset: every control register at its reset value,
+  // then written and read back, then read again with other data on the bus,
+  // then the register file. Results go to data memory from word
+  // REGISTER_WORDS.
+  function automatic void registers_firmware(fw_builder b, int seed);
+    int slot;
+    b.bases();
+    b.li(S11, CORE_DMEM + 4 * REGISTER_WORDS);
+    slot = 0;
+    foreach (READABLE_REGISTERS[k]) begin
+      b.emit(rv_lw(T3, A0, READABLE_REGISTERS[k]));
+      b.emit(rv_sw(T3, S11, 4 * slot));
+      slot++;
+    end
+    foreach (WRITABLE_REGISTERS[k]) begin
+      b.emit(rv_lw(T3, A0, WRITABLE_REGISTERS[k]));
+      b.emit(rv_sw(T3, S11, 4 * slot));
+      slot++;
+    end
+
+    b.li(T0, 32'h9E37_79B9 ^ seed);
+    b.li(T1, 32'h0001_0DCD);
+    foreach (WRITABLE_REGISTERS[k]) begin
+      b.emit(rv_muldiv(0, T0, T0, T1));
+      b.emit(rv_sw(T0, A0, WRITABLE_REGISTERS[k]));
+      b.emit(rv_lw(T3, A0, WRITABLE_REGISTERS[k]));
+      b.emit(rv_sw(T3, S11, 4 * slot));
+      slot++;
+    end
+    b.li(T2, 32'h5A5A_A5A5);
+    foreach (WRITABLE_REGISTERS[k]) begin
+      b.emit(rv_lw(T3, A0, WRITABLE_REGISTERS[k]));
+      b.emit(rv_sw(T3, S11, 4 * slot));
+      slot++;
+    end
+
+    // each register keeps its own value while the others are written
+    for (int r = 1; r < 32; r++)
+      if (r != S11)
+        b.li(r, 32'h0101_0101 * r + 32'h3000_0000);
+    for (int r = 1; r < 32; r++)
+      b.emit(rv_sw(r, S11, 4 * (slot + r)));
+    slot += 32;
+    if (REGISTER_WORDS + slot > 512)
+      $error("register words run past the data memory");
+    b.bases();
+    b.raise_irq();
+    b.finish();
+    b.resolve();
+  endfunction
+
   // every instruction of RV32IM on chosen and random operands, results to data memory from word 128
   function automatic void isa_firmware(fw_builder b, int seed);
     int unsigned state;

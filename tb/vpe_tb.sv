@@ -611,6 +611,17 @@ module vpe_tb;
     // stopping the core opens the program memory again
     set_run(0);
     u_ahb.read_expect(AHB_PMEM, b.words[0]);
+
+    // in test mode the core domain leaves reset with the port, without the
+    // synchronizer, and its registers answer the bus
+    scan_mode = 1;
+    core_reset_pulse(3);
+    wait_core_ready();
+    u_ahb.read_expect(AHB_ID, 32'h0001_0004);
+    u_ahb.read_expect(AHB_RUN_CTRL, 0);
+    scan_mode = 0;
+    repeat (4) @(posedge clk_core);
+    u_ahb.read_expect(AHB_DOORBELL, 0);
     if (u_ahb.longest > 40)
       fail("a transfer exceeded the bound");
   endtask
@@ -666,14 +677,15 @@ module vpe_tb;
   endfunction
 
   // bank lines 192 to 255 as 512 halfwords into the whole result buffer
-  function automatic cop_job dump_job(int address);
+  function automatic cop_job dump_job(int address, bit coefficients = 1);
     cop_job j;
     op_t f;
     j = new();
     j.start = address;
     j.words = 256;
     j.kind = KIND_DUMP;
-    dump_coefficients(j);
+    if (coefficients)
+      dump_coefficients(j);
     j.set(REG_AG0_PTR, 3072);
     j.set(REG_AG0_STEP, 8);
     j.set(REG_WR0 + 0, 0);
@@ -706,6 +718,13 @@ module vpe_tb;
     isa_firmware(b, seed);
     clear_ucode();
     run_checked(b, none, 60000, 0, 512);
+
+    // control registers from their reset values after a core reset, and the register file
+    core_reset_pulse(3);
+    wait_core_ready();
+    b = new();
+    registers_firmware(b, seed);
+    run_checked(b, none, 20000, REGISTER_WORDS, 512 - REGISTER_WORDS);
   endtask
 
   // one-word loops, nested loops ending on one word, exit steps, jumps,
@@ -878,6 +897,46 @@ module vpe_tb;
     ucode[a + 14] = halt_word();
     jobs.push_back(j);
 
+    // every operand mode, lane operation, shift and saturation
+    a = 96;
+    j = new();
+    j.start = a;
+    j.words = 64;
+    j.kind = KIND_DUMP;
+    j.set(REG_AG0_PTR, 1234);
+    for (int k = 0; k < 4; k++) begin
+      j.set(REG_AG0_STEP + 4 * k, 37 * k + 1);
+      j.set(REG_AG1_STEP + 4 * k, 5 * k + 1);
+    end
+    j.set(REG_AG1_PTR, 7);
+    j.set(REG_WR0 + 0, 0);
+    j.set(REG_WR0 + 4, 1);
+    j.set(REG_WR0 + 12, 0);
+    for (int s = 0; s < 4; s++)
+      for (int l = 0; l < 4; l++)
+        j.set(REG_COEF + 16 * s + 4 * l, (s == 3) ? ((l % 2) ? 'h7FFF : 'h8000) : (((s + 1) * (l + 3) * 977) & 'hFFFF));
+    for (int n = 0; n < 64; n++) begin
+      f = op_none();
+      f.a_rd = (n % 7) != 6;
+      f.a_mode = n % 4;
+      f.a_step = (n % 5) - 1;
+      f.b_rd = (n % 5) != 4;
+      f.b_mode = (n / 4) % 4;
+      f.b_step = (n % 3) - 1;
+      f.alu = (n / 2) % 4;
+      f.packed_mode = (n / 8) % 2;
+      f.mul = (n / 16) % 2 == 0;
+      f.cset = (n / 3) % 4;
+      f.acc_en = 1;
+      f.first = (n % 4 == 0) ? COND_ALWAYS : COND_NEVER;
+      f.out = COND_ALWAYS;
+      f.shift = n % 16;
+      f.sat = (n / 5) % 4;
+      ucode[a + n] = op_word(f);
+    end
+    ucode[a + 64] = halt_word();
+    jobs.push_back(j);
+
     // write-back into the banks in every packing, then read back after a drain
     for (int packing = 0; packing < 3; packing++) begin
       a = 48 + 16 * packing;
@@ -934,47 +993,47 @@ module vpe_tb;
       jobs.push_back(j);
     end
 
-    // every operand mode, lane operation, shift and saturation
-    a = 96;
+    // Reads at byte offset 2 of a word take three banks while halfword
+    // write-backs walk all four, so some reads must wait for a write. Loops
+    // 0 and 2 then end without exit steps, so their last word keeps its own
+    // (none).
+    a = 164;
     j = new();
     j.start = a;
-    j.words = 64;
+    j.words = 12;
     j.kind = KIND_DUMP;
-    j.set(REG_AG0_PTR, 1234);
-    for (int k = 0; k < 4; k++) begin
-      j.set(REG_AG0_STEP + 4 * k, 37 * k + 1);
-      j.set(REG_AG1_STEP + 4 * k, 5 * k + 1);
-    end
-    j.set(REG_AG1_PTR, 7);
+    j.set(REG_AG0_PTR, 2);
+    j.set(REG_AG0_STEP + 0, 4);
+    j.set(REG_AG0_STEP + 4, 3);
+    j.set(REG_WR1 + 0, 2 * 4 * 224);
+    j.set(REG_WR1 + 12, 3);
     j.set(REG_WR0 + 0, 0);
-    j.set(REG_WR0 + 4, 1);
-    j.set(REG_WR0 + 12, 0);
-    for (int s = 0; s < 4; s++)
-      for (int l = 0; l < 4; l++)
-        j.set(REG_COEF + 16 * s + 4 * l, (s == 3) ? ((l % 2) ? 'h7FFF : 'h8000) : (((s + 1) * (l + 3) * 977) & 'hFFFF));
-    for (int n = 0; n < 64; n++) begin
-      f = op_none();
-      f.a_rd = (n % 7) != 6;
-      f.a_mode = n % 4;
-      f.a_step = (n % 5) - 1;
-      f.b_rd = (n % 5) != 4;
-      f.b_mode = (n / 4) % 4;
-      f.b_step = (n % 3) - 1;
-      f.alu = (n / 2) % 4;
-      f.packed_mode = (n / 8) % 2;
-      f.mul = (n / 16) % 2 == 0;
-      f.cset = (n / 3) % 4;
-      f.acc_en = 1;
-      f.first = (n % 4 == 0) ? COND_ALWAYS : COND_NEVER;
-      f.out = COND_ALWAYS;
-      f.shift = n % 16;
-      f.sat = (n / 5) % 4;
-      ucode[a + n] = op_word(f);
+    ucode[a] = loop_word(1, a + 4, a + 4, 64, -1, -1);
+    ucode[a + 1] = loop_word(0, a + 5, a + 6, 3, -1, -1);
+    ucode[a + 2] = loop_word(2, a + 8, a + 9, 2, -1, -1);
+    ucode[a + 3] = nop_word();
+    f = op_none();
+    f.a_rd = 1;
+    f.a_mode = MODE_SEGMENT;
+    f.a_step = 0;
+    f.alu = ALU_PASS;
+    f.packed_mode = 1;
+    f.acc_en = 1;
+    f.first = COND_ALWAYS;
+    f.out = COND_ALWAYS;
+    f.sat = 1;
+    f.wsel = 1;
+    ucode[a + 4] = op_word(f);
+    f.wsel = 0;
+    for (int n = 0; n < 6; n++) begin
+      f.a_step = (n % 3 == 0) ? 1 : -1;
+      ucode[a + 5 + n] = op_word(f);
     end
-    ucode[a + 64] = halt_word();
+    ucode[a + 11] = halt_word();
     jobs.push_back(j);
 
-    jobs.push_back(dump_job(200));
+    // the packing jobs left the lane selectors in place
+    jobs.push_back(dump_job(200, 0));
 
     b = new();
     images_prologue(b);

@@ -108,7 +108,7 @@ clean:
 
 # layout pictures of a saved stage, for example make picture STAGE=3_place
 STAGE ?= 3_place
-.PHONY: def picture
+.PHONY: def picture readme-picture
 def: $(RESULTS)/$(STAGE).def
 
 # a DEF newer than its database is kept, so that the final step's 6_final.def, which sign-off reads, stays as written
@@ -118,6 +118,15 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 picture: def
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" LAYOUT_DEF=$(RESULTS)/$(STAGE).def \
 		LAYOUT_PNG=$(REPORTS)/$(STAGE).png QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit flow/scripts/picture.tcl > $(LOGS)/$(STAGE)_picture.log 2>&1
+
+# the README's picture of the final layout, committed
+readme-picture: STAGE = 6_final
+readme-picture: def
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" LAYOUT_DEF=$(RESULTS)/6_final.def \
+		LAYOUT_PNG=$(REPO)/doc/images/vpe_layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+		$(VIEWER_EXE) -exit flow/scripts/picture.tcl > $(LOGS)/readme_picture.log 2>&1
+	rm -f $(REPO)/doc/images/vpe_layout_grid.png
 
 include ci.mk
 include signoff.mk

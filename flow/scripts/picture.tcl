@@ -6,5 +6,9 @@ foreach macro $::env(SRAM_MACROS) {
 read_def $::env(LAYOUT_DEF)
 
 # the whole block, then the cells with the VDD straps hidden
-save_image -width 1600 [file rootname $::env(LAYOUT_PNG)]_grid.png
-save_image -width 1600 -display_option {Nets/Power false} $::env(LAYOUT_PNG)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width [file rootname $::env(LAYOUT_PNG)]_grid.png
+save_image -width $width -display_option {Nets/Power false} $::env(LAYOUT_PNG)

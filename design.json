@@ -81,6 +81,7 @@
       "+test=isa",
       "+test=loops",
       "+test=ring",
+      "+test=timing",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=core_reset",

@@ -1048,6 +1048,73 @@ module vpe_tb;
     run_checked(b, beats, 400000, 0, 256);
   endtask
 
+  // Issue timing against the microsequencer rules: a LOOP word takes one
+  // cycle, a loop end none, and a jump two more than its own, in which
+  // nothing issues. A word that reads no bank never waits for a write-back.
+  // The body between two bursts of zero results writes every result into
+  // the banks.
+  task automatic test_timing();
+    fw_builder b;
+    logic [63:0] none [$];
+    op_t f;
+    int expected;
+    longint start_mark;
+    longint end_mark;
+
+    clear_ucode();
+    for (int i = 0; i < 32; i++)
+      ucode[i] = op_word(zero_result(0));
+    f = zero_result(1);
+    f.alu = ALU_ADD;
+    ucode[32] = loop_word(0, 36, 37, 5, -1, -1);
+    ucode[33] = op_word(f);
+    ucode[34] = op_word(f);
+    ucode[35] = ctrl_word(CTRL_JUMP, 36);
+    ucode[36] = op_word(f);
+    ucode[37] = op_word(f);
+    ucode[38] = ctrl_word(CTRL_JUMP, 40);
+    ucode[39] = halt_word();
+    for (int i = 40; i < 56; i++)
+      ucode[i] = op_word(f);
+    for (int i = 56; i < 88; i++)
+      ucode[i] = op_word(zero_result(0));
+    ucode[88] = halt_word();
+    expected = 1 + 2 + 3 + 2 * 5 + 3 + 16 + 32;
+
+    b = new();
+    b.bases();
+    b.set_reg(REG_WR0 + 0, 0);
+    b.set_reg(REG_WR0 + 4, 1);
+    b.set_reg(REG_WR0 + 12, 2);
+    b.set_reg(REG_WR1 + 0, 2 * 4 * 200);
+    b.set_reg(REG_WR1 + 4, 1);
+    b.set_reg(REG_WR1 + 12, 3);
+    b.set_reg(REG_AG0_PTR, 0);
+    b.start_cop(0);
+    b.wait_count(2);
+    b.emit(rv_lw(T0, A1, 0));
+    b.marker(KIND_SEARCH_START);
+    b.wait_status_clear(4);
+    b.wait_count(18);
+    b.emit(rv_lw(T0, A1, 0));
+    b.marker(KIND_SEARCH_END);
+    b.wait_status_clear(1);
+    b.release_words(32);
+    b.wait_status_clear(4);
+    b.raise_irq();
+    b.finish();
+    b.resolve();
+    run_checked(b, none, 20000, 0, 0);
+
+    start_mark = header_time(KIND_SEARCH_START);
+    end_mark = header_time(KIND_SEARCH_END);
+    $display("timing: %0d cycles between the marks, %0d expected", end_mark - start_mark, expected);
+    if (start_mark < 0 || end_mark < 0)
+      fail("timing marks missing");
+    else if (end_mark - start_mark != expected)
+      fail($sformatf("microprogram took %0d cycles, %0d expected", end_mark - start_mark, expected));
+  endtask
+
   // a ring of results longer than the buffer, released by the streamer
   task automatic test_ring();
     fw_builder b;
@@ -1487,6 +1554,7 @@ module vpe_tb;
       "isa": test_isa();
       "loops": test_loops();
       "ring": test_ring();
+      "timing": test_timing();
       "random": test_random();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();

@@ -3,3 +3,4 @@ full-flow-scan,7e4eeb7,2026-12-19,final,0.201,0.000,0.084,0,0,51.8,38650,597217,
 eco-force,7e4eeb7,2026-12-19,eco final,0.201,0.000,0.123,0,0,51.8,39421,602853,ECO_FORCE=1 round on full-flow-scan with nothing to fix; 771 hold buffers pad 27 ends to the 0.1 ns margin; detailed route clean
 signoff-full1,518565b,2026-12-19,signoff,0.177,0.000,-2.169,0,0,51.8,38650,597217,whole sign-off run; hold is shift mode (func hold 0.071 at fast); drc and lvs clean; see signoff-full1.rst
 scan-ports-shift-hold,518565b,2026-12-20,final,0.106,0.000,0.049,0,0,51.8,39230,599735,sign-off figures (setup at slow and hold at fast in func); scan ports buffered at the stitch; shift crossings bounded; slew and capacitance repaired to 80% of the limits and setup to 0.3 ns; drc is the router's count
+synthesis-count,3bdc84b,2026-12-20,synthesis,,,,,,,31817,999787,cell count at synthesis: 31817 cells (4407 registers), 1679 a lane; placed WNS before repair -5.62 ns; see synthesis-count.rst

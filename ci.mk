@@ -1,7 +1,7 @@
 include $(REPO)/tools/equiv.mk
 
-# checks of the sign-off's function group; coverage joins at RTL freeze
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# checks of the sign-off's function group, coverage included since the RTL freeze
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # a build of its own, so that CI never touches a full run
 CI_BUILD ?= $(REPO)/build/ci

@@ -18,6 +18,9 @@ packed two to a 16-bit lane. The paper's redundancy, bus test and self-test
 schemes (Sections VI to IX) are not used. The ports, registers and microword
 are specified in the interface specification.
 
+The RTL is frozen at commit ``92b064d``. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, given in its commit message.
+
 Clocks, resets and modes
 ------------------------
 

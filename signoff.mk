@@ -2,6 +2,8 @@
 # and the project's own checks; every step runs, and the target fails if any did
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
+# --record after a change that moves the main figures, then commit runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = rules floorplan-check rules-bad floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad
 
 # the ECO's database, where it wrote one, is the layout that sign-off reads
@@ -18,9 +20,9 @@ signoff: views
 	exit $$status
 
 signoff-run:
-	cd $(REPO) && signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) -D layout=$(signoff_layout) --out $(SIGNOFF_OUT) \
-		2>&1 | tee $(BUILD)/signoff_$(DESIGN).log; \
-	tail -n 1 $(BUILD)/signoff_$(DESIGN).log | grep -q "^SIGNOFF PASS"
+	cd $(REPO) && signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) -D layout=$(signoff_layout) --out $(SIGNOFF_OUT) \
+		2>&1 | tee $(SIGNOFF_OUT).log; \
+	tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"
 
 own-checks: $(OWN_CHECKS)
 
@@ -31,10 +33,10 @@ floorplan-check floorplan-bad:
 	$(MAKE) -f tests/checks.mk RESULTS=$(RESULTS) $@
 
 scan-sim:
-	$(MAKE) -C tests/scan RESULTS=$(signoff_results) run
+	$(MAKE) -C tests/scan RESULTS=$(signoff_results) CHAINS=$(RESULTS)/scan_chains.txt run
 
 scan-sim-bad:
-	$(MAKE) -C tests/scan RESULTS=$(signoff_results) bad
+	$(MAKE) -C tests/scan RESULTS=$(signoff_results) CHAINS=$(RESULTS)/scan_chains.txt bad
 
 xcheck:
 	$(MAKE) -C tests/xcheck run

@@ -33,7 +33,7 @@ PNR_FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LEAVE_OUT="$(LEAVE_OUT)"
 FLOW = $(PNR_FLOW) FLOW_VARIANT=$(FLOW_VARIANT) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts groute route final views eco clean
+.PHONY: all synth floorplan place cts groute route final views view-files eco clean
 all: views
 
 synth: $(RESULTS)/1_2_yosys.v
@@ -70,6 +70,11 @@ final: route
 # hand-off views; each corner's timing model is written in a session of its own, since with
 # several corners loaded every model gets the slow corner's clock-to-output
 views: final
+	$(MAKE) --no-print-directory view-files
+
+# the hand-off views of a saved final layout, for example make view-files FLOW_VARIANT=eco
+view-files:
+	test -f $(RESULTS)/6_final.sdc || cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	mkdir -p $(VIEWS)
 	# the flow writes the final constraints with the slow library named in set_driving_cell,
 	# which a session with one other corner cannot read
@@ -92,11 +97,16 @@ ECO_VARIANT ?= eco
 ECO_RESULTS := $(WORK)/results/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_REPORTS := $(WORK)/reports/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_LOGS := $(WORK)/logs/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
+# the ECO repairs against the sign-off's own extraction of the final layout
+ECO_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)-parasitics
+
 eco: final
+	cd $(REPO) && signoff run signoff/$(DESIGN).toml --only parasitics -j $(NUM_CORES) --out $(ECO_PARASITICS) \
+		> $(ECO_PARASITICS).log 2>&1 || (tail -20 $(ECO_PARASITICS).log; false)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_*
 	cd $(REPO) && PLATFORM_DIR=$(PLATFORM_DIR) ECO_DB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc \
-		ECO_SPEF=$(RESULTS)/6_final.spef ECO_SIGNOFF_SPEF=$(BUILD)/signoff/$(DESIGN)/parasitics \
+		ECO_SPEF=$(RESULTS)/6_final.spef ECO_SIGNOFF_SPEF=$(ECO_PARASITICS)/parasitics \
 		ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 		taskset -c $(CPUS) $(PNR_EXE) -threads $(NUM_CORES) -exit flow/scripts/eco.tcl > $(ECO_LOGS)/6_eco.log 2>&1 \
 		|| (tail -30 $(ECO_LOGS)/6_eco.log; false)

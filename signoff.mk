@@ -10,10 +10,11 @@ OWN_CHECKS = rules floorplan-check rules-bad floorplan-bad scan-sim scan-sim-bad
 signoff_layout = $(if $(wildcard $(ECO_RESULTS)/6_final.def),$(ECO_VARIANT),$(FLOW_VARIANT))
 signoff_results = $(WORK)/results/$(PLATFORM)/$(DESIGN)/$(signoff_layout)
 
-.PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-run signoff-views own-checks $(OWN_CHECKS)
 
-signoff: views
+signoff: final
 	$(MAKE) eco
+	$(MAKE) signoff-views
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -23,6 +24,10 @@ signoff-run:
 	cd $(REPO) && signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) -D layout=$(signoff_layout) --out $(SIGNOFF_OUT) \
 		2>&1 | tee $(SIGNOFF_OUT).log; \
 	tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"
+
+# the hand-off views of the layout that sign-off reads
+signoff-views:
+	$(MAKE) view-files FLOW_VARIANT=$(signoff_layout)
 
 own-checks: $(OWN_CHECKS)
 

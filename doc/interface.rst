@@ -353,7 +353,10 @@ order of priority:
 3. a pixel write.
 
 A coprocessor word whose read needs a bank that the result writer takes in
-that cycle is not issued in that cycle. The current block memory has no
+that cycle is not issued in that cycle. A read at ``p`` claims every bank
+that the bytes ``p`` to ``p+7`` touch (two banks when ``p[1:0]`` = 0, else
+three), in every operand mode. The result of a word issued in cycle ``t``
+takes its bank in cycle ``t + 9``. The current block memory has no
 result-writer writes.
 
 Operand selection
@@ -611,13 +614,21 @@ enables them, and otherwise the word's own.
 The wait field holds the word before issue until its condition is true: ring
 room means ``RES_COUNT + RING_MARGIN <= 256``; drain means that every earlier
 word has left S9 and every write-back is done. ``RING_MARGIN`` must cover the
-result words still in the pipeline, which is at most 9. A jump costs two
-cycles. HALT stops fetching; the run ends once the pipeline has drained.
+result words still in the pipeline, which is at most 9. A jump word is
+followed by two cycles in which no word issues. HALT stops fetching; the run ends once the pipeline has drained.
 
 Throughput follows from this: a 16 x 16 candidate of 16 rows of two
 eight-pixel reads issues 32 words with no gap, and a forward 4 x 4 transform
 issues four products in every cycle while no write-back meets a read in the
 same bank.
+
+Test mode
+---------
+
+With ``scan_mode`` = 1 the core reset synchronizer is bypassed, so
+``rst_core_n`` resets the core domain directly, and every SRAM is held
+disabled. ``scan_en`` = 1 shifts the scan chains. Both are 0 in functional
+use.
 
 Result buffer
 -------------

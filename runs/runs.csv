@@ -4,3 +4,5 @@ eco-force,7e4eeb7,2026-12-19,eco final,0.201,0.000,0.123,0,0,51.8,39421,602853,E
 signoff-full1,518565b,2026-12-19,signoff,0.177,0.000,-2.169,0,0,51.8,38650,597217,whole sign-off run; hold is shift mode (func hold 0.071 at fast); drc and lvs clean; see signoff-full1.rst
 scan-ports-shift-hold,518565b,2026-12-20,final,0.106,0.000,0.049,0,0,51.8,39230,599735,sign-off figures (setup at slow and hold at fast in func); scan ports buffered at the stitch; shift crossings bounded; slew and capacitance repaired to 80% of the limits and setup to 0.3 ns; drc is the router's count
 synthesis-count,3bdc84b,2026-12-20,synthesis,,,,,,,31817,999787,cell count at synthesis: 31817 cells (4407 registers), 1679 a lane; placed WNS before repair -5.62 ns; see synthesis-count.rst
+signoff-base,3bdc84b,2026-12-20,signoff,-0.233,-0.342,0.067,0,0,51.8,38764,597417,whole sign-off of the flow's final layout: fails setup and slew only; see signoff-eco.rst
+signoff-eco,d9191e5,2026-12-20,signoff,0.073,0.000,0.123,0,0,51.8,39725,604676,ECO against the sign-off's extraction: 960 hold buffers and 3 resized cells; SIGNOFF PASS; see signoff-eco.rst

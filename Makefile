@@ -130,8 +130,7 @@ picture: def
 		LAYOUT_PNG=$(REPORTS)/$(STAGE).png QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit flow/scripts/picture.tcl > $(LOGS)/$(STAGE)_picture.log 2>&1
 
 # the README's picture of the final layout, committed
-readme-picture: STAGE = 6_final
-readme-picture: def
+readme-picture: $(RESULTS)/6_final.def
 	mkdir -p doc/images
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" LAYOUT_DEF=$(RESULTS)/6_final.def \
 		LAYOUT_PNG=$(REPO)/doc/images/vpe_layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \

@@ -9,7 +9,7 @@ single-port SRAM macros. The chip places four copies.
 
 ![layout](doc/images/vpe_layout.png)
 
-The picture is the routed layout, drawn by `make readme-picture`.
+The picture is the signed-off layout, drawn by `make readme-picture FLOW_VARIANT=eco`.
 
 **Status.** The design is signed off: the whole sign-off run on the layout
 after the timing ECO gave SIGNOFF PASS (29 checks passed; frozen, rebuilt,

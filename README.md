@@ -16,9 +16,11 @@ after the timing ECO gave SIGNOFF PASS (29 checks passed; frozen, rebuilt,
 levels, faults and record not applicable), and the project's own checks passed
 on the same layout. The figures below come from that run, on the RTL, bench,
 constraints and scripts of commit `d9191e5`; its record is
-`runs/signoff-eco.rst`. The RTL is frozen at commit `92b064d`. Open items:
-`signoff/pending` lists one, that the locked limits plan 64,000 cells where the
-requirements plan 32,000, which loosens the size bar but is met either way.
+`runs/signoff-eco.rst`. The RTL is frozen at commit `92b064d`. Open items, in
+`signoff/pending` as the project's own rows: the locked limits plan 64,000
+cells where the requirements plan 32,000, which loosens the size bar but is met
+either way; and the slow-corner timing at detailed placement, before any timing
+repair, reads -5.62 ns against the -0.42 ns aimed for at that stage.
 The design is one level, so there is no flat timing across a hierarchy to
 check.
 
@@ -46,9 +48,7 @@ check.
 Known weaknesses: the setup margin at the slow corner is thin (73 ps), and the
 mutant score meets its bar with no caught mutant to spare; the four survivors
 change only memory reads that nothing uses or the core's load-use stalls, for
-which the specification states no timing. The placed timing before any timing
-repair reads -5.62 ns, since the flow repairs timing only after the clock
-tree. The IR figure assumes ideal supplies at every TopMetal1 strap; the
+which the specification states no timing. The IR figure assumes ideal supplies at every TopMetal1 strap; the
 chip's own drop to the straps adds to it.
 
 ## Building

@@ -34,7 +34,10 @@ routed wires, and writes its database as the flow variant ``eco``, which
     [INFO DRT-0199]   Number of violations = 0.
 
 The hold buffers lift the 97 fast-corner ends below the flow's 0.1 ns hold
-margin.
+margin. The signed-off ECO database was made from the sign-off's extraction in
+the whole run on the flow's layout; ``make eco`` as committed, which extracts
+with ``signoff run --only parasitics`` first, was run again into a variant of
+its own and wrote a DEF equal byte for byte.
 
 Result
 ------

@@ -4,7 +4,7 @@ The processing element of an H.264-class encoder for 720p cameras: an RV32IM
 control core driving a microcoded coprocessor with four ALU-multiply lanes, a
 40-bit multioperand accumulator and a shifter-limiter, for motion-estimation
 sums of absolute differences and integer transforms. It is one flat block,
-`vpe`, on IHP SG13G2 at 118 MHz, with about 31,000 synthesized cells and nine
+`vpe`, on IHP SG13G2 at 118 MHz, with about 32,000 synthesized cells and nine
 single-port SRAM macros. The chip places four copies.
 
 ![layout](doc/images/vpe_layout.png)
@@ -16,7 +16,8 @@ after the timing ECO gave SIGNOFF PASS (29 checks passed; frozen, rebuilt,
 levels, faults and record not applicable), and the project's own checks passed
 on the same layout. The figures below come from that run, on the RTL, bench,
 constraints and scripts of commit `d9191e5`; its record is
-`runs/signoff-eco.rst`. The RTL is frozen at commit `92b064d`. Open items, in
+`runs/signoff-eco.rst`. Later commits change documents, records, the CI script
+and the picture target only. The RTL is frozen at commit `92b064d`. Open items, in
 `signoff/pending` as the project's own rows: the locked limits plan 64,000
 cells where the requirements plan 32,000, which loosens the size bar but is met
 either way; and the slow-corner timing at detailed placement, before any timing

@@ -17,10 +17,14 @@ the four copies against its own logic with the latencies that the Liberty
 models give. In ``shift`` both clocks run at 25 MHz from the same tester edge.
 
 ``rst_core_n`` may be asserted at any time and is synchronized inside the
-block. ``rst_fabric_n`` is the bus reset and must be released synchronously to
-``clk_fabric``, as the AHB fabric already does. Each reset must stay asserted
-across at least one rising edge of its own clock. A reset of one domain leaves
-the other running, with the outcomes given in the interface specification.
+block in both directions, so it takes effect two ``clk_core`` edges after it
+falls. ``clk_core`` must run during the reset, which must cover at least three
+of its rising edges. The memories keep their contents across it, so a core
+reset alone needs no reload. ``rst_fabric_n`` is the bus reset and must be
+released synchronously to ``clk_fabric``, as the AHB fabric already does, and
+must cover at least one rising edge of that clock. A reset of one domain
+leaves the other running, with the outcomes given in the interface
+specification.
 
 Bus and streams
 ---------------
@@ -35,10 +39,12 @@ contents sit in the data memory.
 The frame-memory DMA feeds 64-bit pixel beats. A core reset cancels the
 pixel descriptor and drops ``pix_ready``, so the DMA must restart its
 transfer once the firmware arms a new descriptor; beats already accepted are
-lost. The entropy coder reads records that start with a header beat holding
-the macroblock number and the number of data beats that follow. A core reset
-can cut a record short without ``res_last``; the coder discards a record whose
-header promised more beats than arrived before the next header.
+lost. The entropy coder reads records that start with a header beat, marked
+by ``res_first``, holding the macroblock number and the number of data beats
+that follow. A core reset can cut a record short without ``res_last``. The
+coder must start a new record at every ``res_first`` and discard the
+unfinished one, since counting beats against the header cannot find the next
+header after a cut.
 
 Floor and routing
 -----------------

@@ -65,11 +65,12 @@ Ports
      - 1
      - ``clk_core``
      - pixel beat accepted when high together with ``pix_valid``
-   * - ``res_valid``, ``res_data[63:0]``, ``res_last``
+   * - ``res_valid``, ``res_data[63:0]``, ``res_first``, ``res_last``
      - out
      -
      - ``clk_core``
-     - result record beats to the entropy coder
+     - result record beats to the entropy coder, with ``res_first`` high on
+       each header beat
    * - ``res_ready``
      - in
      - 1
@@ -88,18 +89,31 @@ Ports
 
 Both streaming ports follow the usual valid/ready rule: a beat moves on a
 rising ``clk_core`` edge where valid and ready are both high. Once
-``res_valid`` is high it stays high, with ``res_data`` and ``res_last``
-unchanged, until the beat is taken. ``pix_ready`` may rise and fall at any
+``res_valid`` is high it stays high, with ``res_data``, ``res_first`` and
+``res_last`` unchanged, until the beat is taken. ``pix_ready`` may rise and fall at any
 time, and the DMA may hold ``pix_valid`` low between beats.
 
 Resets
 ------
 
-``rst_core_n`` is asserted asynchronously and released through a two-stage
-synchronizer, so core-domain logic leaves reset on the second ``clk_core``
-edge after the port rises. ``rst_fabric_n`` is used directly, and the fabric
-logic leaves reset at the first ``clk_fabric`` edge at which it is high. Each
-reset must stay asserted across at least one rising edge of its own clock.
+``rst_core_n`` is sampled by a two-stage synchronizer, in both directions.
+The core domain enters reset at the second rising ``clk_core`` edge after the
+port falls and leaves it at the second edge after the port rises. Until it
+enters reset it runs normally, and a beat that moves at a port in that time
+is an ordinary transfer. ``clk_core`` must run while ``rst_core_n`` is low,
+and the port must stay low across at least three of its rising edges.
+
+The core reset is taken on a clock edge so that every SRAM pin changes only
+just after a ``clk_core`` edge, as in normal operation. A clear that acts at
+once would move the SRAMs' enables and addresses at any time, also inside
+their setup and hold window while they are enabled, and a macro can then
+disturb stored words. Memory contents are therefore kept across a core reset,
+and the host can set ``RUN`` again without reloading.
+
+``rst_fabric_n`` is used directly, and the fabric logic leaves reset at the
+first ``clk_fabric`` edge at which it is high. It must stay asserted across
+at least one rising edge of ``clk_fabric``. No SRAM pin depends on a
+fabric-domain register with a reset.
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +124,10 @@ reset must stay asserted across at least one rising edge of its own clock.
      - The core stops and is held halted (``RUN`` = 0). The coprocessor, the
        pixel descriptor, the output streamer, the result ring and all control
        registers return to their reset values. ``pix_ready`` and ``res_valid``
-       are low from the assertion until firmware starts a new descriptor.
-       Memory contents are kept. A record cut short ends without
-       ``res_last``.
+       are low from the edge at which the core domain enters reset until
+       firmware starts a new descriptor or record. Memory contents are kept.
+       A record cut short ends without ``res_last``, and the next record
+       starts with ``res_first``.
    * - core reset, AHB side
      - Every new transfer is answered with an ERROR response while the fabric
        logic sees the core domain in reset. That view is a two-stage
@@ -620,7 +635,26 @@ followed by two cycles in which no word issues. HALT stops fetching; the run end
 Throughput follows from this: a 16 x 16 candidate of 16 rows of two
 eight-pixel reads issues 32 words with no gap, and a forward 4 x 4 transform
 issues four products in every cycle while no write-back meets a read in the
-same bank.
+same bank. The transform keeps to three rules for that:
+
+1. Each four-pixel row of the prediction starts at an 8-byte-aligned window
+   address (``p[2:0]`` = 0), so a pass-1 read claims one bank pair, banks 0
+   and 1 or banks 2 and 3.
+2. Each pass-1 result is written into the bank pair that the word issued
+   nine cycles after it does not read.
+3. Pass 2 writes only into the result buffer, and its first nine words read
+   no bank that the last nine pass-1 write-backs take.
+
+The workload keeps the prediction in banks 0 and 1, one block row to a
+16-byte line, with a copy of the first block in banks 2 and 3. The first
+three groups of intermediates land while that copy is read, so they go to
+banks 0 and 1, and pass 2 reads them first. Every later group goes to banks 2
+and 3. A prediction taken from the search window at a motion vector that is
+not a multiple of eight pixels breaks rule 1: each read claims three banks,
+every write-back then holds the next word back by the bank order above, no
+result is lost, and the rate falls below four products a cycle. Such a
+prediction is fetched again by the DMA into an aligned place, as in the
+workload, or copied there by the coprocessor before the transform.
 
 Test mode
 ---------
@@ -657,11 +691,16 @@ beat and ``n/2`` data beats:
    * - data ``i``
      - [31:0] word ``2i``, [63:32] word ``2i+1``
 
+``res_first`` is high on the header beat and low on every data beat.
 ``res_last`` is high on the last beat of the record (the header when ``n`` is
 0). The streamer reads two words per beat, so a record leaves at most one beat
-every two cycles. A core reset ends a record without ``res_last``; the entropy
-coder discards a record whose header promised more beats than arrived before
-the next header.
+every two cycles.
+
+A core reset can end a record without ``res_last``. The entropy coder starts
+a new record at every beat with ``res_first`` and discards a record that is
+still unfinished at that point, so only the beats of the cut record are lost.
+The beat count in the header cannot serve for this, because a new header that
+follows a cut record would be taken as one of its data beats.
 
 Pixel input
 -----------

@@ -42,7 +42,8 @@ Clocks, resets and modes
    * - ``rst_core_n``
      - reset
      - active low
-     - asserted asynchronously, released through a two-stage synchronizer
+     - asserted and released through a two-stage synchronizer, so that
+       SRAM pins move only at clock edges
    * - ``rst_fabric_n``
      - reset
      - active low
@@ -69,6 +70,13 @@ launched or answered, so a reset on one side cannot change them under a
 pending transfer. Each side's request or acknowledge is also cleared by a
 synchronized copy of the other domain's reset. The outcome of every reset at
 every phase is given in the interface specification.
+
+The core reset reaches the core domain only through its synchronizer, so it
+acts on a ``clk_core`` edge. A clear that acted at once would move the SRAMs'
+addresses and enables inside their setup and hold window, where a macro can
+disturb stored words, so the memories could not be trusted after a core
+reset. Taken on the edge, the reset changes SRAM pins only as a normal cycle
+does, and the memories keep their contents.
 
 Port budgets
 ------------
@@ -149,7 +157,7 @@ Units
      - writer, then streamer, then core
    * - output streamer
      - ``vpe_resout``
-     - header and 64-bit data beats with ``res_last``
+     - header and 64-bit data beats with ``res_first`` and ``res_last``
    * - pixel input
      - ``vpe_pixin``
      - writes beats into the banks or the current block
@@ -235,7 +243,10 @@ rows of two accesses, 32 cycles, and the next candidate follows at once, so a
 whole ±16 search (1,089 candidates) issues 34,848 words. A forward 4 x 4
 transform issues four products a cycle: pass 1 forms (A - B) x C over a row
 of residuals and writes 16-bit intermediates into the bank pair that the pass
-does not read, and pass 2 reads them back in halfword mode.
+does not read, and pass 2 reads them back in halfword mode. That holds only
+while each prediction row starts at an 8-byte-aligned address and pass 2
+starts clear of the last pass-1 write-backs, and the interface specification
+gives the schedule.
 
 Floorplan
 ---------

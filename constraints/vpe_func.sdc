@@ -49,8 +49,8 @@ set_output_delay {*}$core -min 0.0 [get_ports pix_ready]
 # result output
 set_input_delay {*}$core -max 3.4 [get_ports res_ready]
 set_input_delay {*}$core -min 0.0 [get_ports res_ready]
-set_output_delay {*}$core -max 3.4 [get_ports {res_valid res_data[*] res_last}]
-set_output_delay {*}$core -min 0.0 [get_ports {res_valid res_data[*] res_last}]
+set_output_delay {*}$core -max 3.4 [get_ports {res_valid res_data[*] res_first res_last}]
+set_output_delay {*}$core -min 0.0 [get_ports {res_valid res_data[*] res_first res_last}]
 
 # scan chain ends
 # the limits give the chain ends no budget, so scan_in is bounded to one core period
@@ -64,8 +64,8 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # core reset
 set_input_delay {*}$core 0.0 [get_ports rst_core_n]
-# rst_core_n is asserted asynchronously and released through a two-stage synchronizer,
-# so its arrival is bounded to one core period
+# rst_core_n is asynchronous and reaches only the two-stage reset synchronizer, which
+# takes both its edges, so its arrival is bounded to one core period
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # no hold check on an asynchronous reset input
 set_false_path -hold -from [get_ports rst_core_n]

@@ -23,7 +23,7 @@ set_load 0.020 [all_outputs]
 # ports
 set shift_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
     rst_fabric_n pix_valid pix_data[*] res_ready scan_in[*]}]
-set shift_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp ahb_irq pix_ready res_valid res_data[*] res_last scan_out[*]}]
+set shift_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp ahb_irq pix_ready res_valid res_data[*] res_first res_last scan_out[*]}]
 # in scan shift the tester holds the functional inputs still, samples no functional output, and
 # drives the chain ends well inside the 40 ns period; the limits give no port budget in this mode,
 # so every data port is bounded to one shift period, and hold is checked only inside the block

@@ -22,6 +22,7 @@ module vpe (
 
     output logic        res_valid,
     output logic [63:0] res_data,
+    output logic        res_first,
     output logic        res_last,
     input  logic        res_ready,
 
@@ -346,6 +347,7 @@ module vpe (
         .rd_data       (resbuf_rdata),
         .res_valid     (res_valid),
         .res_data      (res_data),
+        .res_first     (res_first),
         .res_last      (res_last),
         .res_ready     (res_ready)
     );

@@ -8,14 +8,11 @@ module vpe_reset_sync (
     logic stage1;
     logic stage2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= 1'b1;
-            stage2 <= stage1;
-        end
+    // Assertion is synchronized too: a clear that acted at once would move SRAM enables and
+    // addresses inside the macros' setup and hold window and could disturb stored words.
+    always_ff @(posedge clk) begin
+        stage1 <= rst_n;
+        stage2 <= stage1;
     end
 
     // the tester drives the reset directly in scan mode

@@ -18,6 +18,7 @@ module vpe_resout (
 
     output logic        res_valid,
     output logic [63:0] res_data,
+    output logic        res_first,
     output logic        res_last,
     input  logic        res_ready
 );
@@ -93,16 +94,19 @@ module vpe_resout (
         if (!rst_n) begin
             res_valid <= 1'b0;
             res_data <= 64'd0;
+            res_first <= 1'b0;
             res_last <= 1'b0;
             busy <= 1'b0;
         end else begin
             if (start) begin
                 res_valid <= 1'b1;
                 res_data <= {12'd0, kind, mb, 8'd0, words[8:1], 16'd0};
+                res_first <= 1'b1;
                 res_last <= (words == 9'd0);
             end else if (move) begin
                 res_valid <= 1'b1;
                 res_data <= beat_data;
+                res_first <= 1'b0;
                 res_last <= beat_last;
             end else if (res_ready) begin
                 res_valid <= 1'b0;

@@ -50,8 +50,8 @@ reason = "NONSEQ and SEQ are handled alike, as are IDLE and BUSY, so only htrans
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
-reason = "core reset port, asserted asynchronously and released through the two-stage reset synchronizer"
+to = ["u_reset_sync.stage1"]
+reason = "core reset port, asynchronous; the two-stage reset synchronizer takes both its edges, so the core domain enters and leaves reset on a clock edge"
 
 [[crossing]]
 scheme = "reset"

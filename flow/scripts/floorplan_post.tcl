@@ -89,7 +89,7 @@ set start [expr {($channel_bottom + $channel_top - $step * ([llength $names] - 1
 place_edge_pins $names west Metal3 $start $step
 
 # result output on the east edge, below the result buffer's halo
-set names [ports res_valid res_ready res_last res_data*]
+set names [ports res_valid res_ready res_first res_last res_data*]
 set res_bottom [expr {$core_y + [lindex [planned u_resbuf*] 4 1]}]
 place_edge_pins [lreverse $names] east Metal3 [expr {$res_bottom - 5.0 - $step * ([llength $names] - 1)}] $step
 

@@ -22,6 +22,7 @@ module vpe_xcheck_tb;
     logic        pix_ready;
     logic        res_valid;
     logic [63:0] res_data;
+    logic        res_first;
     logic        res_last;
     logic        res_ready = 1'b1;
     logic        scan_en = 1'b0;
@@ -49,11 +50,11 @@ module vpe_xcheck_tb;
 
     // control outputs, core side
     always @(posedge clk_core) begin
-        if (checking && ($isunknown(pix_ready) || $isunknown(res_valid) || $isunknown(res_last) || $isunknown(scan_out))) begin
+        if (checking && ($isunknown(pix_ready) || $isunknown(res_valid) || $isunknown(res_first) || $isunknown(res_last) || $isunknown(scan_out))) begin
             unknown_count++;
             if (unknown_count <= 10)
-                $display("XCHECK unknown core output at %0t: pix_ready=%b res_valid=%b res_last=%b scan_out=%b",
-                     $time, pix_ready, res_valid, res_last, scan_out);
+                $display("XCHECK unknown core output at %0t: pix_ready=%b res_valid=%b res_first=%b res_last=%b scan_out=%b",
+                     $time, pix_ready, res_valid, res_first, res_last, scan_out);
         end
     end
 

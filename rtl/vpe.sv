@@ -158,6 +158,7 @@ module vpe (
     logic [7:0]  ucode_addr;
     logic [47:0] ucode_wmask;
     logic [47:0] ucode_rdata;
+    logic [47:0] ucode_capture;
     logic        resbuf_enable;
     logic        resbuf_write;
     logic [7:0]  resbuf_addr;
@@ -235,6 +236,7 @@ module vpe (
         .ucode_en      (cop_ucode_en),
         .ucode_addr    (cop_ucode_addr),
         .ucode_rdata   (ucode_rdata),
+        .ucode_capture (ucode_capture),
         .bank_en       (bank_en),
         .bank_we       (bank_we),
         .bank_addr     (bank_addr),
@@ -428,7 +430,7 @@ module vpe (
         .mem_mask       (bridge_mask),
         .pmem_rdata     (pmem_rdata),
         .dmem_rdata     (dmem_rdata),
-        .ucode_rdata    (ucode_rdata),
+        .ucode_capture  (ucode_capture),
         .ucode_free     (ucode_free),
         .run            (run),
         .cop_busy       (cop_active),

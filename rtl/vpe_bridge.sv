@@ -29,7 +29,7 @@ module vpe_bridge (
     output logic [3:0]  mem_mask,
     input  logic [31:0] pmem_rdata,
     input  logic [31:0] dmem_rdata,
-    input  logic [47:0] ucode_rdata,
+    input  logic [47:0] ucode_capture,
     input  logic        ucode_free,
 
     // core side, registers
@@ -42,10 +42,11 @@ module vpe_bridge (
 
     localparam logic [31:0] ID_VALUE = 32'h0001_0004;
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         IDLE,
         ACCESS,
         CAPTURE,
+        LATE,
         ANSWER
     } state_t;
 
@@ -207,6 +208,9 @@ module vpe_bridge (
                     end
                 end
                 CAPTURE: begin
+                    state <= LATE;
+                end
+                LATE: begin
                     state <= ANSWER;
                     acknowledge <= 1'b1;
                 end
@@ -230,7 +234,9 @@ module vpe_bridge (
         endcase
     end
 
-    assign ucode_word = hold_addr[2] ? {16'd0, ucode_rdata[47:32]} : ucode_rdata[31:0];
+    // The microcode macro lies far from the bridge, so its word is taken a cycle later from
+    // the microsequencer's capture register, which loads the macro's output every cycle.
+    assign ucode_word = hold_addr[2] ? {16'd0, ucode_capture[47:32]} : ucode_capture[31:0];
 
     always_ff @(posedge clk_core) begin
         if (state == CAPTURE && fabric_ready) begin
@@ -238,9 +244,12 @@ module vpe_bridge (
             case (hold_addr[12:11])
                 2'd0: hold_rdata <= pmem_rdata;
                 2'd1: hold_rdata <= dmem_rdata;
-                2'd2: hold_rdata <= ucode_word;
+                2'd2: hold_rdata <= hold_rdata;
                 default: hold_rdata <= register_rdata;
             endcase
+        end
+        if (state == LATE && fabric_ready && hold_addr[12:11] == 2'd2) begin
+            hold_rdata <= ucode_word;
         end
     end
 

@@ -32,6 +32,7 @@ module vpe_cop
     output logic         ucode_en,
     output logic [7:0]   ucode_addr,
     input  logic [47:0]  ucode_rdata,
+    output logic [47:0]  ucode_capture,
     // banks
     output logic [3:0]   bank_en,
     output logic [3:0]   bank_we,
@@ -125,6 +126,7 @@ module vpe_cop
         .ucode_en    (ucode_en),
         .ucode_addr  (ucode_addr),
         .ucode_rdata (ucode_rdata),
+        .ucode_capture (ucode_capture),
         .ring_room   (ring_room),
         .drained     (drained),
         .read_banks  (window_banks(ag0_ptr[3:0])),

@@ -9,6 +9,7 @@ module vpe_useq
     output logic        ucode_en,
     output logic [7:0]  ucode_addr,
     input  logic [47:0] ucode_rdata,
+    output logic [47:0] ucode_capture,
     input  logic        ring_room,
     input  logic        drained,
     input  logic [3:0]  read_banks,
@@ -332,6 +333,8 @@ module vpe_useq
     always_ff @(posedge clk) begin
         word_q <= ucode_rdata;
     end
+
+    assign ucode_capture = word_q;
 
     // held words, oldest first
     logic shift_out;

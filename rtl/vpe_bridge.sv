@@ -76,6 +76,8 @@ module vpe_bridge (
     logic        target_register;
     logic [31:0] register_rdata;
     logic [31:0] ucode_word;
+    logic [31:0] pmem_capture;
+    logic [31:0] dmem_capture;
 
     // fabric side of the handshake
     always_ff @(posedge clk_fabric) begin
@@ -234,22 +236,29 @@ module vpe_bridge (
         endcase
     end
 
-    // The microcode macro lies far from the bridge, so its word is taken a cycle later from
-    // the microsequencer's capture register, which loads the macro's output every cycle.
+    // read capture, nothing in front of the memory outputs
+    always_ff @(posedge clk_core) begin
+        if (state == CAPTURE) begin
+            pmem_capture <= pmem_rdata;
+            dmem_capture <= dmem_rdata;
+        end
+    end
+
+    // The microcode macro lies far from the bridge, so its word comes from the microsequencer's
+    // capture register, which loads the macro's output every cycle.
     assign ucode_word = hold_addr[2] ? {16'd0, ucode_capture[47:32]} : ucode_capture[31:0];
 
     always_ff @(posedge clk_core) begin
         if (state == CAPTURE && fabric_ready) begin
             hold_error <= error_q;
+        end
+        if (state == LATE && fabric_ready) begin
             case (hold_addr[12:11])
-                2'd0: hold_rdata <= pmem_rdata;
-                2'd1: hold_rdata <= dmem_rdata;
-                2'd2: hold_rdata <= hold_rdata;
+                2'd0: hold_rdata <= pmem_capture;
+                2'd1: hold_rdata <= dmem_capture;
+                2'd2: hold_rdata <= ucode_word;
                 default: hold_rdata <= register_rdata;
             endcase
-        end
-        if (state == LATE && fabric_ready && hold_addr[12:11] == 2'd2) begin
-            hold_rdata <= ucode_word;
         end
     end
 

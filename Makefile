@@ -101,7 +101,7 @@ ECO_LOGS := $(WORK)/logs/$(PLATFORM)/$(DESIGN)/$(ECO_VARIANT)
 ECO_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)-parasitics
 
 eco: final
-	cd $(REPO) && signoff run signoff/$(DESIGN).toml --only parasitics -j $(NUM_CORES) --out $(ECO_PARASITICS) \
+	cd $(REPO) && signoff run signoff/$(DESIGN).toml --only parasitics -j $(NUM_CORES) -D layout=$(FLOW_VARIANT) --out $(ECO_PARASITICS) \
 		> $(ECO_PARASITICS).log 2>&1 || (tail -20 $(ECO_PARASITICS).log; false)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_*

@@ -48,7 +48,9 @@ export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding_hook.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding_hook.tcl
+# setup repair with ideal clocks before legalization: without it the placed design read -4.4 ns,
+# and the repair after the tree alone ended 0.15 ns worse at the final report
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # the sign-off extracts the slow corner with 12% more capacitance than the flow's nominal rules,
 # so slew and capacitance are repaired to 80% of their limits
 export SLEW_MARGIN = 20

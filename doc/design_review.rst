@@ -198,6 +198,56 @@ Budgets
        hung at their capture flip-flops' level.
      - placed timing at the slow corner on the memory read paths
 
+Second review
+-------------
+
+A second reading of the plan against the requirements, after the first
+layout, gave three more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A core reset cuts a record after 7 of the 20 beats that its header
+       promised, and the next record has 13 beats. With nothing marking a
+       header, the coder takes the new header as beat 8 and sees
+       ``res_last`` exactly where the first header said, so it accepts two
+       records as one. With other lengths it loses the good record too.
+     - serious
+     - ``res_first`` marks every header beat, and the coder restarts on it
+       and discards the unfinished record.
+     - bench run ``core_reset``: a 20-beat record cut after 7 beats, then a
+       13-beat record
+   * - S2
+     - A prediction that is not 8-byte aligned makes every pass-1 read claim
+       three banks, so each write-back meets a read of the next pass or
+       block.
+     - moderate
+     - No access is lost, since a write-back wins and the read waits (bank
+       order). The interface specification now gives the schedule that keeps
+       four products a cycle, with 8-byte-aligned prediction rows, and what
+       an unaligned prediction costs.
+     - bench run ``workload`` (figure ``products_per_cycle``) and the
+       unaligned transform case
+   * - S3
+     - A core reset that clears registers at once moves SRAM enables and
+       addresses at any time, inside the macros' setup and hold window, and
+       can disturb stored words, while the plan lets the host restart
+       without reloading.
+     - serious
+     - The core reset is synchronized in both directions and acts on a
+       ``clk_core`` edge, so SRAM pins change only after clock edges and
+       memory contents are kept.
+     - bench run ``core_reset`` with SRAM models that scramble their
+       contents when a pin moves off the clock edge, restarting without a
+       reload
+
 Noted without a change
 ----------------------
 

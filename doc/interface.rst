@@ -98,9 +98,9 @@ Resets
 
 ``rst_core_n`` is sampled by a two-stage synchronizer, in both directions.
 The core domain enters reset at the second rising ``clk_core`` edge after the
-port falls and leaves it at the second edge after the port rises. Until it
-enters reset it runs normally, and a beat that moves at a port in that time
-is an ordinary transfer. ``clk_core`` must run while ``rst_core_n`` is low,
+port falls and leaves it at the second edge after the port rises. Until then
+it runs normally, and a beat that moves at a port at or before the edge at
+which it enters reset is an ordinary transfer. ``clk_core`` must run while ``rst_core_n`` is low,
 and the port must stay low across at least three of its rising edges.
 
 The core reset is taken on a clock edge so that every SRAM pin changes only
@@ -133,7 +133,7 @@ fabric-domain register with a reset.
        logic sees the core domain in reset. That view is a two-stage
        synchronized copy, so transfers that start up to three ``clk_fabric``
        cycles after the core domain leaves reset can still get ERROR. A
-       transfer pending when the core reset arrives is answered with ERROR. A
+       transfer pending when the core domain enters reset is answered with ERROR. A
        write answered with ERROR may or may not have taken effect.
    * - fabric reset
      - ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and ``ahb_irq`` is low
@@ -652,7 +652,8 @@ banks 0 and 1, and pass 2 reads them first. Every later group goes to banks 2
 and 3. A prediction taken from the search window at a motion vector that is
 not a multiple of eight pixels breaks rule 1: each read claims three banks,
 every write-back then holds the next word back by the bank order above, no
-result is lost, and the rate falls below four products a cycle. Such a
+result is lost, and the rate falls below four products a cycle (3.2 in bench
+run ``unaligned``, with every prediction row three bytes past alignment). Such a
 prediction is fetched again by the DMA into an aligned place, as in the
 workload, or copied there by the coprocessor before the transform.
 
@@ -662,7 +663,8 @@ Test mode
 With ``scan_mode`` = 1 the core reset synchronizer is bypassed, so
 ``rst_core_n`` resets the core domain directly, and every SRAM is held
 disabled. ``scan_en`` = 1 shifts the scan chains. Both are 0 in functional
-use.
+use. A change of ``scan_mode`` moves the SRAM enables at once, so memory
+contents are not kept across test mode.
 
 Result buffer
 -------------

@@ -85,7 +85,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=unaligned"
     ]
   },
   "spec": "doc/interface.rst",

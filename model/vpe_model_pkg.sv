@@ -67,6 +67,11 @@ package vpe_model_pkg;
     longint results;
     string errors [$];
 
+    // for each OP word in issue order: the banks its read claims, as a mask,
+    // and the bank its result is written into, else -1
+    int claims [$];
+    int write_banks [$];
+
     function new();
       foreach (win[i]) begin
         win[i] = 0;
@@ -214,6 +219,7 @@ package vpe_model_pkg;
       endcase
       if (wr_cfg[set][0]) begin
         word = word & 1023;
+        write_banks[write_banks.size() - 1] = word & 3;
         for (int k = 0; k < 4; k++)
           if (mask[8*k]) begin
             win[4 * word + k] = data[8*k +: 8];
@@ -253,6 +259,7 @@ package vpe_model_pkg;
       logic [15:0] bop [4];
       logic [39:0] sum;
       logic [6:0] q;
+      int claim;
       a_rd = w[45];
       a_mode = w[44:43];
       b_rd = w[39];
@@ -266,6 +273,14 @@ package vpe_model_pkg;
       out_sel = w[24:23];
       if (w[12:0] != 0)
         error($sformatf("microword %0d has nonzero bits 12:0", upc));
+
+      // a read claims the banks of every word that bytes p to p+7 touch
+      claim = 0;
+      if (a_rd)
+        for (int k = 0; k < 8; k++)
+          claim = claim | (1 << (((ag0_ptr + k) >> 2) & 3));
+      claims.push_back(claim);
+      write_banks.push_back(-1);
 
       q = ag1_ptr;
       for (int k = 0; k < 8; k++) begin
@@ -503,7 +518,8 @@ package vpe_model_pkg;
 
     logic [63:0] pix_source [$];
     int pix_taken;
-    logic [64:0] records [$];
+    // record beats as {first, last, data}
+    logic [65:0] records [$];
     int record_count;
 
     longint instructions;
@@ -566,7 +582,7 @@ package vpe_model_pkg;
       logic [63:0] header;
       n = control[8:0];
       header = {12'd0, control[15:12], out_mb, 16'(n / 2), 16'd0};
-      records.push_back({n == 0, header});
+      records.push_back({1'b1, n == 0, header});
       for (int i = 0; i < n / 2; i++) begin
         int w0;
         int w1;
@@ -574,7 +590,7 @@ package vpe_model_pkg;
         w1 = (out_addr + 2 * i + 1) & 255;
         if (cop.resbuf_valid[w0] != 4'hF || cop.resbuf_valid[w1] != 4'hF)
           error($sformatf("record reads unwritten result-buffer word %0d or %0d", w0, w1));
-        records.push_back({i == n / 2 - 1, cop.resbuf[w1], cop.resbuf[w0]});
+        records.push_back({1'b0, i == n / 2 - 1, cop.resbuf[w1], cop.resbuf[w0]});
       end
       if (n % 2)
         error("record with an odd word count");

@@ -20,15 +20,19 @@ sdc = ["constraints/vpe_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/vpe_sram_model.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/vpe_sram_model.sv", "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/vpe_sram_model.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/vpe_sram_model.sv", "tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -56,7 +56,8 @@ module vpe_ahb_master (
 
   function void fail(string text);
     errors++;
-    $display("ERROR %0t ahb: %s", $time, text);
+    if (errors <= 30)
+      $display("ERROR %0t ahb: %s", $time, text);
   endfunction
 
   always @(posedge clk)

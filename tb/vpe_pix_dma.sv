@@ -39,7 +39,8 @@ module vpe_pix_dma (
 
   function void fail(string text);
     errors++;
-    $display("ERROR %0t pixel dma: %s", $time, text);
+    if (errors <= 30)
+      $display("ERROR %0t pixel dma: %s", $time, text);
   endfunction
 
   function void load(logic [63:0] stream [$]);

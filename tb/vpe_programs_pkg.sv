@@ -12,6 +12,7 @@ package vpe_programs_pkg;
   localparam int KIND_MV = 1;
   localparam int KIND_COEF = 2;
   localparam int KIND_DUMP = 3;
+  localparam int KIND_TABLE = 4;
   localparam int KIND_SEARCH_START = 12;
   localparam int KIND_SEARCH_END = 13;
   localparam int KIND_TRANSFORM_START = 14;
@@ -20,6 +21,10 @@ package vpe_programs_pkg;
   // microcode placement
   localparam int SEARCH_START = 0;
   localparam int TRANSFORM_START = 72;
+
+  // data-memory table of the record test: macroblock number, then the words
+  localparam int RECORD_TABLE = 400;
+  localparam int RECORD_TABLE_WORDS = 64;
 
   // forward 4 x 4 integer transform rows
   localparam int TRANSFORM [4][4] = '{'{1, 1, 1, 1}, '{2, 1, -1, -2}, '{1, -1, -1, 1}, '{1, -2, 2, -1}};
@@ -264,8 +269,10 @@ package vpe_programs_pkg;
     // Prediction row r of block b (raster order, four blocks to a row of the
     // macroblock) sits at line 4b + r, bytes 0 to 3, which is bank 0. The
     // first two blocks have a second copy in bytes 8 to 11 (bank 2), read
-    // while the first intermediates go to banks 0 and 1. Lines 0 to 95.
-    function void prediction_beats(ref logic [63:0] beats [$]);
+    // while the first intermediates go to banks 0 and 1. Lines 0 to 95. An
+    // offset moves every row and copy along its line, as a prediction taken
+    // at a motion vector that is not a multiple of eight pixels does.
+    function void prediction_beats(ref logic [63:0] beats [$], input int offset = 0);
       byte unsigned lines [96*16];
       foreach (lines[i])
         lines[i] = 0;
@@ -274,9 +281,9 @@ package vpe_programs_pkg;
           for (int i = 0; i < 4; i++) begin
             byte unsigned value;
             value = prediction[16 * (4 * (b / 4) + r) + 4 * (b % 4) + i];
-            lines[16 * (4 * b + r) + i] = value;
+            lines[16 * (4 * b + r) + offset + i] = value;
             if (b < 2)
-              lines[16 * (4 * b + r) + 8 + i] = value;
+              lines[16 * (4 * b + r) + 8 + offset + i] = value;
           end
       for (int a = 0; a < 192; a++) begin
         logic [63:0] beat;
@@ -355,10 +362,12 @@ package vpe_programs_pkg;
   localparam int TRANSFORM_PASS2_BODY = TRANSFORM_PASS2 + 12;
   localparam int TRANSFORM_WORDS = TRANSFORM_PASS2_BODY + 5;
 
-  // AG0 steps: next row, back to row 0, from a bank 2 copy to bank 0
+  // AG0 steps: next row, back to row 0, from a bank 2 copy to bank 0, and
+  // from an unaligned prediction to the aligned intermediates
   localparam int AG0_ROW = 0;
   localparam int AG0_BACK = 1;
   localparam int AG0_COPY = 2;
+  localparam int AG0_ALIGN = 3;
 
   // AG1 steps: next row, back to row 0, next block, next row of blocks
   localparam int AG1_ROW = 0;
@@ -412,13 +421,15 @@ package vpe_programs_pkg;
     return f;
   endfunction
 
-  function automatic void transform_microcode(ref uword_t ucode [256]);
+  // With realign set, the last word of pass 1 steps AG0 by AG0_ALIGN, so
+  // that pass 2 reads its intermediates aligned after an unaligned pass 1.
+  function automatic void transform_microcode(ref uword_t ucode [256], input bit realign = 0);
     int a;
     a = TRANSFORM_START;
 
     // blocks 4 to 23: four to a row of blocks, five rows
     ucode[a] = loop_word(0, a + TRANSFORM_BODY, a + TRANSFORM_BODY + 15, 4, -1, AG1_BLOCK_ROW);
-    ucode[a+1] = loop_word(1, a + TRANSFORM_BODY, a + TRANSFORM_BODY + 15, 5, -1, -1);
+    ucode[a+1] = loop_word(1, a + TRANSFORM_BODY, a + TRANSFORM_BODY + 15, 5, realign ? AG0_ALIGN : -1, -1);
     ucode[a+2] = loop_word(2, a + TRANSFORM_PASS2_BODY, a + TRANSFORM_PASS2_BODY + 3, 93, -1, -1);
 
     // zero results that the firmware times the start of pass 1 by
@@ -443,11 +454,86 @@ package vpe_programs_pkg;
     ucode[a + TRANSFORM_PASS2_BODY + 4] = halt_word();
   endfunction
 
+  // Transform of one macroblock and its coefficient record, with S1 at the
+  // next ring word. The prediction sits offset bytes along its lines.
+  function automatic void transform_firmware(fw_builder b, int offset);
+    // transform set-up: prediction in lines 0 to 95 from the bank 2 copy of
+    // block 0, intermediates from line 96
+    b.pixel_load(0, 192);
+    b.set_reg(REG_AG0_PTR, 8 + offset);
+    b.set_reg(REG_AG0_STEP + 4 * AG0_ROW, 16);
+    b.set_reg(REG_AG0_STEP + 4 * AG0_BACK, -48 & 'hFFF);
+    b.set_reg(REG_AG0_STEP + 4 * AG0_COPY, 8);
+    if (offset != 0)
+      b.set_reg(REG_AG0_STEP + 4 * AG0_ALIGN, (16 - offset) & 'hFFF);
+    b.set_reg(REG_AG1_PTR, 0);
+    b.set_reg(REG_AG1_STEP + 4 * AG1_ROW, 4);
+    b.set_reg(REG_AG1_STEP + 4 * AG1_BACK, -12 & 'h7F);
+    b.set_reg(REG_AG1_STEP + 4 * AG1_BLOCK, -11 & 'h7F);
+    b.set_reg(REG_AG1_STEP + 4 * AG1_BLOCK_ROW, 1);
+    b.set_reg(REG_WR0 + 0, 4 * 2 * 96);
+    b.set_reg(REG_WR0 + 4, 1);
+    b.set_reg(REG_WR0 + 8, 5);
+    b.set_reg(REG_WR0 + 12, 3);
+    b.emit(rv_slli(T0, S1, 1));
+    b.emit(rv_sw(T0, A0, REG_WR1 + 0));
+    b.set_reg(REG_WR1 + 4, 1);
+    b.set_reg(REG_WR1 + 12, 2);
+    b.start_cop(TRANSFORM_START);
+
+    // both loads wait behind a burst of result writes: the first behind the
+    // zero results before pass 1, the second behind pass 2
+    b.wait_count(2);
+    b.emit(rv_lw(T0, A1, 0));
+    b.marker(KIND_TRANSFORM_START);
+    b.wait_status_clear(4);
+    b.wait_count(18);
+    b.emit(rv_lw(T0, A1, 0));
+    b.marker(KIND_TRANSFORM_END);
+    b.wait_status_clear(1);
+    b.release_words(16);
+    b.emit(rv_addi(S1, S1, 16));
+    b.emit(rv_andi(S1, S1, 255));
+    b.wait_status_clear(4);
+    b.emit(rv_sw(S1, A0, REG_OUT_ADDR));
+    b.li(T0, 32'h8001_0000 | (KIND_COEF << 12) | 192);
+    b.emit(rv_sw(T0, A0, REG_OUT_CTRL));
+  endfunction
+
+  // One record of S0[8:0] words copied from the data-memory table into the
+  // result buffer, with the table's macroblock number.
+  function automatic void record_firmware(fw_builder b);
+    b.label("record_test");
+    b.emit(rv_lw(T0, A2, 4 * RECORD_TABLE));
+    b.emit(rv_sw(T0, A0, REG_OUT_MB));
+    b.emit(rv_andi(S0, S0, 511));
+    b.li(T1, 0);
+    b.label("record_copy");
+    b.emit(rv_slli(T2, T1, 2));
+    b.emit(rv_add(T3, T2, A2));
+    b.emit(rv_lw(T4, T3, 4 * (RECORD_TABLE + 1)));
+    b.emit(rv_add(T3, T2, A1));
+    b.emit(rv_sw(T4, T3, 0));
+    b.emit(rv_addi(T1, T1, 1));
+    b.branch(1, T1, S0, "record_copy");
+    b.wait_status_clear(4);
+    b.set_reg(REG_OUT_ADDR, 0);
+    b.li(T0, 32'h8000_0000 | (KIND_TABLE << 12));
+    b.emit(rv_or(T0, T0, S0));
+    b.emit(rv_sw(T0, A0, REG_OUT_CTRL));
+    b.wait_status_clear(4);
+    b.raise_irq();
+    b.finish();
+  endfunction
+
   // firmware of the sustained workload: search, motion-vector record,
-  // transform, coefficient record
-  function automatic void workload_firmware(fw_builder b, bit overlap = 0);
+  // transform, coefficient record; a doorbell with bit 31 set runs the
+  // record test instead when the program has it
+  function automatic void workload_firmware(fw_builder b, bit overlap = 0, bit record_test = 0);
     b.bases();
     b.doorbell_wait(S0);
+    if (record_test)
+      b.branch(4, S0, ZERO, "record_test");
     b.emit(rv_sw(S0, A0, REG_OUT_MB));
     for (int s = 0; s < 4; s++)
       for (int l = 0; l < 4; l++)
@@ -569,45 +655,7 @@ package vpe_programs_pkg;
     b.emit(rv_andi(S1, S1, 255));
     b.wait_status_clear(4);
 
-    // transform set-up: prediction in lines 0 to 95 from the bank 2 copy of
-    // block 0, intermediates from line 96
-    b.pixel_load(0, 192);
-    b.set_reg(REG_AG0_PTR, 8);
-    b.set_reg(REG_AG0_STEP + 4 * AG0_ROW, 16);
-    b.set_reg(REG_AG0_STEP + 4 * AG0_BACK, -48 & 'hFFF);
-    b.set_reg(REG_AG0_STEP + 4 * AG0_COPY, 8);
-    b.set_reg(REG_AG1_PTR, 0);
-    b.set_reg(REG_AG1_STEP + 4 * AG1_ROW, 4);
-    b.set_reg(REG_AG1_STEP + 4 * AG1_BACK, -12 & 'h7F);
-    b.set_reg(REG_AG1_STEP + 4 * AG1_BLOCK, -11 & 'h7F);
-    b.set_reg(REG_AG1_STEP + 4 * AG1_BLOCK_ROW, 1);
-    b.set_reg(REG_WR0 + 0, 4 * 2 * 96);
-    b.set_reg(REG_WR0 + 4, 1);
-    b.set_reg(REG_WR0 + 8, 5);
-    b.set_reg(REG_WR0 + 12, 3);
-    b.emit(rv_slli(T0, S1, 1));
-    b.emit(rv_sw(T0, A0, REG_WR1 + 0));
-    b.set_reg(REG_WR1 + 4, 1);
-    b.set_reg(REG_WR1 + 12, 2);
-    b.start_cop(TRANSFORM_START);
-
-    // both loads wait behind a burst of result writes: the first behind the
-    // zero results before pass 1, the second behind pass 2
-    b.wait_count(2);
-    b.emit(rv_lw(T0, A1, 0));
-    b.marker(KIND_TRANSFORM_START);
-    b.wait_status_clear(4);
-    b.wait_count(18);
-    b.emit(rv_lw(T0, A1, 0));
-    b.marker(KIND_TRANSFORM_END);
-    b.wait_status_clear(1);
-    b.release_words(16);
-    b.emit(rv_addi(S1, S1, 16));
-    b.emit(rv_andi(S1, S1, 255));
-    b.wait_status_clear(4);
-    b.emit(rv_sw(S1, A0, REG_OUT_ADDR));
-    b.li(T0, 32'h8001_0000 | (KIND_COEF << 12) | 192);
-    b.emit(rv_sw(T0, A0, REG_OUT_CTRL));
+    transform_firmware(b, 0);
     b.wait_status_clear(4);
     b.emit(rv_lw(T0, A0, REG_RES_COUNT));
     b.emit(rv_sw(T0, A2, 'h10C));
@@ -615,6 +663,8 @@ package vpe_programs_pkg;
     b.emit(rv_sw(T0, A2, 'h110));
     b.raise_irq();
     b.finish();
+    if (record_test)
+      record_firmware(b);
     b.resolve();
   endfunction
 

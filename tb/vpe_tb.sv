@@ -37,6 +37,7 @@ module vpe_tb;
   logic        pix_ready;
   logic        res_valid;
   logic [63:0] res_data;
+  logic        res_first;
   logic        res_last;
   logic        res_ready;
   logic        scan_en;
@@ -49,10 +50,14 @@ module vpe_tb;
   int seed;
   bit checks_on;
   bit run_set;
+  int core_reset_edges;
+  realtime core_edge_time;
   longint core_cycle;
   longint fabric_cycle;
   vpe_system model;
   uword_t ucode [256];
+  fw_builder firmware;
+  logic [31:0] record_table [$];
 
   vpe dut (
       .clk_core      (clk_core),
@@ -75,6 +80,7 @@ module vpe_tb;
       .pix_ready     (pix_ready),
       .res_valid     (res_valid),
       .res_data      (res_data),
+      .res_first     (res_first),
       .res_last      (res_last),
       .res_ready     (res_ready),
       .scan_en       (scan_en),
@@ -106,12 +112,14 @@ module vpe_tb;
   );
 
   vpe_res_sink u_sink (
-      .clk       (clk_core),
-      .active    (checks_on && rst_core_n),
-      .res_valid (res_valid),
-      .res_data  (res_data),
-      .res_last  (res_last),
-      .res_ready (res_ready)
+      .clk              (clk_core),
+      .active           (checks_on),
+      .core_reset_taken (core_reset_edges >= 2),
+      .res_valid        (res_valid),
+      .res_data         (res_data),
+      .res_first        (res_first),
+      .res_last         (res_last),
+      .res_ready        (res_ready)
   );
 
   // clocks
@@ -145,20 +153,18 @@ module vpe_tb;
       $display("ERROR %0t: %s", $time, text);
   endfunction
 
-  // port rules that hold in every test; the reset is taken from the falling
-  // edge so that an assertion right at a rising edge is not judged early
-  bit core_reset_low;
-
-  always @(negedge clk_core)
-    core_reset_low <= !rst_core_n;
-
+  // Port rules that hold in every test. The core domain enters reset at the
+  // second rising edge with the port low, so both handshakes are low from
+  // the third edge until RUN is set again.
   always @(posedge clk_core) begin
     if (checks_on) begin
-      if (core_reset_low && !rst_core_n && (pix_ready !== 1'b0 || res_valid !== 1'b0))
-        fail($sformatf("pix_ready %b res_valid %b during core reset", pix_ready, res_valid));
+      if (core_reset_edges >= 2 && (pix_ready !== 1'b0 || res_valid !== 1'b0))
+        fail($sformatf("pix_ready %b res_valid %b after the core domain entered reset", pix_ready, res_valid));
       if (!run_set && (pix_ready !== 1'b0 || res_valid !== 1'b0))
         fail("pix_ready or res_valid moved before RUN was set");
     end
+    core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
+    core_edge_time = $realtime;
   end
 
   always @(posedge clk_fabric) begin
@@ -172,12 +178,6 @@ module vpe_tb;
     end
   end
 
-  always @(negedge rst_core_n) begin
-    #0.1;
-    if (checks_on && (pix_ready !== 1'b0 || res_valid !== 1'b0))
-      fail($sformatf("pix_ready %b res_valid %b at core reset assertion", pix_ready, res_valid));
-  end
-
   // watchdog
   initial begin
     longint limit;
@@ -189,13 +189,31 @@ module vpe_tb;
     $finish;
   end
 
-  // resets
-  task automatic core_reset_pulse(int cycles);
-    rst_core_n = 0;
-    u_sink.cut();
-    repeat (cycles) @(posedge clk_core);
-    #(core_period * 0.3);
-    rst_core_n = 1;
+  // Resets. The core reset port moves at a phase of the clock period and
+  // never within 0.1 ns of a rising edge, where the count of edges to the
+  // reset would depend on the order of events.
+  task automatic drive_core_reset(bit level, real phase);
+    @(posedge clk_core);
+    #(core_period * phase);
+    rst_core_n = level;
+  endtask
+
+  task automatic clear_of_core_edge();
+    if ($realtime - core_edge_time < 0.1 || $realtime - core_edge_time > core_period - 0.1)
+      #0.2;
+  endtask
+
+  function automatic real random_phase();
+    return real'($urandom_range(950, 50)) / 1000.0;
+  endfunction
+
+  // the port stays low across at least three rising edges
+  task automatic core_reset_pulse(int cycles, real phase = -1.0);
+    if (cycles < 3)
+      fail($sformatf("core reset of %0d edges is shorter than allowed", cycles));
+    drive_core_reset(0, (phase < 0.0) ? random_phase() : phase);
+    repeat (cycles - 1) @(posedge clk_core);
+    drive_core_reset(1, random_phase());
     run_set = 0;
   endtask
 
@@ -437,6 +455,93 @@ module vpe_tb;
     end
   endtask
 
+  // Issue cycles from the first word with a bank read to the last, by the
+  // bank rules: the result of a word issued in cycle t takes its bank in
+  // cycle t + 9, and a word whose read claims that bank waits. Every word in
+  // that span must be an OP word, as in the transform.
+  function automatic longint bank_schedule(vpe_cop cop);
+    int first;
+    int last;
+    longint issue [$];
+    longint cycle;
+    first = -1;
+    last = -1;
+    foreach (cop.claims[i])
+      if (cop.claims[i] != 0) begin
+        if (first < 0)
+          first = i;
+        last = i;
+      end
+    if (first < 0)
+      return 0;
+    cycle = -1;
+    for (int i = first; i <= last; i++) begin
+      bit held;
+      cycle++;
+      do begin
+        held = 0;
+        for (int j = issue.size() - 1; j >= 0 && issue[j] + 9 >= cycle; j--)
+          if (issue[j] + 9 == cycle && cop.write_banks[first + j] >= 0 && cop.claims[i][cop.write_banks[first + j]])
+            held = 1;
+        if (held)
+          cycle++;
+      end while (held);
+      issue.push_back(cycle);
+    end
+    return cycle + 1;
+  endfunction
+
+  // Forward transform with the prediction three bytes along its lines, off
+  // the 8-byte alignment: every pass-1 read claims three banks, so
+  // write-backs hold reads back. Pass 2 reads aligned intermediates.
+  task automatic test_unaligned();
+    workload_data d;
+    fw_builder b;
+    logic [63:0] beats [$];
+    longint transform_start;
+    longint transform_end;
+    longint expected_cycles;
+    int offset;
+
+    offset = 3;
+    d = new();
+    d.build(seed);
+    d.current_beats(beats);
+    d.prediction_beats(beats, offset);
+    b = new();
+    b.bases();
+    b.set_reg(REG_OUT_MB, 'h200 + seed);
+    for (int s = 0; s < 4; s++)
+      for (int l = 0; l < 4; l++)
+        b.set_reg(REG_COEF + 16 * s + 4 * l, TRANSFORM[s][l] & 'hFFFF);
+    b.pixel_load('h8000, 48);
+    b.li(S1, 0);
+    transform_firmware(b, offset);
+    b.wait_status_clear(4);
+    b.raise_irq();
+    b.finish();
+    b.resolve();
+    clear_ucode();
+    transform_microcode(ucode, 1);
+    run_checked(b, beats, 40000, 0, 0);
+
+    // the marks span passes 1 and 2, as in the workload
+    transform_start = header_time(KIND_TRANSFORM_START);
+    transform_end = header_time(KIND_TRANSFORM_END);
+    expected_cycles = bank_schedule(model.cop);
+    if (transform_start < 0 || transform_end < 0) begin
+      fail("timing marks missing");
+    end else begin
+      $display("FIGURE unaligned_products_per_cycle %0.2f", real'(4 * model.cop.product_words) / real'(transform_end - transform_start));
+      $display("unaligned transform: %0d cycles for %0d words, %0d by the bank rules",
+               transform_end - transform_start, model.cop.product_words, expected_cycles);
+      if (transform_end - transform_start <= model.cop.product_words)
+        fail("no pass-1 read was held back by a write-back");
+      if (transform_end - transform_start != expected_cycles)
+        fail($sformatf("transform took %0d cycles, %0d by the bank rules", transform_end - transform_start, expected_cycles));
+    end
+  endtask
+
   // boot: no port moves before RUN, bus rules while halted, then errors,
   // doorbell and interrupt while running
   task automatic test_boot();
@@ -612,13 +717,16 @@ module vpe_tb;
     set_run(0);
     u_ahb.read_expect(AHB_PMEM, b.words[0]);
 
-    // in test mode the core domain leaves reset with the port, without the
-    // synchronizer, and its registers answer the bus
+    // In test mode the core domain leaves reset with the port, without the
+    // synchronizer, and its registers answer the bus. scan_mode moves at a
+    // clock edge, as the SRAM enables do.
+    @(posedge clk_core);
     scan_mode = 1;
     core_reset_pulse(3);
     wait_core_ready();
     u_ahb.read_expect(AHB_ID, 32'h0001_0004);
     u_ahb.read_expect(AHB_RUN_CTRL, 0);
+    @(posedge clk_core);
     scan_mode = 0;
     repeat (4) @(posedge clk_core);
     u_ahb.read_expect(AHB_DOORBELL, 0);
@@ -652,16 +760,19 @@ module vpe_tb;
     b.pixel_load('h8000, 64);
   endfunction
 
-  // runs a program built by the caller against the model and checks records and data memory
-  task automatic run_checked(fw_builder b, logic [63:0] beats [$], longint cycles, int first_word, int words);
+  // Runs a program built by the caller against the model and checks records
+  // and data memory. Without load the memories hold the program from before.
+  task automatic run_checked(fw_builder b, logic [63:0] beats [$], longint cycles, int first_word, int words, bit load = 1);
     model_start(b, beats);
     model_finish();
     u_sink.expected = model.records;
     u_dma.load(beats);
     u_dma.poison = 1;
     u_dma.enable = 1;
-    load_program(b.words);
-    load_microcode(0, 256);
+    if (load) begin
+      load_program(b.words);
+      load_microcode(0, 256);
+    end
     set_run(1);
     wait_irq(cycles, test);
     check_records_done(20000);
@@ -719,12 +830,26 @@ module vpe_tb;
     clear_ucode();
     run_checked(b, none, 60000, 0, 512);
 
-    // control registers from their reset values after a core reset, and the register file
-    core_reset_pulse(3);
-    wait_core_ready();
+    // Control registers from their reset values after a core reset, and the
+    // register file. The program is loaded once and run after each of two
+    // core resets, so the second run finds the writes of the first undone.
+    // Its result words are cleared before each run.
+    set_run(0);
     b = new();
     registers_firmware(b, seed);
-    run_checked(b, none, 20000, REGISTER_WORDS, 512 - REGISTER_WORDS);
+    load_program(b.words);
+    for (int n = 0; n < 2; n++) begin
+      logic [15:0] addresses [$];
+      logic [31:0] zeros [$];
+      core_reset_pulse(3 + n);
+      wait_core_ready();
+      for (int i = REGISTER_WORDS; i < 512; i++) begin
+        addresses.push_back(AHB_DMEM + 16'(4 * i));
+        zeros.push_back(0);
+      end
+      u_ahb.write_pipelined(addresses, zeros);
+      run_checked(b, none, 20000, REGISTER_WORDS, 512 - REGISTER_WORDS, 0);
+    end
   endtask
 
   // one-word loops, nested loops ending on one word, exit steps, jumps,
@@ -1293,13 +1418,14 @@ module vpe_tb;
 
 
   // workload images, program and microcode in place, model run, not started
-  task automatic workload_setup(ref logic [63:0] beats [$]);
+  task automatic workload_setup(ref logic [63:0] beats [$], input bit record_test = 0);
     workload_data d;
     fw_builder b;
     d = new();
     d.build(seed);
     b = new();
-    workload_firmware(b);
+    workload_firmware(b, 0, record_test);
+    firmware = b;
     clear_ucode();
     search_microcode(ucode);
     transform_microcode(ucode);
@@ -1356,11 +1482,10 @@ module vpe_tb;
           @(posedge clk_fabric);
         #(delay);
         if (core) begin
+          clear_of_core_edge();
           rst_core_n = 0;
-          u_sink.cut();
           repeat (2 + index % 3) @(posedge clk_core);
-          #(core_period * 0.37);
-          rst_core_n = 1;
+          drive_core_reset(1, random_phase());
           run_set = 0;
         end else begin
           @(posedge clk_fabric);
@@ -1374,11 +1499,31 @@ module vpe_tb;
     join
   endtask
 
+  // model of the record test: one record of the given word count from the table
+  function automatic void record_model(int words);
+    logic [63:0] none [$];
+    model_start(firmware, none);
+    foreach (record_table[i]) begin
+      model.dmem[RECORD_TABLE + i] = record_table[i];
+      model.dmem_valid[RECORD_TABLE + i] = 1;
+    end
+    model.add_doorbell(32'h8000_0000 | words);
+    model_finish();
+  endfunction
+
   task automatic test_core_reset();
     logic [63:0] beats [$];
     logic [31:0] data;
     bit error;
     bit aborted;
+
+    // Program, microcode and the record table are loaded once, here. Every
+    // run below starts after a core reset from what the memories kept.
+    workload_setup(beats, 1);
+    record_table.delete();
+    for (int i = 0; i < RECORD_TABLE_WORDS; i++)
+      record_table.push_back(32'(i * 2654435761 + seed * 40503 + 1));
+    load_dmem(RECORD_TABLE, record_table, 1);
 
     // every phase of the handshake
     u_ahb.write_ok(AHB_DMEM + 16'(4 * 300), 32'h3003_0003);
@@ -1417,7 +1562,6 @@ module vpe_tb;
 
     // in mid-traffic: pixel descriptor half done, search running with a
     // transfer in flight, record half sent with res_ready low
-    workload_setup(beats);
     u_dma.gap_percent = 50;
     workload_go(beats);
     while (u_dma.accepted < 100)
@@ -1457,6 +1601,56 @@ module vpe_tb;
 
     workload_go(beats);
     workload_finish();
+
+    // A record promising 21 data beats is cut by a core reset after 7 of
+    // them, and the next record has 13. Counting beats against the header
+    // would take the new header and its 13 beats as the rest of the old
+    // record, so the coder must start again at res_first.
+    core_reset_pulse(3);
+    wait_core_ready();
+    record_model(42);
+    u_sink.expected.delete();
+    u_sink.take_limit = 8;
+    u_sink.ready_percent = 100;
+    set_run(1);
+    u_ahb.write_ok(AHB_DOORBELL, 32'h8000_0000 | 42);
+    begin
+      longint start;
+      start = core_cycle;
+      while ((u_sink.take_limit > 0 || res_valid !== 1'b1) && core_cycle - start < 5000)
+        @(posedge clk_core);
+    end
+    repeat (100) @(posedge clk_core);
+    if (u_sink.take_limit != 0 || res_valid !== 1'b1 || res_first !== 1'b0)
+      fail("no data beat of the long record waiting after seven were taken");
+    begin
+      int cut_before;
+      cut_before = u_sink.records_cut;
+      core_reset_pulse(3 + seed % 3);
+      u_sink.take_limit = -1;
+      u_sink.ready_percent = 70;
+      wait_core_ready();
+      record_model(26);
+      u_sink.expected = model.records;
+      set_run(1);
+      u_ahb.write_ok(AHB_DOORBELL, 32'h8000_0000 | 26);
+      wait_irq(20000, "the short record");
+      check_records_done(5000);
+      clear_irq();
+      $display("record test: %0d records discarded, the last of %0d beats with header %h",
+               u_sink.records_cut - cut_before, u_sink.last_cut_beats, u_sink.last_cut_header);
+      if (u_sink.records_cut != cut_before + 1 || u_sink.last_cut_beats != 8 || u_sink.last_cut_header[31:16] != 21)
+        fail($sformatf("coder discarded %0d records, the last of %0d beats with header %h; one of 8 beats promising 21 expected",
+                       u_sink.records_cut - cut_before, u_sink.last_cut_beats, u_sink.last_cut_header));
+    end
+
+    // the memories still hold what was loaded before the first reset
+    set_run(0);
+    foreach (firmware.words[i])
+      u_ahb.read_expect(AHB_PMEM + 16'(4 * i), firmware.words[i]);
+    check_microcode(0, TRANSFORM_START + TRANSFORM_WORDS);
+    foreach (record_table[i])
+      u_ahb.read_expect(AHB_DMEM + 16'(4 * (RECORD_TABLE + i)), record_table[i]);
   endtask
 
   task automatic test_fabric_reset();
@@ -1522,10 +1716,10 @@ module vpe_tb;
       set_run(0);
     end
 
-    // the core keeps working through fabric resets
+    // the core keeps working through fabric resets, with the workload loaded before a core reset
+    workload_setup(beats);
     core_reset_pulse(3);
     wait_core_ready();
-    workload_setup(beats);
     workload_go(beats);
     repeat (5) begin
       repeat ($urandom_range(9000, 3000)) @(posedge clk_core);
@@ -1555,6 +1749,7 @@ module vpe_tb;
       "loops": test_loops();
       "ring": test_ring();
       "timing": test_timing();
+      "unaligned": test_unaligned();
       "random": test_random();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();

@@ -36,3 +36,5 @@ floorplan-bad:
 	grep -q "FAIL keep-out holds no cells" $(CASES)/floorplan_bad.txt
 	grep -q "FAIL nine macros" $(CASES)/floorplan_bad.txt
 	grep -q "FAIL eight chains" $(CASES)/floorplan_bad.txt
+	grep -q "arrives inverted" $(CASES)/floorplan_bad.txt
+	grep -q "FAIL scan_en tree.* 1 inverted" $(CASES)/floorplan_bad.txt

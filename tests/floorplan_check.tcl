@@ -14,6 +14,21 @@ proc check {ok text} {
   }
 }
 
+# output pin of a buffer or an inverter, with 1 for an inverter; NULL for any other cell
+proc repeater_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[llength [$inst getITerms]] > 4} {
+    return {NULL 0}
+  }
+  if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]} {
+    return [list [$inst findITerm X] 0]
+  }
+  if {[string match "sg13g2_inv_*" $master]} {
+    return [list [$inst findITerm Y] 1]
+  }
+  return {NULL 0}
+}
+
 proc overlaps {box x1 y1 x2 y2} {
   expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
 }
@@ -175,12 +190,15 @@ if {$stage eq "floorplan"} {
 }
 
 if {$stage eq "placed"} {
-  # scan enable: a buffer tree within the fanout limit of 8 reaches every scan flop
-  set pending [list [[$block findBTerm scan_en] getNet]]
+  # scan enable: a tree of buffers and inverter pairs within the fanout limit of 8 reaches every
+  # scan flop; timing repair at placement builds some branches from inverters
+  set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
   set worst 0
   set enabled 0
+  set inverted 0
   while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending entry]
+    lassign $entry net parity
     set loads 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -188,11 +206,15 @@ if {$stage eq "placed"} {
       }
       incr loads
       if {[[$iterm getMTerm] getName] eq "SCE"} {
-        incr enabled
+        if {$parity} {
+          incr inverted
+        } else {
+          incr enabled
+        }
       }
-      set output [[$iterm getInst] findITerm X]
+      lassign [repeater_output [$iterm getInst]] output inverting
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
+        lappend pending [list [$output getNet] [expr {$parity ^ $inverting}]]
       }
     }
     set worst [expr {max($worst, $loads)}]
@@ -203,7 +225,8 @@ if {$stage eq "placed"} {
       incr flops
     }
   }
-  check [expr {$worst <= 8 && $enabled >= $flops}] "scan_en tree: largest fanout $worst, reaches $enabled enables of $flops scan flops"
+  check [expr {$worst <= 8 && $enabled >= $flops && $inverted == 0}] \
+    "scan_en tree: largest fanout $worst, reaches $enabled enables of $flops scan flops, $inverted inverted"
 
   # chains: from each scan_in through SCD pins (and the lockup latch) to its scan_out
   set stage_one {^(.*[./])stage1(\[[0-9]+\])?(\$.*)?$}
@@ -215,14 +238,16 @@ if {$stage eq "placed"} {
     set latches 0
     set last ""
     while {1} {
-      # next element: through buffers to an SCD pin, a latch D pin or the scan_out port
+      # next element: through buffers and inverter pairs to an SCD pin, a latch D pin or the
+      # scan_out port
       set found {}
-      set search [list $net]
+      set search [list [list $net 0]]
       while {[llength $search] > 0} {
-        set search [lassign $search current]
+        set search [lassign $search entry]
+        lassign $entry current parity
         foreach bterm [$current getBTerms] {
           if {[$bterm getName] eq "scan_out\[$i\]"} {
-            lappend found port
+            lappend found [list port $parity]
           }
         }
         foreach iterm [$current getITerms] {
@@ -232,14 +257,23 @@ if {$stage eq "placed"} {
           set inst [$iterm getInst]
           set pin [[$iterm getMTerm] getName]
           if {$pin eq "SCD" || ($pin eq "D" && [$inst findITerm GATE_N] ne "NULL")} {
-            lappend found $inst
-          } elseif {[$inst findITerm X] ne "NULL" && [llength [$inst getITerms]] <= 4} {
-            lappend search [[$inst findITerm X] getNet]
+            lappend found [list $inst $parity]
+          } else {
+            lassign [repeater_output $inst] output inverting
+            if {$output ne "NULL"} {
+              lappend search [list [$output getNet] [expr {$parity ^ $inverting}]]
+            }
           }
         }
       }
+      set after [expr {$last eq {} ? {scan_in} : [$last getName]}]
       if {[llength $found] != 1} {
-        lappend problems "chain $i after [expr {$last eq {} ? {scan_in} : [$last getName]}] leads to [llength $found] places"
+        lappend problems "chain $i after $after leads to [llength $found] places"
+        break
+      }
+      lassign [lindex $found 0] found parity
+      if {$parity} {
+        lappend problems "chain $i after $after arrives inverted"
         break
       }
       if {$found eq "port"} {

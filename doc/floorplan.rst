@@ -39,18 +39,18 @@ because at about 3,800 cells it raised the starting utilization from 52% to
 
    * - quantity
      - value
-   * - scan-mapped standard cell area, 471 tie cells included
-     - 539,145 um²
+   * - scan-mapped standard cell area, 477 tie cells included
+     - 545,111 um²
    * - free area needed (cell area / 0.52)
-     - 1,036,817 um²
+     - 1,048,290 um²
    * - macro area (nine SRAMs)
      - 528,221 um²
    * - die
-     - 1,591.68 x 1,137.78 um (width / height 1.399)
+     - 1,596.96 x 1,141.56 um (width / height 1.399)
    * - core
-     - 1,582.08 x 1,130.22 um
+     - 1,587.36 x 1,134.00 um
    * - free area after rounding
-     - 1,038,303 um²
+     - 1,049,677 um²
    * - utilization of the free area, as sized
      - 51.9%
    * - utilization in the floorplan database
@@ -65,7 +65,7 @@ Keep-out
 --------
 
 The keep-out covers the north-east corner of the die, 0.2 of its width by 0.25
-of its height (318.34 x 284.45 um). It holds no rows, carries a hard placement
+of its height (319.39 x 285.39 um). It holds no rows, carries a hard placement
 blockage, and has routing obstructions on Metal1 to Metal5. TopMetal1 straps
 cross it, since the keep-out leaves the supply layers to the block.
 
@@ -90,32 +90,32 @@ halo, and rows are cut around these blockages.
      - 256 x 32
      - R0, pins south
      - 0
-     - 1,011.44
+     - 1,015.22
    * - ``u_bank1``
      - 256 x 32
      - R0, pins south
      - 436.80
-     - 1,011.44
+     - 1,015.22
    * - ``u_bank2``
      - 256 x 32
      - MX, pins north
      - 39.84
-     - 752.66
+     - 756.44
    * - ``u_bank3``
      - 256 x 32
      - MX, pins north
      - 476.64
-     - 752.66
+     - 756.44
    * - ``u_curblk``
      - 64 x 64
      - MX, pins north
      - 39.84
-     - 588.30
+     - 592.08
    * - ``u_ucode``
      - 256 x 48
      - MX, pins north
      - 0
-     - 330.43
+     - 332.32
    * - ``u_pmem``
      - 512 x 32
      - MX, pins north
@@ -129,8 +129,8 @@ halo, and rows are cut around these blockages.
    * - ``u_resbuf_ram``
      - 256 x 32
      - R0, pins south
-     - 1,165.44
-     - 720.78
+     - 1,170.72
+     - 723.61
 
 The banks sit flush with the north and west core edges. The x pitch of the
 banks and of the program and data memories is the macro width plus two side
@@ -225,7 +225,7 @@ straps, which are the block's supply pins. TopMetal2 is left to the chip.
    * - TopMetal1
      - vertical straps, block pins
      - 2.2 um
-     - about 38.4 um (38.57 um here), VDD half a pitch from VSS
+     - about 38.4 um (38.77 um here), VDD half a pitch from VSS
      - outer straps 8.64 um inside the east and west core edges
    * - Metal5
      - horizontal straps over each memory

@@ -233,8 +233,9 @@ layout, gave three more cases.
        order). The interface specification now gives the schedule that keeps
        four products a cycle, with 8-byte-aligned prediction rows, and what
        an unaligned prediction costs.
-     - bench run ``workload`` (figure ``products_per_cycle``) and the
-       unaligned transform case
+     - bench runs ``workload`` (figure ``products_per_cycle``) and
+       ``unaligned`` (every coefficient, and the cycle count that the bank
+       order predicts)
    * - S3
      - A core reset that clears registers at once moves SRAM enables and
        addresses at any time, inside the macros' setup and hold window, and

@@ -6,3 +6,5 @@ scan-ports-shift-hold,518565b,2026-12-20,final,0.106,0.000,0.049,0,0,51.8,39230,
 synthesis-count,3bdc84b,2026-12-20,synthesis,,,,,,,31817,999787,cell count at synthesis: 31817 cells (4407 registers), 1679 a lane; placed WNS before repair -5.62 ns; see synthesis-count.rst
 signoff-base,3bdc84b,2026-12-20,signoff,-0.233,-0.342,0.067,0,0,51.8,38764,597417,whole sign-off of the flow's final layout: fails setup and slew only; see signoff-eco.rst
 signoff-eco,d9191e5,2026-12-20,signoff,0.073,0.000,0.123,0,0,51.8,39725,604676,ECO against the sign-off's extraction: 960 hold buffers and 3 resized cells; SIGNOFF PASS; see signoff-eco.rst
+placement-repair,b81cd26,2026-12-20,final,0.494,0.000,0.089,0,0,51.8,38866,601633,flow's final report with setup repair at placement and the bridge's read capture; placed WNS +0.54 ns; see placement-repair.rst
+signoff-res-first,02249b5,2026-12-20,signoff,0.421,0.000,0.073,0,0,51.8,38866,601633,whole sign-off of the flow's final layout with no ECO needed; SIGNOFF PASS; see signoff-res-first.rst

@@ -224,6 +224,13 @@ ignore the low address bits. Instructions are fetched from the program memory,
 with instruction address bits 10 to 2 selecting the word; the program counter
 wraps within 2 KiB.
 
+Instructions complete in program order. An instruction that reads the
+destination register of a load or a multiply immediately ahead of it waits
+until that result is ready. It never waits for a load or multiply whose
+destination it does not read, and register fields that its format does not
+use are never compared: ``rs2`` of I-type, load, LUI, AUIPC and JAL
+instructions, and ``rs1`` of LUI, AUIPC and JAL.
+
 .. list-table:: Core data address map (bits 31 to 18 are ignored)
    :header-rows: 1
 

@@ -13,6 +13,7 @@ package vpe_programs_pkg;
   localparam int KIND_COEF = 2;
   localparam int KIND_DUMP = 3;
   localparam int KIND_TABLE = 4;
+  localparam int KIND_CORE_MARK = 5;
   localparam int KIND_SEARCH_START = 12;
   localparam int KIND_SEARCH_END = 13;
   localparam int KIND_TRANSFORM_START = 14;
@@ -803,6 +804,101 @@ package vpe_programs_pkg;
     if (REGISTER_WORDS + slot > 512)
       $error("register words run past the data memory");
     b.bases();
+    b.raise_irq();
+    b.finish();
+    b.resolve();
+  endfunction
+
+  // Core waits. A block repeats a load or multiply, each followed by one
+  // other instruction. The two blocks of a group differ only in a register
+  // field that the format of that instruction does not use, which names the
+  // destination of the load or multiply (LOADED) in the first block and
+  // another register (OTHER) in the second. In the last group the field is
+  // rs1 of an ADDI, so the first block has to wait.
+  //
+  // A JAL to the next word keeps only offset bit 11 free in its rs2 field
+  // (the offset wraps within the 2 KiB program memory), so the two registers
+  // can differ only in bit 0.
+  localparam int LOADED = T0;
+  localparam int OTHER = TP;
+  localparam int WAIT_GROUPS = 5;
+  localparam string WAIT_GROUP_NAMES [WAIT_GROUPS] = '{
+      "rs2 of I-type and loads after a load", "rs2 of I-type and loads after a multiply",
+      "rs2 of LUI, AUIPC and JAL after a load", "rs1 of LUI, AUIPC and JAL after a load",
+      "rs1 of ADDI after a load"};
+
+  function automatic void wait_pairs(fw_builder b, int group, int field);
+    case (group)
+      0: begin
+        for (int f3 = 0; f3 < 8; f3++) begin
+          b.emit(rv_lw(LOADED, A2, 0));
+          if (f3 == 1)
+            b.emit(rv_slli(T1, T2, field));
+          else if (f3 == 5)
+            b.emit(rv_srli(T1, T2, field));
+          else
+            b.emit(rv_opimm(f3, T1, T2, field));
+        end
+        b.emit(rv_lw(LOADED, A2, 0));
+        b.emit(rv_srai(T1, T2, field));
+        for (int f3 = 0; f3 < 6; f3++)
+          if (f3 != 3) begin
+            b.emit(rv_lw(LOADED, A2, 0));
+            b.emit(rv_load(f3, T1, A2, field));
+          end
+      end
+      1: begin
+        for (int f3 = 0; f3 < 8; f3++) begin
+          b.emit(rv_muldiv(f3 % 4, LOADED, T2, T3));
+          b.emit((f3 < 4) ? rv_addi(T1, T2, field) : rv_lw(T1, A2, field));
+        end
+      end
+      2: begin
+        if (field >> 1 != 2)
+          $error("register %0d cannot sit in the rs2 field of a JAL to the next word", field);
+        repeat (2) begin
+          b.emit(rv_lw(LOADED, A2, 0));
+          b.emit(rv_lui(T1, field << 8));
+          b.emit(rv_lw(LOADED, A2, 0));
+          b.emit(rv_auipc(T1, field << 8));
+          b.emit(rv_lw(LOADED, A2, 0));
+          b.emit(rv_jal(ZERO, 4 + 2048 * (field & 1)));
+        end
+      end
+      3: begin
+        repeat (2) begin
+          b.emit(rv_lw(LOADED, A2, 0));
+          b.emit(rv_lui(T1, field << 3));
+          b.emit(rv_lw(LOADED, A2, 0));
+          b.emit(rv_auipc(T1, field << 3));
+          b.emit(rv_lw(LOADED, A2, 0));
+          b.emit(rv_jal(ZERO, 4 + (field << 15)));
+        end
+      end
+      default: begin
+        repeat (8) begin
+          b.emit(rv_lw(LOADED, A2, 0));
+          b.emit(rv_addi(T1, field, 1));
+        end
+      end
+    endcase
+  endfunction
+
+  // marks before and after every block, with nothing else in between
+  function automatic void core_wait_firmware(fw_builder b);
+    b.bases();
+    b.li(T2, 32'h8765_4321);
+    b.li(T3, 32'h0000_9ABC);
+    b.li(TP, 0);
+    b.emit(rv_sw(T2, A2, 0));
+    b.emit(rv_sw(T3, A2, 4));
+    b.marker(KIND_CORE_MARK);
+    for (int g = 0; g < WAIT_GROUPS; g++) begin
+      wait_pairs(b, g, LOADED);
+      b.marker(KIND_CORE_MARK);
+      wait_pairs(b, g, OTHER);
+      b.marker(KIND_CORE_MARK);
+    end
     b.raise_irq();
     b.finish();
     b.resolve();

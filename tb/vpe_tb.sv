@@ -1177,7 +1177,7 @@ module vpe_tb;
   // cycle, a loop end none, and a jump two more than its own, in which
   // nothing issues. A word that reads no bank never waits for a write-back.
   // The body between two bursts of zero results writes every result into
-  // the banks.
+  // the banks. Then the core's waits for a load or multiply just ahead.
   task automatic test_timing();
     fw_builder b;
     logic [63:0] none [$];
@@ -1185,6 +1185,7 @@ module vpe_tb;
     int expected;
     longint start_mark;
     longint end_mark;
+    int first_mark;
 
     clear_ucode();
     for (int i = 0; i < 32; i++)
@@ -1238,7 +1239,44 @@ module vpe_tb;
       fail("timing marks missing");
     else if (end_mark - start_mark != expected)
       fail($sformatf("microprogram took %0d cycles, %0d expected", end_mark - start_mark, expected));
+
+    // core waits, with every mark taken at once
+    set_run(0);
+    b = new();
+    core_wait_firmware(b);
+    load_program(b.words);
+    u_sink.ready_percent = 100;
+    first_mark = u_sink.header_cycle.size();
+    run_checked(b, none, 20000, 0, 0, 0);
+    check_core_waits(first_mark);
   endtask
+
+  // The two blocks of a group take equal time, except in the last group,
+  // where the first block reads the loaded register and must wait.
+  function automatic void check_core_waits(int first);
+    longint marks [$];
+    for (int i = first; i < u_sink.header_cycle.size(); i++)
+      if (u_sink.header_data[i][51:48] == KIND_CORE_MARK)
+        marks.push_back(u_sink.header_cycle[i]);
+    if (marks.size() != 2 * WAIT_GROUPS + 1) begin
+      fail($sformatf("%0d core-wait marks, %0d expected", marks.size(), 2 * WAIT_GROUPS + 1));
+      return;
+    end
+    for (int g = 0; g < WAIT_GROUPS; g++) begin
+      longint loaded;
+      longint other;
+      loaded = marks[2 * g + 1] - marks[2 * g];
+      other = marks[2 * g + 2] - marks[2 * g + 1];
+      $display("core waits, %s: %0d cycles with x%0d in the field, %0d with x%0d",
+               WAIT_GROUP_NAMES[g], loaded, LOADED, other, OTHER);
+      if (g < WAIT_GROUPS - 1 && loaded != other)
+        fail($sformatf("core waits, %s: %0d cycles with the destination in an unused field, %0d without",
+                       WAIT_GROUP_NAMES[g], loaded, other));
+      if (g == WAIT_GROUPS - 1 && loaded <= other)
+        fail($sformatf("core waits, %s: a read of the loaded register took %0d cycles, no more than %0d without",
+                       WAIT_GROUP_NAMES[g], loaded, other));
+    end
+  endfunction
 
   // a ring of results longer than the buffer, released by the streamer
   task automatic test_ring();

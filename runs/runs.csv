@@ -8,3 +8,4 @@ signoff-base,3bdc84b,2026-12-20,signoff,-0.233,-0.342,0.067,0,0,51.8,38764,59741
 signoff-eco,d9191e5,2026-12-20,signoff,0.073,0.000,0.123,0,0,51.8,39725,604676,ECO against the sign-off's extraction: 960 hold buffers and 3 resized cells; SIGNOFF PASS; see signoff-eco.rst
 placement-repair,b81cd26,2026-12-20,final,0.494,0.000,0.089,0,0,51.8,38866,601633,flow's final report with setup repair at placement and the bridge's read capture; placed WNS +0.54 ns; see placement-repair.rst
 signoff-res-first,02249b5,2026-12-20,signoff,0.421,0.000,0.073,0,0,51.8,38866,601633,whole sign-off of the flow's final layout with no ECO needed; SIGNOFF PASS; see signoff-res-first.rst
+signoff-res-first,1a341de,2026-12-20,signoff,0.421,0.000,0.073,0,0,51.8,38866,601633,the same layout with the bench that times the core's load-use waits; mutants 27 of 30; SIGNOFF PASS; see signoff-res-first.rst

@@ -3,11 +3,14 @@ Sign-off with res_first and the synchronized core reset
 
 ``make signoff SIGNOFF_FLAGS=--record`` at commit ``02249b5``, on eight
 cores, with the build folder holding the layout of that commit's default
-``make``. It covers the RTL changes of commits ``05d38a6`` to ``703fa94``
+``make``, and again at commit ``1a341de``, whose bench also times the core's
+waits after loads (the RTL, constraints, scripts and layout are those of
+``02249b5``). It covers the RTL changes of commits ``05d38a6`` to ``703fa94``
 (``res_first``, the core reset taken on a clock edge, the bridge's read
 capture), the bench of commit ``d43a9da`` with its own SRAM models, and the
-setup repair at placement of commit ``b81cd26``. It took 44 minutes, most of
-it in DRC.
+setup repair at placement of commit ``b81cd26``. It took 44 and 41 minutes,
+most of it in DRC. Both runs gave the same figures, apart from the mutants, and
+wrote the same runs/signoff.csv.
 
 The timing ECO step read the sign-off's extraction of the flow's final layout
 and found nothing to fix, so the flow's layout (variant ``base``) is the one
@@ -71,7 +74,7 @@ Result
      - 99.4%, 99.6%
    * - mutants, all and control
      - 26 of 30, 19 of 20
-     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20 at ``02249b5``; 27 of 30, 19 of 20 at ``1a341de``
    * - candidate_cycles, products_per_cycle
      - 32.00, 4.00
      - 32.00, 4.00; unaligned transform 3.20
@@ -85,9 +88,11 @@ it must.
 
 The hold margin at the fast corner is smaller than after the earlier ECO,
 which had padded every end to 0.1 ns; the flow's own hold margin of 0.1 ns is
-read on its nominal extraction. The four surviving mutants are those of the
-earlier run (an always-on microcode enable, a result-buffer read during a
-write, a fetch after HALT, and extra load-use stalls), none of which changes
-an output that the specification defines.
+read on its nominal extraction. At ``02249b5`` four mutants survived, as in
+the earlier run (an always-on microcode enable, a result-buffer read during a
+write, a fetch after HALT, and extra load-use waits). The specification then
+gained the core's load-use rule and the timing run a test of it, which
+catches the last one at ``1a341de``; the others change no output that the
+specification defines.
 
 Not run: ``signoff run --release``; no ``[[fault]]`` entries are configured.

@@ -12,7 +12,7 @@ single-port SRAM macros. The chip places four copies.
 The picture is the signed-off layout, drawn by `make readme-picture`.
 
 **Status.** The design is signed off: the whole sign-off run of `make signoff`
-at commit `02249b5` gave SIGNOFF PASS (29 checks passed; frozen, rebuilt,
+at commit `1a341de` gave SIGNOFF PASS (29 checks passed; frozen, rebuilt,
 levels, faults and record not applicable), and the project's own checks passed
 on the same layout. The flow's own layout needed no timing ECO. The figures
 below come from that run; its record is `runs/signoff-res-first.rst`, and
@@ -43,12 +43,12 @@ is no flat timing across a hierarchy to check.
 | static IR drop | at most 3% a rail | 0.053% (0.64 mV) at 39.8 mW, fed at the TopMetal1 straps | sign-off ir |
 | scan | eight chains within 10%, clock gating | 559 to 560 flops, 32 clock gates, shift simulation clean | floorplan check, scan simulation |
 | DRC, LVS | no marker | clean (main and extra rules), LVS clean | sign-off drc, lvs |
-| function | bench, coverage, mutants | 12 runs pass on RTL and netlists; 99.4% lines, 99.6% branches; mutants 86.7% (26 of 30), control 95% | sign-off bench, gatesim, coverage, mutants |
+| function | bench, coverage, mutants | 12 runs pass on RTL and netlists; 99.4% lines, 99.6% branches; mutants 90% (27 of 30), control 95% | sign-off bench, gatesim, coverage, mutants |
 
-Known weaknesses: the mutant score meets its bar with no caught mutant to
-spare; the four survivors change only memory reads that nothing uses, a fetch
-after HALT or the core's load-use stalls, for which the specification states
-no timing. Hold at the fast corner has 73 ps. The IR figure assumes ideal
+Known weaknesses: three mutants of the draw survive, and one of control
+logic; they change only memory reads that nothing uses (an always-on microcode
+enable, a result-buffer read during a write) or add a fetch after HALT, and no
+output that the specification defines. Hold at the fast corner has 73 ps. The IR figure assumes ideal
 supplies at every TopMetal1 strap; the chip's own drop to the straps adds to
 it. A core reset now needs `clk_core` running and acts two edges after
 `rst_core_n` falls, which keeps every memory's contents. The SRAM simulation

@@ -70,3 +70,9 @@ max = 32
 [[goal]]
 figure = "bench_products_per_cycle"
 min = 4
+
+# outline at the frozen RTL: width 1.4 x height, 52% starting utilization of the free area
+[[goal]]
+figure = "die_area_um2"
+min = 1805000
+max = 1841000

@@ -57,6 +57,15 @@ place: floorplan
 
 cts: place
 	$(FLOW) cts
+	$(MAKE) --no-print-directory $(LOGS)/4_2_shift_hold.log
+
+# hold of the scan chain ends in shift, which the flow's functional constraints do not time,
+# repaired on the clock tree's database before routing
+$(LOGS)/4_2_shift_hold.log: $(RESULTS)/4_1_cts.odb $(SDC_SHIFT) flow/scripts/shift_hold.tcl
+	cd $(REPO) && PLATFORM_DIR=$(PLATFORM_DIR) SHIFT_DB=$(RESULTS)/4_cts.odb SHIFT_SDC=$(SDC_SHIFT) \
+		taskset -c $(CPUS) $(PNR_EXE) -threads $(NUM_CORES) -exit flow/scripts/shift_hold.tcl > $@.tmp 2>&1 \
+		|| (tail -30 $@.tmp; false)
+	mv $@.tmp $@
 
 groute: cts
 	$(FLOW) grt

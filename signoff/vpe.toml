@@ -88,3 +88,16 @@ reason = "holding registers loaded at launch and stable while the request is hig
 scheme = "qualified"
 from = ["u_bridge.hold_rdata", "u_bridge.hold_error"]
 reason = "holding registers loaded with the answer before the acknowledge rises; the fabric side reads them only after its synchronized acknowledge"
+
+# scan chain ends in shift, against the edge at the clock pins
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+against = "pin"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+against = "pin"

@@ -52,8 +52,10 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding_hook.tcl
 # and the repair after the tree alone ended 0.15 ns worse at the final report
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # the sign-off extracts the slow corner with 12% more capacitance than the flow's nominal rules,
-# so slew and capacitance are repaired to 80% of their limits
-export SLEW_MARGIN = 20
+# so capacitance is repaired to 80% of its limit. Slew is repaired to half of the 2.5 ns limit:
+# at 80% the nets that detour round the microcode memory were left with 2 ns slews on weak drivers,
+# and the extra capacitance then cost one such path 0.55 ns at sign-off
+export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
 # clock tree

@@ -3,6 +3,9 @@ source $::env(FLOW_SCRIPTS)/hooks.tcl
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(VPE_SDC)
+# the memories' inputs are repaired with 0.1 ns more hold uncertainty than the flops: their hold time
+# is 0.33 ns at the fast corner, and one of them kept only 43 ps under the sign-off's extraction
+set_clock_uncertainty -hold 0.15 [get_pins -of_objects [get_cells -filter "is_memory" *] -filter "direction == input && is_clock"]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

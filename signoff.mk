@@ -4,7 +4,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
 # --record after a change that moves the main figures, then commit runs/signoff.csv
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = rules floorplan-check rules-bad floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad
+OWN_CHECKS = rules floorplan-check rules-bad abstract-bad floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad
 
 # the ECO's database, where it wrote one, is the layout that sign-off reads
 signoff_layout = $(if $(wildcard $(ECO_RESULTS)/6_final.def),$(ECO_VARIANT),$(FLOW_VARIANT))
@@ -31,8 +31,8 @@ signoff-views:
 
 own-checks: $(OWN_CHECKS)
 
-rules rules-bad:
-	$(MAKE) -f tests/checks.mk ROUTED_DB=$(signoff_results)/6_final.odb $@
+rules rules-bad abstract-bad:
+	$(MAKE) -f tests/checks.mk ROUTED_DB=$(signoff_results)/6_final.odb ABSTRACT_LEF=$(VIEWS)/$(DESIGN).lef $@
 
 floorplan-check floorplan-bad:
 	$(MAKE) -f tests/checks.mk RESULTS=$(RESULTS) $@

@@ -1,4 +1,4 @@
-# the project's own layout checks: make -f tests/checks.mk rules floorplan-check rules-bad floorplan-bad
+# the project's own layout checks: make -f tests/checks.mk rules floorplan-check rules-bad abstract-bad floorplan-bad
 REPO ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(REPO)/tools/tools.mk
 include $(REPO)/flow/config.mk
@@ -6,14 +6,15 @@ include $(REPO)/flow/config.mk
 RESULTS ?= $(REPO)/build/vpe/results/ihp-sg13g2/vpe/base
 REPORTS ?= $(REPO)/build/vpe/reports/ihp-sg13g2/vpe/base
 ROUTED_DB ?= $(RESULTS)/6_final.odb
+ABSTRACT_LEF ?= $(REPO)/build/vpe/views/vpe.lef
 CASES ?= $(REPO)/build/scan/cases
 PNR = $(PNR_EXE) -exit
 RUN = cd $(REPO) &&
 
-.PHONY: rules rules-bad floorplan-check floorplan-bad
+.PHONY: rules rules-bad abstract-bad floorplan-check floorplan-bad
 
 rules:
-	$(RUN) RULES_DB=$(ROUTED_DB) RULES_REPORT=$(REPORTS)/rules_report.txt $(PNR) flow/scripts/rules_report.tcl
+	$(RUN) RULES_DB=$(ROUTED_DB) ABSTRACT_LEF=$(ABSTRACT_LEF) RULES_REPORT=$(REPORTS)/rules_report.txt $(PNR) flow/scripts/rules_report.tcl
 
 floorplan-check:
 	$(RUN) CHECK_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan $(PNR) tests/floorplan_check.tcl; \
@@ -24,10 +25,18 @@ floorplan-check:
 rules-bad:
 	mkdir -p $(CASES)
 	$(RUN) GOOD_DB=$(ROUTED_DB) BAD_DB=$(CASES)/rules_bad.odb $(PNR) tests/cases/rules_bad.tcl
-	$(RUN) ! RULES_DB=$(CASES)/rules_bad.odb RULES_REPORT=$(CASES)/rules_bad.txt $(PNR) flow/scripts/rules_report.tcl
+	$(RUN) ! RULES_DB=$(CASES)/rules_bad.odb ABSTRACT_LEF=$(ABSTRACT_LEF) RULES_REPORT=$(CASES)/rules_bad.txt $(PNR) flow/scripts/rules_report.tcl
 	grep -q "tracks: net VSS" $(CASES)/rules_bad.txt
 	grep -q "^  trunk:" $(CASES)/rules_bad.txt
 	grep -q "^  padding:" $(CASES)/rules_bad.txt
+
+abstract-bad:
+	mkdir -p $(CASES)
+	$(RUN) GOOD_DB=$(ROUTED_DB) GOOD_LEF=$(ABSTRACT_LEF) BAD_LEF=$(CASES)/abstract_bad.lef $(PNR) tests/cases/abstract_bad.tcl
+	$(RUN) ! RULES_DB=$(ROUTED_DB) ABSTRACT_LEF=$(CASES)/abstract_bad.lef RULES_REPORT=$(CASES)/abstract_bad.txt $(PNR) flow/scripts/rules_report.tcl
+	grep -q "^  abstract: obstruction Metal3 .* in the keep-out" $(CASES)/abstract_bad.txt
+	grep -q "^  abstract: obstruction Metal5 .* of the reserved track" $(CASES)/abstract_bad.txt
+	grep -q "^  abstract: overlap outline .* covers the keep-out" $(CASES)/abstract_bad.txt
 
 floorplan-bad:
 	mkdir -p $(CASES)

@@ -33,7 +33,7 @@ PNR_FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LEAVE_OUT="$(LEAVE_OUT)"
 FLOW = $(PNR_FLOW) FLOW_VARIANT=$(FLOW_VARIANT) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts groute route final views view-files views-commit eco clean
+.PHONY: all synth floorplan place cts groute route final views view-files views-commit pin-table eco clean
 all: views
 
 synth: $(RESULTS)/1_2_yosys.v
@@ -118,6 +118,10 @@ view-files: $(PARASITICS).log
 	cp $(SLOW_SPEF) $(VIEWS)/$(DESIGN)_slow.spef
 	cp $(FAST_SPEF) $(VIEWS)/$(DESIGN)_fast.spef
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
+
+# the integration notes' table of signal pins, from the committed abstract
+pin-table:
+	tclsh flow/scripts/pin_table.tcl views/$(DESIGN).lef doc/pin_table.rst
 
 # the committed copies of the abstract and the timing models, which sign-off compares with the built ones
 views-commit:

@@ -10,6 +10,15 @@ synth = "build/vpe/results/ihp-sg13g2/vpe/base/1_2_yosys.v"
 def = "build/vpe/results/ihp-sg13g2/vpe/$layout/6_final.def"
 gds = "build/vpe/results/ihp-sg13g2/vpe/$layout/6_final.gds"
 
+# hand-off views, committed and rebuilt by make views
+[[rebuilt]]
+committed = "views/vpe.lef"
+built = "build/vpe/views/vpe.lef"
+
+[[rebuilt]]
+committed = "views/vpe_*.lib"
+built = "build/vpe/views/vpe_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vpe_func.sdc"]

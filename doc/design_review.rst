@@ -249,6 +249,64 @@ layout, gave three more cases.
        contents when a pin moves off the clock edge, restarting without a
        reload
 
+Review of the signed-off layout
+-------------------------------
+
+A review of the layout as first signed off, against the requirements and the
+hand-off views, gave three more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The chip places its process monitor and thermal sensor in the
+       north-east corner that the block keeps out for them. The abstract
+       obstructed that corner on Metal1 to Metal5 like the rest of the
+       block, so the chip's placer reports an overlap and its router can
+       reach neither the sensor's pins nor bring its supply on any of
+       those layers.
+     - serious
+     - The abstract has an L-shaped OVERLAP outline that leaves the
+       keep-out out, and obstructs Metal1 to Metal5 and TopMetal1 over that
+       outline only, with an open Metal5 strip along each reserved track.
+       The TopMetal1 straps over the keep-out are supply pins.
+     - rules report, which reads the written abstract; its bad case plants
+       a Metal3 obstruction in the keep-out, a Metal5 obstruction across a
+       reserved track and a whole-die outline
+   * - V2
+     - In ``shift`` the chain ends had no input or output delay and their
+       hold was cut by false paths, and the timing models were written in
+       ``func``, where case analysis blocks every scan path. The chip links
+       the copies' chains or drives ``scan_in`` from a register on the
+       tester's edge. The bit reaches the first flop a few hundred
+       picoseconds after the edge, while that flop's clock comes 2 to 3 ns
+       later, so it is taken one shift early. No check of the block or of
+       the chip saw it.
+     - serious
+     - ``scan_in`` changes 0 to 20 ns after the edge at the clock pin of the
+       chain's first flop and ``scan_out`` leaves the chip 20 ns, both
+       counted from the pin, with the two clock pins at most 5 ns apart.
+       The hold false paths at the chain ends are gone, a flow step repairs
+       hold there with the shift constraints, and the views include timing
+       models of ``shift``.
+     - sign-off slack in ``shift`` with the chain-end budgets, the scan shift
+       simulation, and the comparison of the timing models with the full
+       timing of the layout
+   * - V3
+     - Hold at the fast corner rested on 73 ps, at the current block's
+       write data into its memory.
+     - moderate
+     - The flow repairs the memories' inputs with 0.1 ns more hold
+       uncertainty than the flops. Hold stayed positive through every
+       layout of this work; the values are in the run record.
+     - sign-off slack, hold at the fast corner
+
 Noted without a change
 ----------------------
 

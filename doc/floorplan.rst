@@ -297,32 +297,41 @@ TopMetal1 pins as sources, gives the figure that counts.
 Abstract view
 -------------
 
-The abstract (``views/vpe.lef``) gives the block's outline, its signal pins and
-its TopMetal1 supply straps as pins. Its obstructions are:
+The abstract (``views/vpe.lef``) gives the block's size (1,596.96 x
+1,141.56 um), its signal pins and its TopMetal1 supply straps as pins. The
+keep-out is the chip's space, so the block's footprint is the die less the
+keep-out, which starts at (1,277.568, 856.170) um from the block's origin. The
+footprint is given as an OVERLAP outline of two rectangles, an L shape, so
+that the chip's placer may put cells in the keep-out. The obstructions are:
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - obstruction
+   * - OVERLAP
+     - the footprint
    * - Metal1 to Metal4, TopMetal1
-     - the whole block
+     - the footprint
    * - Metal5
-     - the whole block but an open strip along each reserved track, and the
-       whole keep-out
+     - the footprint, but an open strip along each reserved track
    * - TopMetal2
      - none
+
+Over the keep-out nothing of the block is obstructed. The block's TopMetal1
+straps run across it and appear there only as supply pins, so the chip may
+drop vias to Metal5 between them to feed its sensor.
 
 An open strip is 0.62 um wide, centred on the reserved track: a minimum wire
 (0.20 um) with the minimum spacing (0.21 um) on each side, which is where the
 block's own wires end. The Metal5 obstructions carry a design-rule width of
 0.20 um, so the chip's router spaces its wires from them as from minimum
 wires, as the block's router did from the track obstructions. The chip routes
-its frame-memory bus on the open strips across the block, west of the keep-out
-in the north quarter. The keep-out is obstructed on Metal1 to Metal5 as a whole,
-reserved tracks included, and is left for the chip's process monitor and
-thermal sensor.
+its frame-memory bus on the open strips across the block, and freely on
+Metal5 over the keep-out.
 
-``abstract_lef.tcl`` writes these Metal5 obstructions in place of the single
-one that the flow's abstract gives, after ``make views`` has written the
-abstract.
+``abstract_lef.tcl`` writes the outline and these obstructions in place of the
+whole-block ones that the router's own abstract gives. The rules report reads
+the written abstract and fails on an obstruction or pin on Metal1 to Metal5
+over the keep-out, an outline that covers it, or a Metal5 shape within a
+wire's reach of a reserved track.

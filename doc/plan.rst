@@ -103,12 +103,47 @@ Port budgets
    * - clocks, resets, scan
      -
      - south
-     - scan ports are constrained in both modes
+     - scan chain ends in ``shift`` as below
 
 Budgets count from the mean clock arrival at the registers. Outputs come
 straight from flip-flops, and inputs reach their first flip-flop through
 little logic, so ``pix_ready`` and ``res_valid`` come from skid buffers.
 Drivers are ``sg13g2_buf_4`` and loads 20 fF.
+
+In ``shift`` the chip either drives ``scan_in`` from a register clocked by the
+tester's edge as it reaches the block, or links the four copies' chains, one
+copy's ``scan_out[i]`` to the next one's ``scan_in[i]``. It samples
+``scan_out`` on the next edge. Neither case balances the chip's register
+against the block's clock tree, so the chain ends count from the edge at the
+block's clock pin, not from the mean register arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock pin
+     - budget in ``shift``
+   * - ``scan_in[0]``
+     - ``clk_fabric``
+     - changes 0 ns (minimum) to 20 ns (maximum) after the edge
+   * - ``scan_in[7:1]``
+     - ``clk_core``
+     - changes 0 ns to 20 ns after the edge
+   * - ``scan_out[7:0]``
+     - ``clk_core``
+     - holds until 0 ns and settles by 20 ns after the edge, leaving 20 ns
+       of the 40 ns period to the chip
+
+The minimum of 0 ns is a register on the same edge with no delay of its own,
+and the block pads the path to its first flops to meet hold against that,
+although their clock arrives 2 to 3 ns after the pin's edge. A linked
+copy's ``scan_out`` changes only after its own insertion delay and
+clock-to-output, later than 0 ns, and settles well within 20 ns, so the
+chains link without logic between copies. In ``shift`` the two clock pins may
+be up to 5 ns apart either way. The only scan step between the domains is the
+lockup latch, which passes the fabric segment's last bit half a period after
+the ``clk_fabric`` edge, so it absorbs that skew with more than 10 ns to spare
+for setup and hold.
 
 Units
 -----

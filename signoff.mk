@@ -4,7 +4,8 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
 # --record after a change that moves the main figures, then commit runs/signoff.csv
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = rules floorplan-check rules-bad abstract-bad floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad
+OWN_CHECKS = rules floorplan-check rules-bad abstract-bad floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad \
+	models-check models-bad
 
 # the ECO's database, where it wrote one, is the layout that sign-off reads
 signoff_layout = $(if $(wildcard $(ECO_RESULTS)/6_final.def),$(ECO_VARIANT),$(FLOW_VARIANT))
@@ -36,6 +37,9 @@ rules rules-bad abstract-bad:
 
 floorplan-check floorplan-bad:
 	$(MAKE) -f tests/checks.mk RESULTS=$(RESULTS) $@
+
+models-check models-bad:
+	$(MAKE) -f tests/checks.mk ROUTED_DB=$(signoff_results)/6_final.odb VIEWS=$(VIEWS) $@
 
 scan-sim:
 	$(MAKE) -C tests/scan RESULTS=$(signoff_results) CHAINS=$(RESULTS)/scan_chains.txt run

@@ -1,4 +1,4 @@
-# the project's own layout checks: make -f tests/checks.mk rules floorplan-check rules-bad abstract-bad floorplan-bad
+# the project's own layout checks: make -f tests/checks.mk rules floorplan-check rules-bad abstract-bad floorplan-bad models-check models-bad
 REPO ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(REPO)/tools/tools.mk
 include $(REPO)/flow/config.mk
@@ -7,11 +7,13 @@ RESULTS ?= $(REPO)/build/vpe/results/ihp-sg13g2/vpe/base
 REPORTS ?= $(REPO)/build/vpe/reports/ihp-sg13g2/vpe/base
 ROUTED_DB ?= $(RESULTS)/6_final.odb
 ABSTRACT_LEF ?= $(REPO)/build/vpe/views/vpe.lef
+VIEWS ?= $(REPO)/build/vpe/views
 CASES ?= $(REPO)/build/scan/cases
 PNR = $(PNR_EXE) -exit
 RUN = cd $(REPO) &&
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 
-.PHONY: rules rules-bad abstract-bad floorplan-check floorplan-bad
+.PHONY: rules rules-bad abstract-bad floorplan-check floorplan-bad models-check models-bad
 
 rules:
 	$(RUN) RULES_DB=$(ROUTED_DB) ABSTRACT_LEF=$(ABSTRACT_LEF) RULES_REPORT=$(REPORTS)/rules_report.txt $(PNR) flow/scripts/rules_report.tcl
@@ -47,3 +49,36 @@ floorplan-bad:
 	grep -q "FAIL eight chains" $(CASES)/floorplan_bad.txt
 	grep -q "arrives inverted" $(CASES)/floorplan_bad.txt
 	grep -q "FAIL scan_en tree.* 1 inverted" $(CASES)/floorplan_bad.txt
+
+# timing models against the routed layout, one session for each mode, corner and side
+MODELS ?= $(VIEWS)
+MODEL_MODES ?= func shift
+MODEL_CORNERS ?= slow fast
+MODELS_WORK ?= $(REPORTS)/models_check
+
+models-check:
+	rm -rf $(MODELS_WORK)
+	mkdir -p $(MODELS_WORK)
+	for mode in $(MODEL_MODES); do \
+		for corner in $(MODEL_CORNERS); do \
+			if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
+			for side in full model; do \
+				log=$(MODELS_WORK)/$${mode}_$${corner}_$$side.log; \
+				$(RUN) COMPARE_SIDE=$$side COMPARE_MODE=$$mode COMPARE_CORNER=$$corner COMPARE_DIR=$(MODELS_WORK) \
+					COMPARE_SDC=tests/views/compare_$$mode.sdc COMPARE_LIBS="$$libs" COMPARE_DB=$(ROUTED_DB) \
+					COMPARE_SPEF=$(VIEWS)/vpe_$$corner.spef COMPARE_MODEL=$(MODELS)/vpe_$${mode}_$$corner.lib \
+					$(PNR) tests/views/compare_models.tcl > $$log 2>&1 || tail -5 $$log; \
+			done; \
+		done; \
+	done
+	$(RUN) COMPARE_SIDE=table COMPARE_MODES="$(MODEL_MODES)" COMPARE_CORNERS="$(MODEL_CORNERS)" COMPARE_DIR=$(MODELS_WORK) \
+		COMPARE_REPORT=$(MODELS_WORK)/models_check.txt $(PNR) tests/views/compare_models.tcl
+
+models-bad:
+	mkdir -p $(CASES)/models
+	$(RUN) GOOD_LIB=$(MODELS)/vpe_shift_fast.lib BAD_LIB=$(CASES)/models/vpe_shift_fast.lib $(PNR) tests/cases/models_bad.tcl
+	! $(MAKE) --no-print-directory -f $(REPO)/tests/checks.mk models-check MODELS=$(CASES)/models MODEL_MODES=shift MODEL_CORNERS=fast \
+		MODELS_WORK=$(CASES)/models_check > $(CASES)/models_bad.txt 2>&1
+	grep -q "^FAIL shift fast scan_in\[1\] hold: " $(CASES)/models_bad.txt
+	grep -q "^FAIL shift fast scan_out\[0\] max: " $(CASES)/models_bad.txt
+	grep -q "^models check: FAIL" $(CASES)/models_bad.txt

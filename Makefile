@@ -83,6 +83,7 @@ views: final
 # sign-off's own extraction of a final layout, for the views and the timing ECO
 PARASITICS = $(BUILD)/signoff/$(DESIGN)-parasitics-$(FLOW_VARIANT)
 $(PARASITICS).log: $(RESULTS)/6_final.def
+	mkdir -p $(dir $(PARASITICS))
 	cd $(REPO) && signoff run signoff/$(DESIGN).toml --only parasitics -j $(NUM_CORES) -D layout=$(FLOW_VARIANT) --out $(PARASITICS) \
 		> $@.tmp 2>&1 || (tail -20 $@.tmp; false)
 	mv $@.tmp $@

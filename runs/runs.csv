@@ -3,9 +3,14 @@ full-flow-scan,7e4eeb7,2026-12-19,final,0.201,0.000,0.084,0,0,51.8,38650,597217,
 eco-force,7e4eeb7,2026-12-19,eco final,0.201,0.000,0.123,0,0,51.8,39421,602853,ECO_FORCE=1 round on full-flow-scan with nothing to fix; 771 hold buffers pad 27 ends to the 0.1 ns margin; detailed route clean
 signoff-full1,518565b,2026-12-19,signoff,0.177,0.000,-2.169,0,0,51.8,38650,597217,whole sign-off run; hold is shift mode (func hold 0.071 at fast); drc and lvs clean; see signoff-full1.rst
 scan-ports-shift-hold,518565b,2026-12-20,final,0.106,0.000,0.049,0,0,51.8,39230,599735,sign-off figures (setup at slow and hold at fast in func); scan ports buffered at the stitch; shift crossings bounded; slew and capacitance repaired to 80% of the limits and setup to 0.3 ns; drc is the router's count
-synthesis-count,3bdc84b,2026-12-20,synthesis,,,,,,,31817,999787,cell count at synthesis: 31817 cells (4407 registers), 1679 a lane; placed WNS before repair -5.62 ns; see synthesis-count.rst
+synthesis-count,3bdc84b,2026-12-20,synthesis,,,,,,,31817,999787,cell count at synthesis: 31817 cells (4407 registers); 1679 a lane; placed WNS before repair -5.62 ns; see synthesis-count.rst
 signoff-base,3bdc84b,2026-12-20,signoff,-0.233,-0.342,0.067,0,0,51.8,38764,597417,whole sign-off of the flow's final layout: fails setup and slew only; see signoff-eco.rst
 signoff-eco,d9191e5,2026-12-20,signoff,0.073,0.000,0.123,0,0,51.8,39725,604676,ECO against the sign-off's extraction: 960 hold buffers and 3 resized cells; SIGNOFF PASS; see signoff-eco.rst
 placement-repair,b81cd26,2026-12-20,final,0.494,0.000,0.089,0,0,51.8,38866,601633,flow's final report with setup repair at placement and the bridge's read capture; placed WNS +0.54 ns; see placement-repair.rst
 signoff-res-first,02249b5,2026-12-20,signoff,0.421,0.000,0.073,0,0,51.8,38866,601633,whole sign-off of the flow's final layout with no ECO needed; SIGNOFF PASS; see signoff-res-first.rst
 signoff-res-first,1a341de,2026-12-20,signoff,0.421,0.000,0.073,0,0,51.8,38866,601633,the same layout with the bench that times the core's load-use waits; mutants 27 of 30; SIGNOFF PASS; see signoff-res-first.rst
+shift1,1a341de,2026-12-20,slack,0.421,0.000,-2.601,0,-,51.8,38866,601633,layout of 1a341de timed with the chain-end budgets in shift; hold is the worst shift end (slow); see chain-ends-abstract.rst
+shift2,uncommitted,2026-12-20,slack,0.118,0.000,0.002,0,-,51.8,-,-,shift hold step with a 0.1 ns margin; working tree before 710bc1c; setup lost on nets that detour round the microcode memory; see chain-ends-abstract.rst
+shift3,uncommitted,2026-12-20,slack,0.390,0.000,0.043,0,-,51.8,-,-,slew repaired to half its limit and chain ends to 0.4 ns; working tree before 51321ec; hold at the result memory's data; see chain-ends-abstract.rst
+shift4,51321ec,2026-12-20,slack,0.351,0.000,0.088,0,-,51.8,39504,608724,memory inputs repaired with 0.1 ns more hold; see chain-ends-abstract.rst
+signoff-chain-ends,d9b6c97,2026-12-20,signoff,0.351,0.000,0.088,0,0,51.8,39504,608724,make signoff --record from a clean clone; SIGNOFF PASS; see signoff-chain-ends.rst

@@ -23,8 +23,12 @@ the scan ports no budget in ``shift``::
 
     fail input_delay/shift: scan_in[0]: no [[timing.port]] gives input_ns (the SDC has [-0.4427, 19.56] ns against the mean clock arrival at slow_1p08V_125C)
 
-The budgets are the specification's (plan, "Port budgets"), and the sign-off
-configuration now names them, against the pin. A flow step after the clock
+The budgets are the specification's (plan, "Port budgets"). The sign-off
+configuration first named them against the pin; a release run's lock check
+refused that, since only the locked limits may set a budget's reference, so
+it now gives the bounds that the pin budgets keep from the mean register
+arrival at every corner (``scan_in`` 0 to 17 ns, ``scan_out`` 3 to 21 ns),
+which the constraints check holds them to. A flow step after the clock
 tree reads the shift constraints alone and adds delay cells in front of the
 first flops, with every existing cell held. It repairs the chain ends to
 0.4 ns beyond their budget, since their hold path is mostly wire from the

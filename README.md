@@ -11,19 +11,21 @@ single-port SRAM macros. The chip places four copies.
 
 The picture is the signed-off layout, drawn by `make readme-picture`.
 
-**Status.** The design is signed off: the whole sign-off run of `make signoff`
-at commit `d9b6c97`, from a clean clone, gave SIGNOFF PASS (29 checks passed;
-lock, frozen, levels, faults and record not applicable), and the project's own
-checks passed on the same layout. The flow's own layout needed no timing ECO.
-The figures below come from that run; its record is
-`runs/signoff-chain-ends.rst`, and later commits change documents and records
-only. Release 1.0 has not been made yet: `signoff run --release` has not been
-run. The RTL was frozen at commit `92b064d`; the changes since then give their
-reasons in their commit messages. One item stays open in `signoff/pending` as
-the project's own row: the locked limits plan 64,000 cells where the
-requirements plan 32,000, which loosens the size bar but is met either way.
-The design is one level, so there is no flat timing across a hierarchy to
-check.
+**Status.** The design is signed off and released. Release 1.0 is commit
+`94c82e4`: `make signoff` from a clean checkout at that commit, with `signoff
+run --release` as its sign-off step, gave SIGNOFF PASS (31 checks passed;
+frozen, levels and faults not applicable), with the lock and record checks
+binding, and the project's own checks passed on the same layout. The flow's
+own layout needed no timing ECO. Its record is `runs/release-1.0.rst`, and
+`doc/release_notes.rst` says what 1.0 contains. The figures below come from
+the run at `d9b6c97` (`runs/signoff-chain-ends.rst`), whose layout is the
+release's and whose figures the release run matched exactly; later commits
+change documents and records only. The RTL was frozen at commit `92b064d`;
+the changes since then give their reasons in their commit messages. One item
+stays open in `signoff/pending` as the project's own row: the locked limits
+plan 64,000 cells where the requirements plan 32,000, which loosens the size
+bar but is met either way. The design is one level, so there is no flat
+timing across a hierarchy to check.
 
 ## Targets and results
 
@@ -43,7 +45,7 @@ check.
 | padding | one site each side of cells with 5 or more signal pins | 10,771 cells, none unpadded | rules report |
 | static IR drop | at most 3% a rail | 0.047% on VDD, 0.058% on VSS at 40.1 mW, fed at the TopMetal1 straps | sign-off ir |
 | scan | eight chains within 10%, clock gating | 559 to 560 flops, 32 clock gates, shift simulation clean | floorplan check, scan simulation |
-| DRC, LVS | no marker | clean (main and extra rules), LVS clean | sign-off drc, lvs |
+| DRC, LVS | no marker | clean: main rules in the release run, extra rules in the run at `d9b6c97` on the same layout; LVS clean | sign-off drc, lvs |
 | function | bench, coverage, mutants | 12 runs pass on RTL and netlists; 99.4% lines, 99.6% branches; mutants 90% (27 of 30), control 95% | sign-off bench, gatesim, coverage, mutants |
 | hand-off views | abstract, Liberty, netlist, SPEF, SDC | committed abstract and models equal the rebuilt ones; models within 3.4 ps of the layout on 104 arcs | sign-off rebuilt, models check |
 

@@ -27,7 +27,7 @@ The budgets are the specification's (plan, "Port budgets"). The sign-off
 configuration first named them against the pin; a release run's lock check
 refused that, since only the locked limits may set a budget's reference, so
 it now gives the bounds that the pin budgets keep from the mean register
-arrival at every corner (``scan_in`` 0 to 17 ns, ``scan_out`` 3 to 21 ns),
+arrival at every corner (``scan_in`` 0 to 17 ns, ``scan_out`` 3 to 20 ns),
 which the constraints check holds them to. A flow step after the clock
 tree reads the shift constraints alone and adds delay cells in front of the
 first flops, with every existing cell held. It repairs the chain ends to

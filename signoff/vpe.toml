@@ -100,7 +100,7 @@ reason = "holding registers loaded with the answer before the acknowledge rises;
 
 # scan chain ends in shift. The specification counts them from the edge at the clock pins (0 to 20 ns),
 # as the shift constraints do, while a budget here counts from the mean register arrival, which lies
-# 0.2 to 2.4 ns after the pin's edge: these are the bounds that the pin budgets keep at every corner
+# up to 2.4 ns after the pin's edge, and on it before the tree: these bounds hold in both cases
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -109,4 +109,4 @@ input_ns = [0.0, 17.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [3.0, 21.0]
+output_ns = [3.0, 20.0]

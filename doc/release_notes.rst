@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of ``vpe`` is commit ``94c82e4``. It contains:
+Release 1.0 of ``vpe`` is commit ``cf4a3b7``. It contains:
 
 * the RTL of every unit of the plan: the RV32IM control core, the microcoded
   coprocessor with four lanes, the 40-bit accumulator and the
@@ -27,7 +27,7 @@ Release 1.0 of ``vpe`` is commit ``94c82e4``. It contains:
 Sign-off
 --------
 
-``make signoff`` from a clean checkout at ``94c82e4``, with ``signoff run
+``make signoff`` from a clean checkout at ``cf4a3b7``, with ``signoff run
 --release`` as its sign-off step, gave SIGNOFF PASS (31 checks passed;
 frozen, levels and faults not applicable), with the lock and record checks
 binding, and the project's own checks passed: the rules report, the floorplan

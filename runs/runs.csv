@@ -15,4 +15,5 @@ shift3,uncommitted,2026-12-20,slack,0.390,0.000,0.043,0,-,51.8,-,-,slew repaired
 shift4,51321ec,2026-12-20,slack,0.351,0.000,0.088,0,-,51.8,39504,608724,memory inputs repaired with 0.1 ns more hold; see chain-ends-abstract.rst
 signoff-chain-ends,d9b6c97,2026-12-20,signoff,0.351,0.000,0.088,0,0,51.8,39504,608724,make signoff --record from a clean clone; SIGNOFF PASS; see signoff-chain-ends.rst
 release-lock,7191439,2026-12-20,signoff,0.351,0.000,0.088,0,-,51.8,39504,608724,make signoff with --release from a clean clone beside the lock; lock failed on the chain-end budgets set against the pin outside the locked limits; stopped after the timing checks passed; see release-1.0.rst
-release-1.0,94c82e4,2026-12-20,signoff,0.351,0.000,0.088,0,0,51.8,39504,608724,make signoff with --release from a clean clone beside the lock; SIGNOFF PASS with lock and record passing; see release-1.0.rst
+release-early,94c82e4,2026-12-20,signoff,0.351,0.000,0.088,0,0,51.8,39504,608724,make signoff with --release from a clean clone beside the lock; SIGNOFF PASS but CI's early run failed the scan_out bound at this commit; see release-1.0.rst
+release-1.0,cf4a3b7,2026-12-20,signoff,0.351,0.000,0.088,0,0,51.8,39504,608724,make signoff with --release from a clean clone beside the lock; SIGNOFF PASS with lock and record binding; see release-1.0.rst

@@ -12,7 +12,7 @@ single-port SRAM macros. The chip places four copies.
 The picture is the signed-off layout, drawn by `make readme-picture`.
 
 **Status.** The design is signed off and released. Release 1.0 is commit
-`94c82e4`: `make signoff` from a clean checkout at that commit, with `signoff
+`cf4a3b7`: `make signoff` from a clean checkout at that commit, with `signoff
 run --release` as its sign-off step, gave SIGNOFF PASS (31 checks passed;
 frozen, levels and faults not applicable), with the lock and record checks
 binding, and the project's own checks passed on the same layout. The flow's

@@ -19,8 +19,10 @@ binding, and the project's own checks passed on the same layout. The flow's
 own layout needed no timing ECO. Its record is `runs/release-1.0.rst`, and
 `doc/release_notes.rst` says what 1.0 contains. The figures below come from
 the run at `d9b6c97` (`runs/signoff-chain-ends.rst`), whose layout is the
-release's and whose figures the release run matched exactly; later commits
-change documents and records only. The RTL was frozen at commit `92b064d`;
+release's and whose figures the release run matched exactly. The commits
+between the two change the sign-off configuration's bounds on the chain ends,
+documents and records, not the layout; commits after `cf4a3b7` change
+documents and records only. The RTL was frozen at commit `92b064d`;
 the changes since then give their reasons in their commit messages. One item
 stays open in `signoff/pending` as the project's own row: the locked limits
 plan 64,000 cells where the requirements plan 32,000, which loosens the size

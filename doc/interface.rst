@@ -187,7 +187,9 @@ both high.
      - bit 0 reads the pending interrupt request; writing 1 to bit 0 clears it
    * - ``0x180C``
      - ``ID``
-     - reads ``0x0001_0004`` (version 1, four lanes); writes are ignored
+     - reads ``0x0001_0104`` (version 1 in bits 23 to 16, revision 1 in
+       bits 15 to 8, four lanes in bits 7 to 0); writes are ignored.
+       Release 1.0 reads ``0x0001_0004``
    * - any other address
      - none
      - ERROR
@@ -271,8 +273,8 @@ except where stated.
    * - ``0x04``
      - ``STATUS``
      - R: [0] coprocessor busy, [1] pixel descriptor active, [2] streamer
-       busy, [3] doorbell flag
-     -
+       busy, [3] doorbell flag, [4] configuration write refused
+     - bit 4 is described under configuration writes
    * - ``0x08``
      - ``RES_COUNT``
      - R: [8:0]
@@ -345,9 +347,29 @@ except where stated.
      - RW: [15:0] signed
      - coefficient of set ``s`` and lane ``l`` at ``0x80 + 16s + 4l``
 
-Writes to ``AG0_PTR``, ``AG1_PTR``, ``WRn_PTR``, the steps, the writer
-configuration and ``COEF`` are allowed only while the coprocessor is idle;
-their effect on a run in progress is undefined.
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+Writes to ``AG0_PTR``, ``AG0_STEP0`` to ``AG0_STEP3``, ``AG1_PTR``,
+``AG1_STEP0`` to ``AG1_STEP3``, the ``WR0_*`` and ``WR1_*`` registers and
+``COEF`` are configuration writes. A configuration write while the coprocessor
+is busy is refused: it changes no register, and it sets ``STATUS`` bit 4. A run
+in progress therefore always completes with the configuration that it started
+with.
+
+For this rule the coprocessor is busy from the cycle after the ``COP_CTRL``
+write that starts a run, as for the microcode rule, until ``STATUS`` bit 0
+falls. A configuration write in the cycle right after the starting write is
+refused, and one in the first cycle in which ``STATUS`` bit 0 reads 0 takes
+effect. Reads are never refused.
+
+``STATUS`` bit 4 is cleared by the next ``COP_CTRL`` write that starts a run,
+and by a core reset. A ``COP_CTRL`` write that is ignored because the
+coprocessor is busy leaves it set, as do all other writes and reads.
+
+Release 1.0 has no bit 4, and in it a configuration write while the
+coprocessor is busy takes effect at once, with an undefined effect on the run
+in progress.
 
 Coprocessor
 -----------

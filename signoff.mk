@@ -1,24 +1,46 @@
-# make signoff: the layout from the checkout, the timing ECO where it is needed, the sign-off command
-# and the project's own checks; every step runs, and the target fails if any did
+# make signoff: release 1.0 from the checkout (its layout, the timing ECO where it is needed, the
+# sign-off command and the project's own checks), then release 1.1 as a functional ECO on that
+# layout, signed off the same way; every step runs, and the target fails if any did
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/$(DESIGN)-eco
 SIGNOFF_CORES ?= 8
-# --record after a change that moves the main figures, then commit runs/signoff.csv
+# --record after a change that moves the main figures, then commit runs/signoff.csv; the ECO's
+# configuration takes its own flags, --release for release 1.1
 SIGNOFF_FLAGS ?=
+SIGNOFF_ECO_FLAGS ?=
 OWN_CHECKS = rules floorplan-check rules-bad abstract-bad floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad \
-	models-check models-bad
+	models-check models-bad sdc-check sdc-bad
+ECO_OWN_CHECKS = $(addprefix eco-,rules floorplan-check scan-sim xcheck models-check sdc-check) power-sources-check power-sources-bad \
+	frozen-table-check
 
-# the ECO's database, where it wrote one, is the layout that sign-off reads
-signoff_layout = $(if $(wildcard $(ECO_RESULTS)/6_final.def),$(ECO_VARIANT),$(FLOW_VARIANT))
-signoff_results = $(WORK)/results/$(PLATFORM)/$(DESIGN)/$(signoff_layout)
+# the timing ECO's database, where it wrote one, is the 1.0 layout that sign-off reads
+signoff_layout = $(release_1p0_variant)
+signoff_results = $(release_1p0_results)
+VIEWS_ECO = $(WORK)/views-eco
 
-.PHONY: signoff signoff-run signoff-views own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-run signoff-eco-run signoff-views signoff-eco-views \
+	own-checks eco-own-checks $(OWN_CHECKS) $(ECO_OWN_CHECKS)
 
 signoff: final
-	$(MAKE) eco
+	status=0; \
+	$(MAKE) signoff-1.0 || status=1; \
+	$(MAKE) signoff-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0:
+	$(MAKE) timing-eco
 	$(MAKE) signoff-views
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-1.1:
+	$(MAKE) functional-eco
+	$(MAKE) signoff-eco-views
+	status=0; \
+	$(MAKE) signoff-eco-run || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 signoff-run:
@@ -26,9 +48,17 @@ signoff-run:
 		2>&1 | tee $(SIGNOFF_OUT).log; \
 	tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"
 
-# the hand-off views of the layout that sign-off reads
+signoff-eco-run:
+	cd $(REPO) && signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ECO_FLAGS) -j $(SIGNOFF_CORES) -D start=$(signoff_layout) \
+		--out $(SIGNOFF_ECO_OUT) 2>&1 | tee $(SIGNOFF_ECO_OUT).log; \
+	tail -n 1 $(SIGNOFF_ECO_OUT).log | grep -q "^SIGNOFF PASS"
+
+# the hand-off views of the layouts that sign-off reads
 signoff-views:
 	$(MAKE) view-files FLOW_VARIANT=$(signoff_layout)
+
+signoff-eco-views:
+	$(MAKE) view-files FLOW_VARIANT=$(FECO_VARIANT) VIEWS=$(VIEWS_ECO)
 
 own-checks: $(OWN_CHECKS)
 
@@ -41,6 +71,9 @@ floorplan-check floorplan-bad:
 models-check models-bad:
 	$(MAKE) -f tests/checks.mk ROUTED_DB=$(signoff_results)/6_final.odb VIEWS=$(VIEWS) $@
 
+sdc-check sdc-bad:
+	$(MAKE) -f tests/checks.mk VIEWS=$(VIEWS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json $@
+
 scan-sim:
 	$(MAKE) -C tests/scan RESULTS=$(signoff_results) CHAINS=$(RESULTS)/scan_chains.txt run
 
@@ -52,3 +85,25 @@ xcheck:
 
 xcheck-bad:
 	$(MAKE) -C tests/xcheck bad
+
+# the same checks on the 1.1 layout; the bad cases are the 1.0 ones, since the checks are
+eco-own-checks: $(ECO_OWN_CHECKS)
+
+eco-rules:
+	$(MAKE) -f tests/checks.mk ROUTED_DB=$(FECO_RESULTS)/6_final.odb ABSTRACT_LEF=$(VIEWS_ECO)/$(DESIGN).lef \
+		REPORTS=$(FECO_REPORTS) rules
+
+eco-floorplan-check:
+	$(MAKE) -f tests/checks.mk ROUTED_DB=$(FECO_RESULTS)/6_final.odb placed-check
+
+eco-models-check:
+	$(MAKE) -f tests/checks.mk ROUTED_DB=$(FECO_RESULTS)/6_final.odb VIEWS=$(VIEWS_ECO) REPORTS=$(FECO_REPORTS) models-check
+
+eco-sdc-check:
+	$(MAKE) -f tests/checks.mk VIEWS=$(VIEWS_ECO) SIGNOFF_REPORT=$(SIGNOFF_ECO_OUT)/report.json REPORTS=$(FECO_REPORTS) sdc-check
+
+eco-scan-sim:
+	$(MAKE) -C tests/scan RESULTS=$(FECO_RESULTS) CHAINS=$(FECO_RESULTS)/scan_chains.txt OUT=$(BUILD)/scan/sim-eco run
+
+eco-xcheck:
+	$(MAKE) -C tests/xcheck DESIGN_JSON=$(FECO_SRC)/design.json OUT=$(BUILD)/xcheck-eco run

@@ -307,6 +307,53 @@ hand-off views, gave three more cases.
        layout of this work; the values are in the run record.
      - sign-off slack, hold at the fast corner
 
+Review of the 1.0 hand-off
+--------------------------
+
+A review of the views of release 1.0, read as the chip team reads them, gave
+two more cases. Both are fixed in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The chip reads ``vpe_func.sdc`` with each copy's netlist and SPEF for
+       flat timing, as the integration notes said. The view was a copy of
+       the constraints, which source the sign-off command's helper to place
+       the port budgets at the mean clock arrival. The chip's timer has no
+       such file and stops at that line, and with the line removed the
+       budgets after it name an undefined reference.
+     - serious
+     - ``make views`` writes one SDC view for each mode and corner with
+       ``write_sdc`` from a timing session of that corner, in which the
+       reference is resolved to a register's clock pin. The views hold no
+       ``source`` and no path of the build machine. The integration notes
+       say which lines the chip keeps for flat timing and how it prefixes
+       them with a copy's instance path.
+     - ``sdc-check``: the routed netlist and SPEF timed with each view alone,
+       with ``source`` refused and the sign-off folder hidden, against the
+       sign-off's worst setup and hold within 3 ps; its bad case changes a
+       budget and puts the ``source`` line back
+   * - H2
+     - The IR check fed the grid along the whole length of every TopMetal1
+       strap, so the figure of 0.047% left out the drop along the straps
+       between the chip's feeds. The chip feeds the block from its TopMetal2
+       straps, which cross the block's straps only at the chip's pitch.
+     - moderate
+     - The 1.1 configuration feeds the grid only at those crossings, from a
+       script that reads the straps from the abstract and takes the chip's
+       TopMetal2 pitch, width and offset as stated in the integration notes.
+       The limit stays 3% a rail.
+     - sign-off IR check of release 1.1; the committed feed points are
+       compared with fresh ones, and a moved strap makes that comparison
+       fail
+
 Noted without a change
 ----------------------
 

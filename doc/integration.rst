@@ -32,9 +32,10 @@ equal the rebuilt ones.
    * - ``vpe_slow.spef``, ``vpe_fast.spef``
      - parasitics at the maximum and minimum extraction corners
      - no
-   * - ``vpe_func.sdc``, ``vpe_shift.sdc``
-     - the block's constraints of both modes
-     - yes, as ``constraints/``
+   * - ``vpe_func_slow.sdc``, ``vpe_func_fast.sdc``, ``vpe_shift_slow.sdc``,
+       ``vpe_shift_fast.sdc``
+     - constraints of each mode at one corner, plain SDC
+     - no
 
 Each timing model was written in a session with one corner loaded, from that
 corner's extraction and from the mode's constraints without
@@ -48,6 +49,84 @@ nets, they gave the routed layout's setup, hold and clock-to-output within
 3.4 ps on every one of the 104 arcs compared (``models-check`` in the
 sign-off run of ``d9b6c97``, ``runs/signoff-chain-ends.rst``). A chip timed
 with another derate gets input checks off by the difference.
+
+Constraints
+-----------
+
+Each SDC view is written back by the timer from a session with one corner
+loaded: the routed database, that corner's sign-off extraction and the mode's
+full constraints from ``constraints/``. It holds plain SDC commands only, in
+ns and pF as its ``set_units`` line states, and names no file or procedure, so
+it reads without the helper procedures that place the port budgets. In
+``func`` every budget names its reference register with ``-reference_pin``,
+the register nearest the mean clock arrival at that corner, so the slow and
+fast views name different registers.
+
+Every clock, uncertainty, derate, case analysis, exception, port delay,
+driving cell and load of the source constraints is in the views. Compared
+line by line with the constraints as sign-off read them in the release 1.0
+run, the views differ only in the order of the exceptions and in the
+reference registers. At the slow corner sign-off named
+``u_ahb.hrdata[4]$_DFFE_PN0P_/CLK`` and
+``u_cpu.u_regfile.g_register[15].q[5]$_DFF_P_/CLK``, where the views name
+``u_ahb.hrdata[6]$_DFFE_PN0P_/CLK`` and
+``u_pixin.head_data[43]$_DFFE_PP_/CLK``. At both corners the mean arrivals of
+the two registers named for a clock lie within 0.3 ps of each other. Settings that are no SDC
+commands are left to the timer: on-chip variation analysis, recovery and
+removal checks and clock gating checks must be on, as they were at sign-off.
+
+``make sdc-check`` times the routed netlist and extraction with each view
+alone, from a folder that holds only those three files, in a session that
+refuses ``source`` and has the sign-off directory hidden under an empty mount.
+It fails on a view that sources a file, names an absolute path or a command
+that is not a constraint, on any error or warning while the view is read, on a
+missing view or figure, and on a worst slack more than 3 ps from the sign-off
+report's. On the release 1.0 layout, run by hand against that release's
+sign-off report:
+
+.. list-table:: Worst slack with the views alone (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, sign-off
+     - setup, view
+     - hold, sign-off
+     - hold, view
+   * - ``func``
+     - slow
+     - 0.350630
+     - 0.349444
+     - 0.308942
+     - 0.308807
+   * - ``func``
+     - fast
+     - 1.294775
+     - 1.294718
+     - 0.088433
+     - 0.088471
+   * - ``shift``
+     - slow
+     - 14.394143
+     - 14.393073
+     - 0.308987
+     - 0.308871
+   * - ``shift``
+     - fast
+     - 14.301996
+     - 14.302082
+     - 0.088411
+     - 0.088451
+
+The check compares the worst slack of each mode and corner, which no port
+path sets on this layout, so a budget whose paths keep more slack than the
+worst one is not covered by it. Port paths also depend on how the timer
+takes the reference register's clock arrival. Sign-off takes its late
+arrival for setup and its early one for hold, while the router's timer takes
+the early one for setup and the late one for hold, with reconvergence credit,
+and so reads output paths worse, by 0.21 ns for ``res_data`` setup in
+``func`` at the slow corner. The worst input paths compared there
+(``pix_valid`` setup, ``ahb_haddr`` hold) agreed within 0.5 ps.
 
 Placement
 ---------
@@ -84,14 +163,76 @@ The supply pins are the block's TopMetal1 straps, 41 for ``VDD`` and 41 for
 connects them from TopMetal2, which the block leaves free.
 
 The workload draws 40.1 mW at the typical corner (1.20 V, 25 C), the only
-corner at which power was run, and its static IR drop was 0.047% on ``VDD``
-and 0.058% on ``VSS`` with ideal supplies at the 41 straps of each net (sign-off
-run of ``d9b6c97``).
+corner at which power was run.
 
-The static IR drop limit of 3% a rail is the block's share of the drop. The
-block's own figure assumes ideal supplies at every strap, so the chip's drop
-from its bumps to the TopMetal1 straps adds to it and is not checked at block
-level.
+The chip feeds the straps from its own TopMetal2 straps, which run east to
+west and meet each TopMetal1 strap of their net only at the chip's pitch, so
+the current flows along TopMetal1 from each crossing. The block is checked for
+a chip grid of 10 um TopMetal2 straps at a pitch of 150 um for each net.
+``make power-sources`` reads the straps from the committed abstract and writes
+the IR check's feed points into ``signoff/vpe.power.toml``, one at the middle
+of each crossing of a chip strap with a block strap of the same net. A
+crossing counts where the two overlap by at least 2.0 um along the strap,
+which a TopVia2 cut with its TopMetal2 enclosure needs. The sign-off takes
+each feed as a point on the strap, not as the area of the overlap.
+
+The chip's offset against the block is not known to the block. The drop was
+therefore taken at a stated offset, with ``VDD`` straps centred at y = 45 +
+150 k um and ``VSS`` straps at y = 120 + 150 k um from the block's origin, and
+at three others for each net: a chip strap just too far past the south end of
+the block's straps to land a via, the same at the north end, and crossings
+that put the point of largest drop with the default feed midway between two of
+them. The first two leave the longest end of every strap unfed. Each figure
+comes from the sign-off's IR check on the layout of release 1.0 (``cf4a3b7``),
+with the workload's activity and a copy of the configuration that included the
+feed points.
+
+.. list-table:: Static IR drop, typical corner, 40.1 mW
+   :header-rows: 1
+
+   * - feed
+     - offset, ``VDD`` / ``VSS``
+     - feed points
+     - ``VDD``
+     - ``VSS``
+   * - along every strap
+     -
+     - 41 / 41 straps
+     - 0.566 mV (0.047%)
+     - 0.695 mV (0.058%)
+   * - stated offset
+     - 45 / 120 um
+     - 328 / 287
+     - 0.592 mV (0.049%)
+     - 0.724 mV (0.060%)
+   * - south ends unfed
+     - 0.45 / 0.04 um
+     - 287 / 287
+     - 0.576 mV (0.048%)
+     - 0.727 mV (0.061%)
+   * - north ends unfed
+     - 91.11 / 91.52 um
+     - 287 / 287
+     - 0.589 mV (0.049%)
+     - 0.713 mV (0.059%)
+   * - worst point midway
+     - 57.87 / 145.01 um
+     - 328 / 287
+     - 0.593 mV (0.049%)
+     - 0.727 mV (0.061%)
+
+The worst point was the same in every run, ``clkbuf_leaf_1_clk_core_trunk_2_4``
+at (44.1, 732.9) um on ``VDD`` and ``_53567_`` at (33.7, 820.0) um on ``VSS``.
+Feeding at the crossings adds at most 0.032 mV, because most of the drop lies
+in the via stacks and rails below TopMetal1. ``signoff/vpe.power.toml`` holds
+the last row, which gave the largest drop on both rails.
+
+The static IR drop limit of 3% a rail is the block's share of the drop from
+the chip's supply to the block's cells. The drops of the two levels add, so
+the chip's drop from its bumps to the crossings of its TopMetal2 straps with
+the block's straps comes on top of the block's figure. The chip's supply
+budget must therefore leave 3% a rail to each copy, and the chip's own drop
+must fit in what remains. That drop is not checked at block level.
 
 Clocks
 ------
@@ -178,11 +319,67 @@ Timing the chip
 
 The timing models serve for the chip's own timing: ``vpe_func_*.lib`` in the
 functional mode and ``vpe_shift_*.lib`` in scan shift, with the chain ends.
-For flat timing, read ``vpe.v`` for each copy, link the chip, read each copy's
-``vpe_slow.spef`` or ``vpe_fast.spef`` with ``read_spef -path``, and apply
-the chip's constraints together with the block's ``constraints/vpe_func.sdc``
-or ``vpe_shift.sdc`` budgets as the chip's own paths. Hold inside a flat copy
-can read a few picoseconds worse than in the block alone.
+For flat timing, read ``vpe.v`` for each copy, link the chip, and read each
+copy's ``vpe_slow.spef`` or ``vpe_fast.spef`` with ``read_spef -path`` and the
+copy's instance path. The SDC view of the mode and corner then gives the lines
+that the copy adds to the chip's constraints. The view names cells and pins
+from the block's top, so each of them takes the copy's instance path as a
+prefix, for example ``[get_cells {u_vpe0/u_ahb.addr_q[0]$_DFFE_PP_}]``.
+
+.. list-table:: SDC view lines in flat timing of the chip
+   :header-rows: 1
+
+   * - lines of the view
+     - in the chip
+   * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``
+     - kept, on the copy's pins (``[get_pins {u_vpe0/scan_en}]``) or on the
+       chip's net that drives them
+   * - ``set_max_delay``, ``set_false_path`` from or to a block port
+     - kept, with the port as the copy's pin and ``-from`` or ``-to``
+       replaced by ``-through``, since a pin inside the chip is no start or
+       end point
+   * - ``set_max_delay``, ``set_false_path`` from the block's registers
+       (``shift``)
+     - kept, with the cells prefixed
+   * - ``set_max_delay``, ``set_false_path`` between ``clk_core`` and
+       ``clk_fabric``
+     - kept, naming the chip clocks that reach the copy's clock pins
+   * - ``create_clock``, ``set_propagated_clock``, ``set_clock_uncertainty``
+     - dropped, because the chip's clocks reach the copy's pins through the
+       chip's own trees
+   * - ``set_input_delay``, ``set_output_delay``
+     - dropped, because the chip's paths through the copy's pins replace the
+       budgets
+   * - ``set_driving_cell``, ``set_load``
+     - dropped, because the chip's cells drive and load the copy's pins
+   * - ``set_timing_derate``
+     - dropped for the chip's own, which must be at least the block's 5%,
+       early and late, on cells and nets
+   * - ``set_units``, ``current_design``
+     - dropped
+
+An exception between the two clocks applies to every path between the chip
+clocks that it names. Where the chip times other paths between those clocks
+differently, it names the copy's registers of each clock instead. The chip
+must not declare the two clocks asynchronous with ``set_clock_groups``,
+because that removes the bound on the copy's crossings. In ``shift`` the
+5 ns of extra uncertainty between the clocks is dropped with the rest, and
+the chip times the real skew between the copy's clock pins, which must stay
+within 5 ns.
+
+These rules were tried by hand on the release 1.0 layout with one copy,
+``u_vpe0``, in a wrapper whose ports are the copy's ports. The wrapper took the
+dropped lines of the view as its own constraints, with the reference pins
+prefixed, and the kept lines rewritten as above. In both modes at both
+corners the flat copy timed the same endpoints as the block (22,448 in
+``func``, 19,596 in ``shift``), with the worst setup and hold within 1.6 ps,
+and every endpoint within 5 ps except two hold endpoints in the accumulator
+(``u_cop.u_accum.lane_sum_q[32]`` and ``[33]``), which read up to 80 ps worse
+and kept more than 0.4 ns. The ports' own nets are only partly annotated in
+the flat copy, because the chip's wires outside the block are not in the
+block's extraction. Not tried: several copies, chip clocks under other names,
+exceptions rewritten to the copy's registers, and the chip's own paths in
+place of the budgets.
 
 Resets
 ------
@@ -234,6 +431,7 @@ Left to the chip
 ----------------
 
 These were not checked at block level: the drop from the chip's bumps to the
-TopMetal1 straps, the clock trees and skew between the four copies, the
-linked chains across copies, crosstalk from the chip's wires on the reserved
-tracks and over the keep-out, and the chip's own use of the keep-out.
+crossings of its TopMetal2 straps with the block's, the clock trees and skew
+between the four copies, the linked chains across copies, crosstalk from the
+chip's wires on the reserved tracks and over the keep-out, and the chip's own
+use of the keep-out.

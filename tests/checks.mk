@@ -1,4 +1,4 @@
-# the project's own layout checks: make -f tests/checks.mk rules floorplan-check rules-bad abstract-bad floorplan-bad models-check models-bad
+# the project's own layout checks: make -f tests/checks.mk rules floorplan-check rules-bad abstract-bad floorplan-bad models-check models-bad sdc-check sdc-bad
 REPO ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(REPO)/tools/tools.mk
 include $(REPO)/flow/config.mk
@@ -13,7 +13,7 @@ PNR = $(PNR_EXE) -exit
 RUN = cd $(REPO) &&
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 
-.PHONY: rules rules-bad abstract-bad floorplan-check floorplan-bad models-check models-bad
+.PHONY: rules rules-bad abstract-bad floorplan-check placed-check floorplan-bad models-check models-bad sdc-check sdc-bad
 
 rules:
 	$(RUN) RULES_DB=$(ROUTED_DB) ABSTRACT_LEF=$(ABSTRACT_LEF) RULES_REPORT=$(REPORTS)/rules_report.txt $(PNR) flow/scripts/rules_report.tcl
@@ -22,6 +22,10 @@ floorplan-check:
 	$(RUN) CHECK_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan $(PNR) tests/floorplan_check.tcl; \
 	floorplan=$$?; \
 	CHECK_DB=$(RESULTS)/3_place.odb CHECK_STAGE=placed $(PNR) tests/floorplan_check.tcl && test $$floorplan -eq 0
+
+# the placement part of the check on a later layout, for example an ECO's
+placed-check:
+	$(RUN) CHECK_DB=$(ROUTED_DB) CHECK_STAGE=placed $(PNR) tests/floorplan_check.tcl
 
 # each bad case plants violations into a copy and must be refused
 rules-bad:
@@ -82,3 +86,39 @@ models-bad:
 	grep -q "^FAIL shift fast scan_in\[1\] hold: " $(CASES)/models_bad.txt
 	grep -q "^FAIL shift fast scan_out\[0\] max: " $(CASES)/models_bad.txt
 	grep -q "^models check: FAIL" $(CASES)/models_bad.txt
+
+# SDC views timed alone, one session for each mode and corner, against the sign-off report's worst slacks.
+# The sign-off directory is hidden under an empty mount, so that a view that still needs its helper fails
+SIGNOFF_REPORT ?= $(REPO)/build/signoff/vpe/report.json
+SDC_VIEWS ?= $(VIEWS)
+SDC_MODES ?= func shift
+SDC_CORNERS ?= slow fast
+SDC_WORK ?= $(REPORTS)/sdc_check
+HIDE_SIGNOFF = unshare --mount --propagation private sh -c 'mount -t tmpfs -o size=1m,mode=0555 none /opt/signoff && exec "$$@"' sh
+
+sdc-check:
+	rm -rf $(SDC_WORK)
+	mkdir -p $(SDC_WORK)
+	for mode in $(SDC_MODES); do \
+		for corner in $(SDC_CORNERS); do \
+			if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
+			log=$(SDC_WORK)/vpe_$${mode}_$$corner.log; \
+			CHECK_SIDE=time CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DIR=$(SDC_WORK) CHECK_LIBS="$$libs" \
+				CHECK_SDC_DIR=$(SDC_VIEWS) CHECK_LAYOUT_DIR=$(VIEWS) \
+				$(HIDE_SIGNOFF) $(PNR_EXE) -exit $(REPO)/tests/views/sdc_check.tcl > $$log 2>&1 || tail -5 $$log; \
+		done; \
+	done
+	CHECK_SIDE=compare CHECK_DIR=$(SDC_WORK) CHECK_MODES="$(SDC_MODES)" CHECK_CORNERS="$(SDC_CORNERS)" \
+		CHECK_SIGNOFF=$(SIGNOFF_REPORT) CHECK_REPORT=$(SDC_WORK)/sdc_check.txt tclsh $(REPO)/tests/views/sdc_check.tcl
+
+sdc-bad:
+	rm -rf $(CASES)/sdc
+	mkdir -p $(CASES)/sdc
+	GOOD_DIR=$(SDC_VIEWS) BAD_DIR=$(CASES)/sdc tclsh $(REPO)/tests/cases/sdc_bad.tcl
+	! $(MAKE) --no-print-directory -f $(REPO)/tests/checks.mk sdc-check SDC_VIEWS=$(CASES)/sdc SDC_WORK=$(CASES)/sdc_check \
+		> $(CASES)/sdc_bad.txt 2>&1
+	grep -q "^FAIL func slow setup: view .* off by -" $(CASES)/sdc_bad.txt
+	grep -q "^FAIL shift fast: vpe_shift_fast.sdc line 3: absolute path /opt/signoff/sdc.tcl" $(CASES)/sdc_bad.txt
+	grep -q "^FAIL shift fast: vpe_shift_fast.sdc line 3: source of another file" $(CASES)/sdc_bad.txt
+	grep -q "^FAIL shift fast: .*source is refused in this session" $(CASES)/sdc_bad.txt
+	grep -q "^sdc check: FAIL" $(CASES)/sdc_bad.txt

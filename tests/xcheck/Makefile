@@ -2,7 +2,8 @@ REPO ?= $(abspath ../..)
 include $(REPO)/tools/xcheck.mk
 
 OUT ?= $(REPO)/build/xcheck
-RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(REPO)/design.json'))['files']))")
+DESIGN_JSON ?= $(REPO)/design.json
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SOURCES = $(addprefix $(REPO)/,$(RTL_FILES)) \
           $(SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \

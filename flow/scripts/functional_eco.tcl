@@ -120,6 +120,7 @@ foreach line $patch {
 }
 
 set removed 0
+set swept {}
 while {[llength $orphans]} {
   set orphans [lassign $orphans name]
   set net [$block findNet $name]
@@ -145,6 +146,7 @@ while {[llength $orphans]} {
       }
     }
     if {!$dead} continue
+    lappend swept [$driver getName]
     odb::dbInst_destroy $driver
     incr removed
     foreach input $inputs {
@@ -352,6 +354,11 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design
+
+# setup of the new logic: only new cells are sized, and buffers go onto its nets and the old nets
+# that it loads; the margin covers the gap between the placement's wire estimate and extraction
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp -skip_cell_moves
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} {
     foreach iterm [$inst getITerms] { touch [$iterm getNet] }
@@ -404,6 +411,11 @@ detailed_route -output_drc $::env(ECO_REPORTS)/functional_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# the swept cells, which the sign-off's frozen check must be told of
+set fh [open $::env(ECO_RESULTS)/swept_cells.txt w]
+puts $fh [join [lsort -dictionary $swept] "\n"]
+close $fh
 
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc

@@ -13,6 +13,20 @@ synth = "build/functional-eco/synth/1_2_yosys.v"
 def = "build/vpe/results/ihp-sg13g2/vpe/functional_eco/6_final.def"
 gds = "build/vpe/results/ihp-sg13g2/vpe/functional_eco/6_final.gds"
 
+# the ECO's own targets, derived in runs/functional-eco-1.1.rst: no 1.0 cell moves, the added
+# cells stay within 2% of the 39,504 standard cells of 1.0, and at most two rerouted nets each
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 790
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1580
+
 # hand-off views of release 1.1, committed and rebuilt by make signoff
 [[rebuilt]]
 committed = "views/1.1/vpe.lef"

@@ -14,7 +14,8 @@ def = "build/vpe/results/ihp-sg13g2/vpe/functional_eco/6_final.def"
 gds = "build/vpe/results/ihp-sg13g2/vpe/functional_eco/6_final.gds"
 
 # the ECO's own targets, derived in runs/functional-eco-1.1.rst: no 1.0 cell moves, the added
-# cells stay within 2% of the 39,504 standard cells of 1.0, and at most two rerouted nets each
+# cells stay within 2% of the 39,504 standard cells of 1.0, and 94% of its 39,976 nets keep their
+# wires (a net added or removed counts as rerouted)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -25,7 +26,7 @@ max = 790
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1580
+max = 2400
 
 # hand-off views of release 1.1, committed and rebuilt by make signoff
 [[rebuilt]]

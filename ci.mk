@@ -42,7 +42,7 @@ define ci_step
 	exit $$status
 endef
 
-.PHONY: ci ci-steps ci-function ci-place ci-export ci-reference ci-placed-func ci-placed-shift ci-placed-bad \
+.PHONY: ci ci-steps ci-function ci-function-eco ci-place ci-export ci-reference ci-placed-func ci-placed-shift ci-placed-bad \
 	ci-equiv ci-early ci-floorplan
 
 ci:
@@ -53,12 +53,18 @@ ci:
 	echo "ci: $$(awk '$$3 == 0' $(CI_LOGS)/times.txt | wc -l) passed, $$(awk '$$3 != 0' $(CI_LOGS)/times.txt | wc -l) failed"; \
 	exit $$status
 
-ci-steps: ci-function ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad ci-equiv ci-early
+ci-steps: ci-function ci-function-eco ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad ci-equiv ci-early
 
 # sign-off of the RTL and the testbench; only FAIL and ERROR exit non-zero
 ci-function:
 	$(call ci_step,function,taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) \
 		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function,^SIGNOFF)
+
+# the same checks of release 1.1, on the patched copy, after those of 1.0 on the same cores
+ci-function-eco: ci-function
+	$(call ci_step,function-eco,$(MAKE) --no-print-directory functional-eco-src && \
+		taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(DESIGN)_eco.toml --only $(CI_FUNCTION_CHECKS) \
+		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-eco,^SIGNOFF)
 
 # synthesis through global placement, with scan swap and stitch
 # the layout flow's makefile writes some files as side effects of others, so it runs one job at a time

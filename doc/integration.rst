@@ -2,10 +2,15 @@ Integration notes
 =================
 
 The processing element is delivered as a hard block, ``vpe``, placed four
-times on the encoder chip. ``make views`` builds the hand-off views from the
-signed-off layout into ``build/vpe/views``. The abstract and the timing models
-are also committed in ``views/``, and sign-off checks that the committed ones
-equal the rebuilt ones.
+times on the encoder chip. The current release is 1.1, a functional ECO on the
+layout of release 1.0 (``doc/release_notes.rst``). ``make signoff`` builds the
+hand-off views of both: those of 1.0 into ``build/vpe/views`` and those of 1.1
+into ``build/vpe/views-eco``, with the same files. The abstract and the timing
+models are also committed, those of 1.0 in ``views/`` and those of 1.1 in
+``views/1.1/``, and sign-off checks that the committed ones equal the rebuilt
+ones. The two abstracts have the same outline, pins and obstructions, since
+the ECO moved no pin and no 1.0 cell; the models of 1.1 time the ECO's
+layout. The chip takes the views of 1.1.
 
 .. list-table:: Hand-off views
    :header-rows: 1

@@ -240,7 +240,7 @@ functional-eco: $(FECO_WORK)/patch.txt
 		ECO_RESULTS=$(FECO_RESULTS) ECO_REPORTS=$(FECO_REPORTS) \
 		taskset -c $(CPUS) $(PNR_EXE) -threads $(NUM_CORES) -exit flow/scripts/functional_eco.tcl > $(FECO_LOGS)/6_functional_eco.log 2>&1 \
 		|| (tail -30 $(FECO_LOGS)/6_functional_eco.log; false)
-	grep "FLW-97" $(FECO_LOGS)/6_functional_eco.log
+	grep "FLW-097" $(FECO_LOGS)/6_functional_eco.log
 	$(PNR_FLOW) FLOW_VARIANT=$(FECO_VARIANT) do-6_report do-gds
 	tclsh flow/scripts/frozen_table.tcl $(FECO_RESULTS)/swept_cells.txt $(FECO_RESULTS)/frozen.toml
 

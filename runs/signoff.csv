@@ -15,3 +15,19 @@ vpe,setup_slack_ns,0.35063
 vpe,synth_cells,31976
 vpe,timed_endpoints,21930
 vpe,wire_length_um,2.34014e+06
+vpe-eco,bench_candidate_cycles,32
+vpe-eco,bench_products_per_cycle,4
+vpe-eco,bench_unaligned_products_per_cycle,3.2
+vpe-eco,cell_area_um2,610859
+vpe-eco,core_area_um2,1.80007e+06
+vpe-eco,die_area_um2,1.82303e+06
+vpe-eco,excepted_endpoints,4822
+vpe-eco,exceptions,23
+vpe-eco,hold_slack_ns,0.086919
+vpe-eco,max_delays_ns,66.881
+vpe-eco,period_ns,8.474
+vpe-eco,power_mw,40.2113
+vpe-eco,setup_slack_ns,0.117859
+vpe-eco,synth_cells,32000
+vpe-eco,timed_endpoints,21936
+vpe-eco,wire_length_um,2.41687e+06

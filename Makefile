@@ -88,7 +88,7 @@ $(PARASITICS).log: $(RESULTS)/6_final.def
 		> $@.tmp 2>&1 || (tail -20 $@.tmp; false)
 	mv $@.tmp $@
 
-# the views of a saved final layout, for example make view-files FLOW_VARIANT=eco. Each timing
+# the views of a saved final layout, for example make view-files FLOW_VARIANT=timing_eco. Each timing
 # model is written in a session of its own corner, since with several corners loaded every model
 # gets the slow corner's clock-to-output, and from constraints without set_driving_cell, which
 # would add the port driver's delay to every arc. Each SDC view is written back from the full

@@ -358,14 +358,16 @@ in progress therefore always completes with the configuration that it started
 with.
 
 For this rule the coprocessor is busy from the cycle after the ``COP_CTRL``
-write that starts a run, as for the microcode rule, until ``STATUS`` bit 0
-falls. A configuration write in the cycle right after the starting write is
-refused, and one in the first cycle in which ``STATUS`` bit 0 reads 0 takes
-effect. Reads are never refused.
+write that starts a run, as for the microcode rule, through the last cycle in
+which ``STATUS`` bit 0 reads 1. A configuration write in the cycle right after
+the starting write is refused, as is one in the last cycle in which ``STATUS``
+bit 0 reads 1, and one in the first cycle in which it reads 0 takes effect.
+Reads are never refused.
 
 ``STATUS`` bit 4 is cleared by the next ``COP_CTRL`` write that starts a run,
-and by a core reset. A ``COP_CTRL`` write that is ignored because the
-coprocessor is busy leaves it set, as do all other writes and reads.
+so that a read in the cycle after that write returns 0, and by a core reset.
+A ``COP_CTRL`` write that starts no run, because go is 0 or the coprocessor is
+busy, leaves it set, as do all other writes and reads.
 
 Release 1.0 has no bit 4, and in it a configuration write while the
 coprocessor is busy takes effect at once, with an undefined effect on the run

@@ -339,7 +339,8 @@ two more cases. Both are fixed in release 1.1.
      - ``sdc-check``: the routed netlist and SPEF timed with each view alone,
        with ``source`` refused and the sign-off folder hidden, against the
        sign-off's worst setup and hold within 3 ps; its bad case changes a
-       budget and puts the ``source`` line back
+       budget and puts the ``source`` line back (release run of 1.1, both
+       layouts, ``runs/release-1.1.rst``)
    * - H2
      - The IR check fed the grid along the whole length of every TopMetal1
        strap, so the figure of 0.047% left out the drop along the straps
@@ -350,7 +351,8 @@ two more cases. Both are fixed in release 1.1.
        script that reads the straps from the abstract and takes the chip's
        TopMetal2 pitch, width and offset as stated in the integration notes.
        The limit stays 3% a rail.
-     - sign-off IR check of release 1.1; the committed feed points are
+     - sign-off IR check of release 1.1 (0.049% on ``VDD``, 0.061% on
+       ``VSS``, ``runs/release-1.1.rst``); the committed feed points are
        compared with fresh ones, and a moved strap makes that comparison
        fail
 

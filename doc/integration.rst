@@ -123,6 +123,9 @@ sign-off report:
      - 0.088411
      - 0.088451
 
+In the release run of 1.1 the check passed on both layouts, on the 1.1 layout
+within 1.1 ps of its sign-off (``runs/release-1.1.rst``).
+
 The check compares the worst slack of each mode and corner, which no port
 path sets on this layout, so a budget whose paths keep more slack than the
 worst one is not covered by it. Port paths also depend on how the timer
@@ -230,7 +233,10 @@ The worst point was the same in every run, ``clkbuf_leaf_1_clk_core_trunk_2_4``
 at (44.1, 732.9) um on ``VDD`` and ``_53567_`` at (33.7, 820.0) um on ``VSS``.
 Feeding at the crossings adds at most 0.032 mV, because most of the drop lies
 in the via stacks and rails below TopMetal1. ``signoff/vpe.power.toml`` holds
-the last row, which gave the largest drop on both rails.
+the last row, which gave the largest drop on both rails. The sign-off of
+release 1.1 feeds its IR check from that file, and gave 0.049% (0.593 mV) on
+``VDD`` and 0.061% (0.727 mV) on ``VSS`` at 40.2 mW
+(``runs/release-1.1.rst``).
 
 The static IR drop limit of 3% a rail is the block's share of the drop from
 the chip's supply to the block's cells. The drops of the two levels add, so

@@ -1,6 +1,117 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``vpe`` is commit ``5262b4a``. It changes one behaviour
+of release 1.0: a core write to a configuration register (``AG0_PTR``,
+``AG0_STEP0`` to ``AG0_STEP3``, ``AG1_PTR``, ``AG1_STEP0`` to ``AG1_STEP3``,
+``WR0_*``, ``WR1_*``, ``COEF``) while the coprocessor is busy is refused and
+sets ``STATUS`` bit 4, which the next starting ``COP_CTRL`` write or a core
+reset clears, and ``ID`` reads ``0x0001_0104``. In 1.0 such a write took
+effect at once, with an undefined effect on the run (interface specification,
+Configuration writes).
+
+The change is an ECO on the routed database of 1.0, which ``make`` still
+builds unchanged. It contains:
+
+* the RTL, reference model and testbench changes as patches in ``eco/``, and
+  the bench run ``config_busy``, which writes every class of configuration
+  register during a run and checks the first and last busy cycles
+* the functional ECO: ``eco_cones.tcl`` finds the patch between the routed
+  1.0 netlist and the synthesized 1.1 netlist, and ``functional_eco.tcl``
+  brings it into the 1.0 database without moving a 1.0 cell, clocks the new
+  flop from a leaf of the existing clock tree, stitches it into the shortest
+  scan chain and routes only the changed nets
+* the sign-off configuration ``signoff/vpe_eco.toml``: the same limits, a
+  [frozen] table, the ECO's own goals, the 1.1 netlist as the reference of
+  the equivalence check, and the IR check fed where the chip's TopMetal2
+  straps cross the block's straps
+* SDC views of each mode and corner that stand alone (finding H1 of the
+  review of the 1.0 hand-off, ``doc/design_review.rst``)
+* the abstract and timing models of 1.1 in ``views/1.1/``
+
+The flow's timing-repair stage is now called the timing ECO (``make
+timing-eco``), apart from the functional ECO (``make functional-eco``).
+
+Sign-off of 1.1
+~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ECO_FLAGS=--release`` from a clean checkout at
+``5262b4a`` rebuilt the 1.0 layout, whose sign-off with ``signoff/vpe.toml``
+gave SIGNOFF PASS and matched the 1.0 record, and then gave SIGNOFF PASS for
+the ECO with ``signoff run signoff/vpe_eco.toml --release`` (32 checks passed;
+levels and faults not applicable), with the lock, record and frozen checks
+binding. The project's own checks passed on both layouts: the rules report,
+the floorplan and scan check, the scan shift simulation through every chain
+with the new lengths, the four-state reset check of the 1.1 RTL, the
+comparison of the timing models and of the SDC views with the layout, the IR
+feed points and the frozen table. Its record is ``runs/release-1.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.0
+   * - setup slack, ``func``, slow corner
+     - +0.118 ns
+     - +0.351 ns
+   * - hold slack, fast corner
+     - +0.087 ns
+     - +0.088 ns
+   * - port registers from the mean clock arrival
+     - at most 69 ps
+     - at most 56 ps
+   * - standard cells in the layout, at synthesis
+     - 39,775, 32,000
+     - 39,504, 31,976
+   * - die
+     - 1,596.96 x 1,141.56 um (1,823,025.66 um2)
+     - the same
+   * - power of the workload, typical corner
+     - 40.2 mW
+     - 40.1 mW
+   * - static IR drop, VDD / VSS
+     - 0.049% / 0.061%, fed at the chip's strap crossings
+     - 0.047% / 0.058%, fed along the straps
+   * - DRC, LVS
+     - clean
+     - clean
+   * - coverage, lines / branches
+     - 99.4% / 99.6%
+     - 99.4% / 99.6%
+   * - mutants, all / control logic
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
+   * - ECO: 1.0 cells moved, resized
+     - 0, 0
+     -
+   * - ECO: cells added, removed, nets rerouted
+     - 666, 395, 1,995
+     -
+
+Known weaknesses of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup slack at the slow corner fell from +0.351 ns to +0.118 ns. The
+  worst paths end at the configuration registers, through cells that the ECO
+  placed between their inputs and the register, some 100 um from it.
+* Sign-off allows twelve bench runs, so the two random runs of 1.0 (seeds 1
+  and 2) are one run in 1.1, with both seeds and a core reset between them.
+* The mutant ``offset[1]`` stuck at 0 in ``offset >= AG0_PTR`` of the
+  configuration decode changes nothing, since ``AG0_PTR`` is ``6'h08``. The
+  release run proved it equivalent; in one development run the proof did
+  not finish and it counted as a survivor. The four survivors of 1.0
+  remain.
+* The list of registers that the change reaches (``eco/registers.txt``) is
+  written from the RTL change; random simulation finds no other register
+  whose function changed, and the equivalence check proves the ECO's layout
+  equal to the 1.1 netlist.
+* The IR figure rests on an assumed chip grid (10 um TopMetal2 straps at a
+  pitch of 150 um), stated in the integration notes.
+
 Release 1.0
 -----------
 
@@ -24,8 +135,8 @@ Release 1.0 of ``vpe`` is commit ``cf4a3b7``. It contains:
 * the abstract and timing models in ``views/``, which sign-off compares with
   the rebuilt ones
 
-Sign-off
---------
+Sign-off of 1.0
+~~~~~~~~~~~~~~~
 
 ``make signoff`` from a clean checkout at ``cf4a3b7``, with ``signoff run
 --release`` as its sign-off step, gave SIGNOFF PASS (31 checks passed;
@@ -68,8 +179,8 @@ record is ``runs/release-1.0.rst``. The main figures:
 At a release of this size sign-off runs the kit's main DRC deck alone. The
 kit's extra rules were clean on the same layout in the run at ``d9b6c97``.
 
-Known weaknesses
-----------------
+Known weaknesses of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 * Three mutants of the draw survive, and one of control logic. They change
   only memory reads that no output uses (an always-on microcode enable, a
@@ -89,7 +200,7 @@ Known weaknesses
   ``signoff/pending``.
 
 Not run
--------
+~~~~~~~
 
 No fault of the project's own is configured for sign-off (``[[fault]]``),
 and no flat timing across a hierarchy was run, since the block has one level.

@@ -23,8 +23,7 @@ applicable). The project's own checks passed on both layouts, and `.ci/run`
 passed at the same commit. Its record is `runs/release-1.1.rst`, and
 `doc/release_notes.rst` says what each release contains. The figures below
 come from that run; the commits after `5262b4a` change documents, records and
-one Makefile comment only. One
-item stays open in `signoff/pending` as the project's own row: the locked
+one Makefile comment only. One item stays open in `signoff/pending` as the project's own row: the locked
 limits plan 64,000 cells where the requirements plan 32,000, which loosens the
 size bar but is met either way. The design is one level, so there is no flat
 timing across a hierarchy to check.
@@ -32,8 +31,9 @@ timing across a hierarchy to check.
 **What 1.1 changes.** A core write to a configuration register while the
 coprocessor is busy is refused and sets `STATUS` bit 4, and `ID` reads
 `0x0001_0104` (interface specification, Configuration writes). The change is a
-functional ECO on the routed 1.0 database: the 1.0 RTL, scripts and
-configuration are unchanged, the RTL, model and testbench changes are patches
+functional ECO on the routed 1.0 database: the 1.0 RTL, layout scripts and
+configuration are unchanged (only the timing-repair stage's make target and
+folder were renamed to the timing ECO), the RTL, model and testbench changes are patches
 in `eco/`, and `make functional-eco` brings the resynthesized logic into the
 1.0 layout without moving a 1.0 cell. 1.1 also fixes the two findings of the
 review of the 1.0 hand-off (`doc/design_review.rst`): the SDC views now

@@ -325,7 +325,7 @@ two more cases. Both are fixed in release 1.1.
    * - H1
      - The chip reads ``vpe_func.sdc`` with each copy's netlist and SPEF for
        flat timing, as the integration notes said. The view was a copy of
-       the constraints, which source the sign-off command's helper to place
+       the constraints, which source the sign-off command's procedure file to place
        the port budgets at the mean clock arrival. The chip's timer has no
        such file and stops at that line, and with the line removed the
        budgets after it name an undefined reference.

@@ -62,7 +62,7 @@ Each SDC view is written back by the timer from a session with one corner
 loaded: the routed database, that corner's sign-off extraction and the mode's
 full constraints from ``constraints/``. It holds plain SDC commands only, in
 ns and pF as its ``set_units`` line states, and names no file or procedure, so
-it reads without the helper procedures that place the port budgets. In
+it reads without the procedures that place the port budgets. In
 ``func`` every budget names its reference register with ``-reference_pin``,
 the register nearest the mean clock arrival at that corner, so the slow and
 fast views name different registers.

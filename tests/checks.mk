@@ -88,7 +88,7 @@ models-bad:
 	grep -q "^models check: FAIL" $(CASES)/models_bad.txt
 
 # SDC views timed alone, one session for each mode and corner, against the sign-off report's worst slacks.
-# The sign-off directory is hidden under an empty mount, so that a view that still needs its helper fails
+# The sign-off directory is hidden under an empty mount, so that a view that still needs its procedure file fails
 SIGNOFF_REPORT ?= $(REPO)/build/signoff/vpe/report.json
 SDC_VIEWS ?= $(VIEWS)
 SDC_MODES ?= func shift

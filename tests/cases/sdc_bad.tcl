@@ -1,5 +1,5 @@
 # copies of the SDC views with two faults: the pixel input budget of func at the slow corner 1.2 ns
-# later, and the sign-off helper sourced again in shift at the fast corner
+# later, and the sign-off procedure file sourced again in shift at the fast corner
 foreach name {vpe_func_slow vpe_func_fast vpe_shift_slow vpe_shift_fast} {
   set file [open $::env(GOOD_DIR)/$name.sdc]
   set lines [split [read -nonewline $file] \n]

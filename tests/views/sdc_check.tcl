@@ -79,7 +79,7 @@ if {$side eq "time"} {
     read_verilog vpe.v
     link_design vpe
 
-    # no file may be read from here on, so that a view that needs the sign-off helper fails
+    # no file may be read from here on, so that a view that needs the sign-off procedure file fails
     rename source refused_source
     proc source {args} { error "source is refused in this session: $args" }
     rename include refused_include

@@ -23,7 +23,7 @@ applicable). The project's own checks passed on both layouts, and `.ci/run`
 passed at the same commit. Its record is `runs/release-1.1.rst`, and
 `doc/release_notes.rst` says what each release contains. The figures below
 come from that run; the commits after `5262b4a` change documents, records and
-one Makefile comment only. One item stays open in `signoff/pending` as the project's own row: the locked
+comments only. One item stays open in `signoff/pending` as the project's own row: the locked
 limits plan 64,000 cells where the requirements plan 32,000, which loosens the
 size bar but is met either way. The design is one level, so there is no flat
 timing across a hierarchy to check.

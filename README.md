@@ -13,20 +13,20 @@ The picture is the signed-off layout of release 1.1, drawn by `make
 readme-picture FLOW_VARIANT=functional_eco`.
 
 **Status.** The design is signed off and released. Release 1.1 is commit
-`5262b4a` and release 1.0 is commit `cf4a3b7`. `make signoff` from a
-clean checkout at `5262b4a` signed off both: release 1.0 with its own
-configuration (`signoff/vpe.toml`), which gave SIGNOFF PASS on the layout
-that the flow rebuilt unchanged, and release 1.1 with `signoff run
-signoff/vpe_eco.toml --release`, which gave SIGNOFF PASS with the lock,
-record and frozen checks binding (32 checks passed; levels and faults not
-applicable). The project's own checks passed on both layouts, and `.ci/run`
-passed at the same commit. Its record is `runs/release-1.1.rst`, and
-`doc/release_notes.rst` says what each release contains. The figures below
-come from that run; the commits after `5262b4a` change documents, records and
-comments only. One item stays open in `signoff/pending` as the project's own row: the locked
-limits plan 64,000 cells where the requirements plan 32,000, which loosens the
-size bar but is met either way. The design is one level, so there is no flat
-timing across a hierarchy to check.
+`5262b4a` and release 1.0 is commit `cf4a3b7`. `make signoff` from a clean
+checkout at `5262b4a` signed off both: release 1.0 with its own configuration
+(`signoff/vpe.toml`), which gave SIGNOFF PASS on the layout that the flow
+rebuilt unchanged, and release 1.1 with `signoff run signoff/vpe_eco.toml
+--release`, which gave SIGNOFF PASS with the lock, record and frozen checks
+binding (32 checks passed; levels and faults not applicable). The project's
+own checks passed on both layouts, and `.ci/run` passed at the same commit.
+Its record is `runs/release-1.1.rst`, and `doc/release_notes.rst` says what
+each release contains. The figures below come from that run; the commits after
+`5262b4a` change documents, records and comments only. One item stays open in
+`signoff/pending` as the project's own row: the locked limits plan 64,000
+cells where the requirements plan 32,000, which loosens the size bar but is
+met either way. The design is one level, so there is no flat timing across a
+hierarchy to check.
 
 **What 1.1 changes.** A core write to a configuration register while the
 coprocessor is busy is refused and sets `STATUS` bit 4, and `ID` reads

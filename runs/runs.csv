@@ -19,5 +19,6 @@ release-early,94c82e4,2026-12-20,signoff,0.351,0.000,0.088,0,0,51.8,39504,608724
 release-1.0,cf4a3b7,2026-12-20,signoff,0.351,0.000,0.088,0,0,51.8,39504,608724,make signoff with --release from a clean clone beside the lock; SIGNOFF PASS with lock and record binding; see release-1.0.rst
 functional-eco-so1,24dca99,2026-12-20,signoff,-2.235,-33.240,0.088,0,0,51.8,39702,610306,release 1.1 functional ECO on the 1.0 layout; working tree; patch of 440 cells without setup repair; frozen failed on the swept gates; see functional-eco-1.1.rst
 functional-eco-so2,71efeb9,2026-12-20,signoff,0.118,0.000,0.087,0,0,51.8,39775,610859,the same with setup repair of the new logic and the swept gates in the frozen table; every check passed but rebuilt (1.1 views not yet committed) and record; see functional-eco-1.1.rst
+record-1.1-first,117d07e,2026-12-20,eco layout,-,-,-,-,-,51.8,-,-,first make signoff-1.1 --record from a clean clone; the ECO's layout was written but the make rule looked for FLW-97 and stopped before sign-off; fixed in caf2edc; see release-1.1.rst
 record-1.1,caf2edc,2026-12-20,signoff,0.118,0.000,0.087,0,0,51.8,39775,610859,make signoff-1.1 with --record for the ECO configuration from a clean clone; SIGNOFF PASS; all project checks passed; see release-1.1.rst
 release-1.1,5262b4a,2026-12-20,signoff,0.118,0.000,0.087,0,0,51.8,39775,610859,make signoff with --release on the ECO configuration from a clean clone beside the lock; 1.0 rebuilt and SIGNOFF PASS with its record; 1.1 SIGNOFF PASS with lock record and frozen binding; see release-1.1.rst

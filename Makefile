@@ -16,11 +16,13 @@ VIEWS := $(WORK)/views
 NUM_CORES ?= 8
 CPUS ?= 0-7
 
-RTL_TOP ?= rtl/vpe.sv
-RTL_PACKAGES ?= $(sort $(wildcard rtl/*_pkg.sv))
-RTL_FILES ?= $(RTL_PACKAGES) $(RTL_TOP) $(filter-out $(RTL_TOP) $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
-SDC_FUNC := constraints/vpe_func.sdc
-SDC_SHIFT := constraints/vpe_shift.sdc
+RTL_DIR ?= rtl
+DESIGN_JSON ?= $(REPO)/design.json
+RTL_TOP ?= $(RTL_DIR)/vpe.sv
+RTL_PACKAGES ?= $(sort $(wildcard $(RTL_DIR)/*_pkg.sv))
+RTL_FILES ?= $(RTL_PACKAGES) $(RTL_TOP) $(filter-out $(RTL_TOP) $(RTL_PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
+SDC_FUNC ?= constraints/vpe_func.sdc
+SDC_SHIFT ?= constraints/vpe_shift.sdc
 
 # hook scripts of the scan and clock tree steps that a trial run may leave out, for example
 # make place LEAVE_OUT="scan_swap scan_stitch"
@@ -30,10 +32,12 @@ include flow/config.mk
 
 PNR_FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(REPO)/flow/config.mk REPO=$(REPO) WORK_HOME=$(WORK) \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LEAVE_OUT="$(LEAVE_OUT)"
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LEAVE_OUT="$(LEAVE_OUT)" \
+	SDC_FUNC=$(SDC_FUNC) OUTLINE_LEF=$(OUTLINE_LEF) MACRO_READ_TARGET=$(MACRO_READ_TARGET) \
+	CAPTURE_MACROS="$(CAPTURE_MACROS)"
 FLOW = $(PNR_FLOW) FLOW_VARIANT=$(FLOW_VARIANT) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts groute route final views view-files views-commit views-commit-eco pin-table clean
+.PHONY: all synth floorplan place cts groute route final views view-files views-commit views-commit-eco views-commit-grade pin-table clean
 all: views
 
 synth: $(RESULTS)/1_2_yosys.v
@@ -81,10 +85,11 @@ views: final
 	$(MAKE) --no-print-directory view-files
 
 # sign-off's own extraction of a final layout, for the views and the timing ECO
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 PARASITICS = $(BUILD)/signoff/$(DESIGN)-parasitics-$(FLOW_VARIANT)
 $(PARASITICS).log: $(RESULTS)/6_final.def
 	mkdir -p $(dir $(PARASITICS))
-	cd $(REPO) && signoff run signoff/$(DESIGN).toml --only parasitics -j $(NUM_CORES) -D layout=$(FLOW_VARIANT) --out $(PARASITICS) \
+	cd $(REPO) && signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(NUM_CORES) -D layout=$(FLOW_VARIANT) --out $(PARASITICS) \
 		> $@.tmp 2>&1 || (tail -20 $@.tmp; false)
 	mv $@.tmp $@
 
@@ -101,7 +106,8 @@ FAST_SPEF = $(PARASITICS)/parasitics/fast_1p32V_m40C.spef
 view-files: $(PARASITICS).log
 	mkdir -p $(VIEWS) $(WORK)/view-work
 	for mode in func shift; do \
-		grep -v "^set_driving_cell" constraints/vpe_$$mode.sdc > $(WORK)/view-work/vpe_$$mode.sdc || exit 1; \
+		if [ $$mode = func ]; then sdc=$(SDC_FUNC); else sdc=$(SDC_SHIFT); fi; \
+		grep -v "^set_driving_cell" $$sdc > $(WORK)/view-work/vpe_$$mode.sdc || exit 1; \
 		for corner in slow fast; do \
 			if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; spef=$(SLOW_SPEF); else libs="$(FAST_LIB_FILES)"; spef=$(FAST_SPEF); fi; \
 			name=vpe_$${mode}_$$corner; \
@@ -111,7 +117,7 @@ view-files: $(PARASITICS).log
 				|| { tail -20 $(LOGS)/timing_model_$$name.log; exit 1; }; \
 			{ echo "/* Liberty model of vpe in $$mode at the $$corner corner, $(VIEW_HEADER) */"; \
 				sed '1{/^\/\*.*\*\/$$/d}' $(WORK)/view-work/$$name.lib; } > $(VIEWS)/$$name.lib || exit 1; \
-			VIEW_LIBS="$$libs" VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$$spef VIEW_SDC=constraints/vpe_$$mode.sdc \
+			VIEW_LIBS="$$libs" VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$$spef VIEW_SDC=$$sdc \
 				VIEW_OUT=$(VIEWS)/$$name.sdc VIEW_HEADER="SDC of vpe in $$mode at the $$corner corner, $(VIEW_HEADER)" \
 				$(PNR_EXE) -exit flow/scripts/sdc_view.tcl > $(LOGS)/sdc_view_$$name.log 2>&1 \
 				|| { tail -20 $(LOGS)/sdc_view_$$name.log; exit 1; }; \
@@ -165,6 +171,10 @@ power-sources-bad:
 views-commit:
 	mkdir -p views
 	cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_*_*.lib views/
+
+views-commit-grade:
+	mkdir -p views/$(GRADE)
+	cp $(BUILD)/$(GRADE)/$(DESIGN)/views/$(DESIGN).lef $(BUILD)/$(GRADE)/$(DESIGN)/views/$(DESIGN)_*_*.lib views/$(GRADE)/
 
 views-commit-eco:
 	mkdir -p views/1.1
@@ -253,6 +263,21 @@ frozen-table-commit:
 
 frozen-table-check:
 	diff $(FROZEN_TABLE) $(FECO_RESULTS)/frozen.toml
+
+# speed grade vpe133: the sources of release 1.1 with a 7.5 ns core clock, laid out anew in the
+# outline of the 1.1 abstract, in a build folder of its own; make vpe133-STEP runs a step of it, for
+# example make vpe133-place
+GRADE = vpe133
+GRADE_SETTINGS = BUILD=$(BUILD)/$(GRADE) FLOW_VARIANT=$(GRADE) RTL_DIR=$(FECO_SRC)/rtl DESIGN_JSON=$(FECO_SRC)/design.json \
+	POWER_ABSTRACT=$(BUILD)/$(GRADE)/$(DESIGN)/views/$(DESIGN).lef \
+	SDC_FUNC=constraints/$(GRADE)_func.sdc SDC_SHIFT=constraints/$(GRADE)_shift.sdc \
+	OUTLINE_LEF=views/1.1/$(DESIGN).lef SIGNOFF_CONFIG=signoff/$(GRADE).toml MACRO_READ_TARGET=0.35 \
+	CAPTURE_MACROS="u_pmem.* u_dmem.*"
+.PHONY: $(GRADE) $(GRADE)-%
+$(GRADE): $(GRADE)-views
+
+$(GRADE)-%: functional-eco-src
+	$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
 
 clean:
 	rm -rf $(WORK)

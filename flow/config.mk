@@ -7,9 +7,11 @@ export SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_
                      RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
 export FLOW_SCRIPTS = $(REPO)/flow/scripts
-export SDC_FILE = $(REPO)/constraints/vpe_func.sdc
+# a speed grade passes its own functional constraints
+SDC_FUNC ?= constraints/vpe_func.sdc
+export SDC_FILE = $(REPO)/$(SDC_FUNC)
 # the clock tree step re-reads the constraints by this name, since the flow unsets SDC_FILE
-export VPE_SDC = $(REPO)/constraints/vpe_func.sdc
+export VPE_SDC = $(REPO)/$(SDC_FUNC)
 
 # views
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
@@ -26,6 +28,8 @@ export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).
 # floorplan
 export LOAD_ADDITIONAL_FILES = 0
 export DIE_AREA = derived
+# a drop-in layout takes the outline of this abstract in place of one sized from its cells
+export OUTLINE_LEF ?=
 export CORE_AREA = derived
 export CORE_UTILIZATION_TARGET = 0.52
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_pre.tcl
@@ -46,6 +50,8 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre.tcl
+# memories whose read capture registers are placed at their output pins; empty leaves all to the placer
+export CAPTURE_MACROS ?=
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding_hook.tcl
 # setup repair with ideal clocks before legalization: without it the placed design read -4.4 ns,
@@ -61,6 +67,9 @@ export CAP_MARGIN = 20
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# slack that the SRAM reads are planned to at placement by an earlier clock on each macro; empty
+# leaves every macro at the registers' arrival
+export MACRO_READ_TARGET ?=
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.1
 # setup is repaired to 0.3 ns for the same reason, which a path with a long wire needs

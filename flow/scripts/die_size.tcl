@@ -41,9 +41,23 @@ for {set step 0} {$step < 50} {incr step} {
     }
 }
 
-# whole sites and rows
-set core_width [expr {ceil($core_width / $::plan(site_width)) * $::plan(site_width)}]
-set core_height [expr {ceil($core_height / $::plan(row_height)) * $::plan(row_height)}]
+# a drop-in layout keeps the outline of the abstract that it replaces
+if {[info exists ::env(OUTLINE_LEF)] && $::env(OUTLINE_LEF) ne ""} {
+    set lef [open $::env(OUTLINE_LEF)]
+    set found [regexp -line {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} [read $lef] -> die_width die_height]
+    close $lef
+    if {!$found} {
+        utl::error FLW 923 "no SIZE in $::env(OUTLINE_LEF)"
+    }
+    utl::info FLW 924 [format "outline of %s, %.2f x %.2f um, in place of a die %.2f um high" \
+        $::env(OUTLINE_LEF) $die_width $die_height [expr {$core_height + 2 * $::plan(margin_y)}]]
+    set core_width [expr {$die_width - 2 * $::plan(margin_x)}]
+    set core_height [expr {$die_height - 2 * $::plan(margin_y)}]
+}
+
+# whole sites and rows; the tolerance keeps an outline that is already on the grid
+set core_width [expr {ceil($core_width / $::plan(site_width) - 1e-6) * $::plan(site_width)}]
+set core_height [expr {ceil($core_height / $::plan(row_height) - 1e-6) * $::plan(row_height)}]
 set die_width [expr {$core_width + 2 * $::plan(margin_x)}]
 set die_height [expr {$core_height + 2 * $::plan(margin_y)}]
 set free [free_core_area $core_width $core_height]

@@ -9,6 +9,12 @@ set_clock_uncertainty -hold 0.15 [get_pins -of_objects [get_cells -filter "is_me
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+if {$::env(MACRO_READ_TARGET) ne ""} {
+  set ::env(MACRO_CLOCK_PLAN) $::env(RESULTS_DIR)/macro_clock_plan.txt
+  set ::env(MACRO_CLOCK_BUILT) $::env(RESULTS_DIR)/macro_clock_built.txt
+  source $::env(FLOW_SCRIPTS)/macro_clock.tcl
+}
+
 source_step_script padding
 repair_timing_helper
 detailed_placement

@@ -1,2 +1,8 @@
 source $::env(FLOW_SCRIPTS)/hooks.tcl
+
+if {$::env(CAPTURE_MACROS) ne ""} {
+  source $::env(FLOW_SCRIPTS)/capture_place.tcl
+  release_captures
+}
+
 source_step_script scan_stitch

@@ -1,6 +1,7 @@
 # make signoff: release 1.0 from the checkout (its layout, the timing ECO where it is needed, the
 # sign-off command and the project's own checks), then release 1.1 as a functional ECO on that
-# layout, signed off the same way; every step runs, and the target fails if any did
+# layout, then the speed grade vpe133 (release 1.2), each signed off the same way; every step
+# runs, and the target fails if any did
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/$(DESIGN)-eco
 SIGNOFF_CORES ?= 8
@@ -8,23 +9,28 @@ SIGNOFF_CORES ?= 8
 # configuration takes its own flags, --release for release 1.1
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?=
+SIGNOFF_GRADE_FLAGS ?=
 OWN_CHECKS = rules floorplan-check rules-bad abstract-bad floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad \
 	models-check models-bad sdc-check sdc-bad
 ECO_OWN_CHECKS = $(addprefix eco-,rules floorplan-check scan-sim xcheck models-check sdc-check) power-sources-check power-sources-bad \
 	frozen-table-check
+# the grade's checks run in its own settings; the bad cases of the shared checks are those of 1.0
+GRADE_OWN_CHECKS = $(addprefix $(GRADE)-,rules floorplan-check scan-sim xcheck models-check sdc-check power-sources-check \
+	abstract-compare abstract-compare-bad)
 
 # the timing ECO's database, where it wrote one, is the 1.0 layout that sign-off reads
 signoff_layout = $(release_1p0_variant)
 signoff_results = $(release_1p0_results)
 VIEWS_ECO = $(WORK)/views-eco
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-run signoff-eco-run signoff-views signoff-eco-views \
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-run abstract-compare abstract-compare-bad signoff-eco-run signoff-views signoff-eco-views \
 	own-checks eco-own-checks $(OWN_CHECKS) $(ECO_OWN_CHECKS)
 
 signoff: final
 	status=0; \
 	$(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
+	$(MAKE) signoff-1.2 || status=1; \
 	exit $$status
 
 signoff-1.0:
@@ -43,8 +49,17 @@ signoff-1.1:
 	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
+# the grade, from its own synthesis to its views, then sign-off with its flags and its checks
+signoff-1.2:
+	$(MAKE) $(GRADE)-timing-eco
+	$(MAKE) $(GRADE)-signoff-views
+	status=0; \
+	$(MAKE) $(GRADE)-signoff-run SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || status=1; \
+	$(MAKE) -k $(GRADE_OWN_CHECKS) || status=1; \
+	exit $$status
+
 signoff-run:
-	cd $(REPO) && signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) -D layout=$(signoff_layout) --out $(SIGNOFF_OUT) \
+	cd $(REPO) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) -D layout=$(signoff_layout) --out $(SIGNOFF_OUT) \
 		2>&1 | tee $(SIGNOFF_OUT).log; \
 	tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"
 
@@ -75,13 +90,13 @@ sdc-check sdc-bad:
 	$(MAKE) -f tests/checks.mk VIEWS=$(VIEWS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json $@
 
 scan-sim:
-	$(MAKE) -C tests/scan RESULTS=$(signoff_results) CHAINS=$(RESULTS)/scan_chains.txt run
+	$(MAKE) -C tests/scan RESULTS=$(signoff_results) CHAINS=$(RESULTS)/scan_chains.txt OUT=$(BUILD)/scan/sim run
 
 scan-sim-bad:
 	$(MAKE) -C tests/scan RESULTS=$(signoff_results) CHAINS=$(RESULTS)/scan_chains.txt bad
 
 xcheck:
-	$(MAKE) -C tests/xcheck run
+	$(MAKE) -C tests/xcheck DESIGN_JSON=$(DESIGN_JSON) OUT=$(BUILD)/xcheck run
 
 xcheck-bad:
 	$(MAKE) -C tests/xcheck bad
@@ -104,6 +119,11 @@ eco-sdc-check:
 
 eco-scan-sim:
 	$(MAKE) -C tests/scan RESULTS=$(FECO_RESULTS) CHAINS=$(FECO_RESULTS)/scan_chains.txt OUT=$(BUILD)/scan/sim-eco run
+
+# the grade's abstract against that of release 1.1, which it replaces
+abstract-compare abstract-compare-bad:
+	$(MAKE) -f tests/checks.mk GRADE_LEF=$(VIEWS)/$(DESIGN).lef REFERENCE_LEF=$(REPO)/views/1.1/$(DESIGN).lef \
+		REPORTS=$(REPORTS) CASES=$(BUILD)/cases $@
 
 eco-xcheck:
 	$(MAKE) -C tests/xcheck DESIGN_JSON=$(FECO_SRC)/design.json OUT=$(BUILD)/xcheck-eco run

@@ -1,4 +1,4 @@
-# the project's own layout checks: make -f tests/checks.mk rules floorplan-check rules-bad abstract-bad floorplan-bad models-check models-bad sdc-check sdc-bad
+# the project's own layout checks: make -f tests/checks.mk rules floorplan-check rules-bad abstract-bad floorplan-bad models-check models-bad sdc-check sdc-bad abstract-compare abstract-compare-bad
 REPO ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(REPO)/tools/tools.mk
 include $(REPO)/flow/config.mk
@@ -13,7 +13,7 @@ PNR = $(PNR_EXE) -exit
 RUN = cd $(REPO) &&
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 
-.PHONY: rules rules-bad abstract-bad floorplan-check placed-check floorplan-bad models-check models-bad sdc-check sdc-bad
+.PHONY: rules rules-bad abstract-bad floorplan-check placed-check floorplan-bad models-check models-bad sdc-check sdc-bad abstract-compare abstract-compare-bad
 
 rules:
 	$(RUN) RULES_DB=$(ROUTED_DB) ABSTRACT_LEF=$(ABSTRACT_LEF) RULES_REPORT=$(REPORTS)/rules_report.txt $(PNR) flow/scripts/rules_report.tcl
@@ -122,3 +122,19 @@ sdc-bad:
 	grep -q "^FAIL shift fast: vpe_shift_fast.sdc line 3: source of another file" $(CASES)/sdc_bad.txt
 	grep -q "^FAIL shift fast: .*source is refused in this session" $(CASES)/sdc_bad.txt
 	grep -q "^sdc check: FAIL" $(CASES)/sdc_bad.txt
+
+# the abstract of a speed grade against the release's: outline, pins, their order along the edges and obstructions
+REFERENCE_LEF ?= $(REPO)/views/1.1/vpe.lef
+GRADE_LEF ?= $(VIEWS)/vpe.lef
+
+abstract-compare:
+	mkdir -p $(REPORTS)
+	$(RUN) tclsh tests/views/abstract_compare.tcl $(REFERENCE_LEF) $(GRADE_LEF) $(REPORTS)/abstract_compare.txt
+
+abstract-compare-bad:
+	mkdir -p $(CASES)
+	$(RUN) tclsh tests/cases/abstract_moved_pin.tcl $(GRADE_LEF) $(CASES)/abstract_moved_pin.lef
+	$(RUN) ! tclsh tests/views/abstract_compare.tcl $(REFERENCE_LEF) $(CASES)/abstract_moved_pin.lef $(CASES)/abstract_compare_bad.txt > /dev/null
+	grep -q "^FAIL pin pix_data\[5\] [^ ]*: reference RECT .*, grade RECT " $(CASES)/abstract_compare_bad.txt
+	grep -q "^FAIL obstruction Metal5 RECT .*: reference has it, grade does not" $(CASES)/abstract_compare_bad.txt
+	grep -q "^abstract compare: FAIL" $(CASES)/abstract_compare_bad.txt

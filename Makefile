@@ -34,7 +34,7 @@ PNR_FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 	DESIGN_CONFIG=$(REPO)/flow/config.mk REPO=$(REPO) WORK_HOME=$(WORK) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LEAVE_OUT="$(LEAVE_OUT)" \
 	SDC_FUNC=$(SDC_FUNC) OUTLINE_LEF=$(OUTLINE_LEF) MACRO_READ_TARGET=$(MACRO_READ_TARGET) \
-	CAPTURE_MACROS="$(CAPTURE_MACROS)"
+	CAPTURE_MACROS="$(CAPTURE_MACROS)" SCAN_END_ANY_CHAIN=$(SCAN_END_ANY_CHAIN)
 FLOW = $(PNR_FLOW) FLOW_VARIANT=$(FLOW_VARIANT) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan place cts groute route final views view-files views-commit views-commit-eco views-commit-grade pin-table clean
@@ -174,7 +174,7 @@ views-commit:
 
 views-commit-grade:
 	mkdir -p views/$(GRADE)
-	cp $(BUILD)/$(GRADE)/$(DESIGN)/views/$(DESIGN).lef $(BUILD)/$(GRADE)/$(DESIGN)/views/$(DESIGN)_*_*.lib views/$(GRADE)/
+	cp $(GRADE_BUILD)/$(DESIGN)/views/$(DESIGN).lef $(GRADE_BUILD)/$(DESIGN)/views/$(DESIGN)_*_*.lib views/$(GRADE)/
 
 views-commit-eco:
 	mkdir -p views/1.1
@@ -268,11 +268,12 @@ frozen-table-check:
 # outline of the 1.1 abstract, in a build folder of its own; make vpe133-STEP runs a step of it, for
 # example make vpe133-place
 GRADE = vpe133
-GRADE_SETTINGS = BUILD=$(BUILD)/$(GRADE) FLOW_VARIANT=$(GRADE) RTL_DIR=$(FECO_SRC)/rtl DESIGN_JSON=$(FECO_SRC)/design.json \
-	POWER_ABSTRACT=$(BUILD)/$(GRADE)/$(DESIGN)/views/$(DESIGN).lef \
+GRADE_BUILD ?= $(BUILD)/$(GRADE)
+GRADE_SETTINGS = BUILD=$(GRADE_BUILD) FLOW_VARIANT=$(GRADE) RTL_DIR=$(FECO_SRC)/rtl DESIGN_JSON=$(FECO_SRC)/design.json \
+	POWER_ABSTRACT=$(GRADE_BUILD)/$(DESIGN)/views/$(DESIGN).lef \
 	SDC_FUNC=constraints/$(GRADE)_func.sdc SDC_SHIFT=constraints/$(GRADE)_shift.sdc \
 	OUTLINE_LEF=views/1.1/$(DESIGN).lef SIGNOFF_CONFIG=signoff/$(GRADE).toml MACRO_READ_TARGET=0.35 \
-	CAPTURE_MACROS="u_pmem.* u_dmem.*"
+	CAPTURE_MACROS="u_pmem.* u_dmem.*" SCAN_END_ANY_CHAIN=1
 .PHONY: $(GRADE) $(GRADE)-%
 $(GRADE): $(GRADE)-views
 
@@ -282,9 +283,16 @@ $(GRADE)-%: functional-eco-src
 clean:
 	rm -rf $(WORK)
 
+# failing setup endpoints of a saved stage by path class, for example make vpe133-path-classes STAGE=6_final
+path-classes:
+	PLATFORM_DIR=$(PLATFORM_DIR) CLASS_DB=$(RESULTS)/$(STAGE).odb CLASS_SDC=$(RESULTS)/$(STAGE).sdc \
+		CLASS_SPEF=$(if $(filter 6_final,$(STAGE)),$(RESULTS)/6_final.spef) CLASS_REPORT=$(REPORTS)/$(STAGE)_path_classes.txt \
+		$(PNR_EXE) -exit flow/scripts/path_classes.tcl > $(LOGS)/$(STAGE)_path_classes.log 2>&1 || (tail -20 $(LOGS)/$(STAGE)_path_classes.log; false)
+	cat $(REPORTS)/$(STAGE)_path_classes.txt
+
 # layout pictures of a saved stage, for example make picture STAGE=3_place
 STAGE ?= 3_place
-.PHONY: def picture readme-picture
+.PHONY: def picture readme-picture path-classes
 def: $(RESULTS)/$(STAGE).def
 
 # a DEF newer than its database is kept, so that the final step's 6_final.def, which sign-off reads, stays as written

@@ -52,6 +52,8 @@ export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre.tcl
 # memories whose read capture registers are placed at their output pins; empty leaves all to the placer
 export CAPTURE_MACROS ?=
+# 1 ends each scan chain on the flop nearest its scan_out pin among all chains, 0 among its own first
+export SCAN_END_ANY_CHAIN ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding_hook.tcl
 # setup repair with ideal clocks before legalization: without it the placed design read -4.4 ns,

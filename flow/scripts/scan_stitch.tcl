@@ -153,18 +153,39 @@ if {[llength $core_units] > 0} {
 }
 
 # each chain ends near its scan_out pin on an ordinary ungated flop, which
-# comes from the next chain where all of its own flops are behind clock gates
+# comes from the next chain where all of its own flops are behind clock gates.
+# Where the layout's settings ask for it, the flop is the nearest of every chain
+# that still has one to give, so that the chains of the far bands end at the pins
+set any_chain [expr {[info exists ::env(SCAN_END_ANY_CHAIN)] && $::env(SCAN_END_ANY_CHAIN) eq "1"}]
 for {set i 0} {$i < $chain_count} {incr i} {
   set box [[$block findBTerm "scan_out\[$i\]"] getBBox]
   set target [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set best_donor -1
+  set best_index -1
+  set best_distance 0
   for {set step 0} {$step < $chain_count} {incr step} {
     set donor [expr {($i + $step) % $chain_count}]
     set units [lindex $chains $donor]
     set usable [expr {$donor < $i ? [llength $units] - 1 : [llength $units]}]
     set index [nearest_ordinary [lrange $units 0 $usable-1] $target]
-    if {$index >= 0} {
+    if {$index < 0} {
+      continue
+    }
+    lassign [inst_center [lindex $units $index 0]] x y
+    set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+    if {$best_index < 0 || $distance < $best_distance} {
+      set best_donor $donor
+      set best_index $index
+      set best_distance $distance
+    }
+    if {!$any_chain} {
       break
     }
+  }
+  set donor $best_donor
+  set index $best_index
+  if {$index >= 0} {
+    set units [lindex $chains $donor]
   }
   if {$index < 0} {
     error "scan stitch: no ordinary ungated flip-flop to end chain $i on"

@@ -42,7 +42,7 @@ define ci_step
 	exit $$status
 endef
 
-.PHONY: ci ci-steps ci-function ci-function-eco ci-place ci-export ci-reference ci-placed-func ci-placed-shift ci-placed-bad \
+.PHONY: ci ci-steps ci-eco-src ci-function ci-function-eco ci-place ci-export ci-reference ci-placed-func ci-placed-shift ci-placed-bad \
 	ci-equiv ci-early ci-floorplan
 
 ci:
@@ -53,16 +53,21 @@ ci:
 	echo "ci: $$(awk '$$3 == 0' $(CI_LOGS)/times.txt | wc -l) passed, $$(awk '$$3 != 0' $(CI_LOGS)/times.txt | wc -l) failed"; \
 	exit $$status
 
-ci-steps: ci-function ci-function-eco ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad ci-equiv ci-early
+ci-steps: ci-function ci-function-eco ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad ci-equiv ci-early \
+	ci-grade-floorplan ci-grade-placed-func ci-grade-placed-shift ci-grade-equiv ci-grade-early
 
 # sign-off of the RTL and the testbench; only FAIL and ERROR exit non-zero
 ci-function:
 	$(call ci_step,function,taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) \
 		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function,^SIGNOFF)
 
+# the patched copy of release 1.1, which its function checks and the grade share
+ci-eco-src:
+	$(call ci_step,eco-src,$(MAKE) --no-print-directory functional-eco-src)
+
 # the same checks of release 1.1, on the patched copy, after those of 1.0 on the same cores
-ci-function-eco: ci-function
-	$(call ci_step,function-eco,$(MAKE) --no-print-directory functional-eco-src && \
+ci-function-eco: ci-function ci-eco-src
+	$(call ci_step,function-eco,\
 		taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(DESIGN)_eco.toml --only $(CI_FUNCTION_CHECKS) \
 		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-eco,^SIGNOFF)
 
@@ -118,3 +123,49 @@ ci-early: ci-export
 ci-floorplan: ci-place
 	$(call ci_step,floorplan,$(CI_ON_FLOW_CPUS) $(MAKE) -j 1 --no-print-directory -f tests/checks.mk floorplan-check \
 		REPO=$(REPO) RESULTS=$(CI_RESULTS),^ok\|^FAIL\|floorplan check)
+
+# the speed grade vpe133 through placement, after 1.0's on the same cores, with the same checks
+CI_GRADE_BUILD = $(CI_BUILD)/$(GRADE)
+CI_GRADE_RESULTS = $(CI_GRADE_BUILD)/$(DESIGN)/results/$(PLATFORM)/$(DESIGN)/$(GRADE)
+CI_GRADE_PLACED = $(CI_BUILD)/grade-placed
+CI_GRADE_EQUIV = $(CI_BUILD)/grade-equiv
+CI_GRADE_SDC_FUNC = constraints/$(GRADE)_func.sdc
+CI_GRADE_SDC_SHIFT = constraints/$(GRADE)_shift.sdc
+
+.PHONY: ci-grade-place ci-grade-export ci-grade-reference ci-grade-placed-func ci-grade-placed-shift ci-grade-equiv \
+	ci-grade-early ci-grade-floorplan
+
+ci-grade-place: ci-place ci-eco-src
+	$(call ci_step,grade-place,$(MAKE) -j 1 --no-print-directory $(GRADE)-place GRADE_BUILD=$(CI_GRADE_BUILD) LEAVE_OUT= \
+		NUM_CORES=$(CI_FLOW_CORES) CPUS=$(CI_FLOW_CPUS))
+
+ci-grade-export: ci-grade-place
+	@mkdir -p $(CI_GRADE_PLACED) $(CI_GRADE_EQUIV)/in
+	$(call ci_step,grade-export,PLACED_ODB=$(CI_GRADE_RESULTS)/3_place.odb PLACED_DEF=$(CI_GRADE_PLACED)/3_place.def \
+		PLACED_NETLIST=$(CI_GRADE_PLACED)/3_place.v EQUIV_NETLIST=$(CI_GRADE_EQUIV)/in/netlist.v \
+		$(CI_ON_FLOW_CPUS) $(PNR_EXE) -exit tests/ci/placed_export.tcl)
+
+ci-grade-reference: ci-eco-src
+	@mkdir -p $(CI_GRADE_EQUIV)/in
+	$(call ci_step,grade-reference,$(call equiv_reference,$(DESIGN),$(SLOW_LIB_FILES),$(CI_SCAN_OUTPUTS),$(CI_GRADE_EQUIV)/in/reference.v,\
+		$(addprefix $(FECO_SRC)/,$(RTL_FILES))))
+
+ci-grade-placed-func: ci-grade-export
+	$(call ci_step,grade-placed-func,$(CI_CHECK_ENV) CHECK_DEF=$(CI_GRADE_PLACED)/3_place.def CHECK_SDC=$(CI_GRADE_SDC_FUNC) \
+		CHECK_LAYOUT=1 $(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/ci/placed_check.tcl,^ok\|^FAIL)
+
+ci-grade-placed-shift: ci-grade-export
+	$(call ci_step,grade-placed-shift,$(CI_CHECK_ENV) CHECK_DEF=$(CI_GRADE_PLACED)/3_place.def CHECK_SDC=$(CI_GRADE_SDC_SHIFT) \
+		CHECK_LAYOUT=0 $(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/ci/placed_check.tcl,^ok\|^FAIL)
+
+ci-grade-equiv: ci-grade-export ci-grade-reference ci-equiv
+	@$(call equiv_job,$(DESIGN),$(SLOW_LIB_FILES),$(CI_CLOCKS),$(CI_SCAN_HOLD),$(CI_EQUIV_THREADS),$(CI_EQUIV_WALL),$(CI_GRADE_EQUIV)/job.yaml)
+	$(call ci_step,grade-equiv,$(call equiv_check,$(CI_GRADE_EQUIV),$(CI_ON_FLOW_CPUS),job.yaml),Verdict)
+
+ci-grade-early: ci-grade-export ci-early
+	$(call ci_step,grade-early,$(CI_ON_FLOW_CPUS) signoff run signoff/$(GRADE).toml --early $(CI_GRADE_PLACED)/3_place.def \
+		-j $(CI_EARLY_CORES) --out build/signoff/ci-grade-early,^SIGNOFF)
+
+ci-grade-floorplan: ci-grade-place
+	$(call ci_step,grade-floorplan,$(CI_ON_FLOW_CPUS) $(MAKE) -j 1 --no-print-directory -f tests/checks.mk floorplan-check \
+		REPO=$(REPO) RESULTS=$(CI_GRADE_RESULTS),^ok\|^FAIL\|floorplan check)

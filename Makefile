@@ -269,7 +269,8 @@ frozen-table-check:
 # example make vpe133-place
 GRADE = vpe133
 GRADE_BUILD ?= $(BUILD)/$(GRADE)
-GRADE_SETTINGS = BUILD=$(GRADE_BUILD) FLOW_VARIANT=$(GRADE) RTL_DIR=$(FECO_SRC)/rtl DESIGN_JSON=$(FECO_SRC)/design.json \
+GRADE_DESIGN_JSON = $(FECO_SRC)/$(GRADE).json
+GRADE_SETTINGS = BUILD=$(GRADE_BUILD) FLOW_VARIANT=$(GRADE) RTL_DIR=$(FECO_SRC)/rtl DESIGN_JSON=$(GRADE_DESIGN_JSON) \
 	POWER_ABSTRACT=$(GRADE_BUILD)/$(DESIGN)/views/$(DESIGN).lef \
 	SDC_FUNC=constraints/$(GRADE)_func.sdc SDC_SHIFT=constraints/$(GRADE)_shift.sdc \
 	OUTLINE_LEF=views/1.1/$(DESIGN).lef SIGNOFF_CONFIG=signoff/$(GRADE).toml MACRO_READ_TARGET=0.35 \
@@ -277,8 +278,17 @@ GRADE_SETTINGS = BUILD=$(GRADE_BUILD) FLOW_VARIANT=$(GRADE) RTL_DIR=$(FECO_SRC)/
 .PHONY: $(GRADE) $(GRADE)-%
 $(GRADE): $(GRADE)-views
 
-$(GRADE)-%: functional-eco-src
+$(GRADE)-%: $(GRADE_DESIGN_JSON)
 	$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
+
+# the design description of the 1.1 copy with the grade's core clock and constraints; every bench
+# run takes the grade's core period
+$(GRADE_DESIGN_JSON): $(FECO_SRC)/design.json
+	sed -e 's#"constraints/$(DESIGN)_func.sdc"#"constraints/$(GRADE)_func.sdc"#' \
+		-e 's#"\(period\|target\)_ns": 8.474#"\1_ns": 7.5#' -e 's#^\( *"+test=[^"]*\)"#\1 +period_ns=7.5"#' $< > $@.tmp
+	test $$(grep -c '"constraints/$(GRADE)_func.sdc"\|"period_ns": 7.5\|"target_ns": 7.5' $@.tmp) -eq 3
+	test $$(grep -c '"+test=.* +period_ns=7.5"' $@.tmp) -eq $$(grep -c '"+test=' $<)
+	mv $@.tmp $@
 
 clean:
 	rm -rf $(WORK)

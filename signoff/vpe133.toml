@@ -1,6 +1,6 @@
 include = ["signoff/vpe133.limits.toml", "signoff/vpe.power.toml"]
 name = "vpe133"
-design = "build/functional-eco/src/design.json"
+design = "build/functional-eco/src/vpe133.json"
 
 # the 133 MHz grade: the sources of release 1.1, synthesized and laid out anew in the outline of 1.1;
 # the layout is the flow's own or a timing ECO's of it

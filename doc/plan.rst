@@ -339,3 +339,50 @@ synchronizer's stages are stitched in order, and no chain or segment ends on a
 first stage. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper with the test
 enable on ``scan_en``. ``scan_mode`` bypasses the core reset synchronizer and
 holds the SRAM enables off.
+
+Speed grade vpe133
+------------------
+
+``vpe133`` is a second grade of the block with the core clock at 7.5 ns
+(133.3 MHz). It has the function of release 1.1, cycle for cycle at the
+ports, and is built from the 1.1 sources, synthesized and laid out anew.
+Everything else holds: the fabric and shift clocks, the corners, the
+uncertainties (0.225 ns setup on the core clock, 3% of its period), the port
+budgets in nanoseconds, the scan chains, the IR drop limit and the
+manufacturability rules. The throughput stays 32 cycles a candidate and four
+products a cycle, which gives 4.17 million candidates a second against 3.69
+million at 118 MHz. The limits are the specification's, in
+``signoff/vpe133.limits.toml``.
+
+The chip places either grade in the same site, so the grade keeps the
+outline, pins, keep-out, reserved tracks and abstract obstructions of release
+1.1 and only its timing models differ. Since the chip's wires to the ports do
+not get shorter, the block's own share of the pixel input falls from 4.7 to
+3.7 ns and that of the result outputs from 5.1 to 4.1 ns.
+
+An SRAM read binds the cycle. At the slow corner a read of a 512 x 32
+memory takes 6.38 to 6.52 ns and of the others 5.13 to 5.40 ns. The program
+and data memories' capture registers load under an enable, a 2:1 multiplexer
+of about 0.17 ns in front of a scan flip-flop with about 0.32 ns setup, which
+leaves them about 0 ns before any wire. The grade therefore places those
+capture registers at the macros' output pins and clocks each memory earlier
+than its capture registers by a planned amount. The plan takes the advance
+that brings a memory's reads to 0.35 ns at placement, but never more than
+half the room between its reads and its worst input pin, because an earlier
+clock takes the same time from the setup of the memory's own enables,
+address and data, and each pin has its own table values. The data memory's
+enables come from the core's E stage through the address adder and bus
+decode, and the result buffer's inputs also come from logic, so their
+advance is bounded by those paths. The advance is built into the tree by a
+buffer of the memory's own, fed from the tree net of the same polarity whose
+arrival comes nearest the plan. The core's registers that capture the result
+buffer stay beside the core.
+
+In ``func`` the grade bounds ``scan_out`` from the mean clock arrival as the
+result outputs are, with the result port's 3.4 ns, since at 7.5 ns the bound
+from the clock pin (4.1 ns) is shorter than the clock insertion and the wire
+from the farthest chain end. The chains end on the ungated registers nearest
+their ``scan_out`` pins. The bus reset's release at the core side's
+synchronizers is bounded to one fabric period, as at the fabric side, since
+one core period after the AHB inputs' arrival leaves no time at 7.5 ns and
+those synchronizers need no recovery margin.

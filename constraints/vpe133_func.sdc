@@ -66,8 +66,6 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 # clock arrival as at the result port, since the far chain ends take longer than that share from the clock pin
 set_output_delay {*}$core -max 3.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
-# no hold check on a port that functional use never samples
-set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # core reset
 set_input_delay {*}$core 0.0 [get_ports rst_core_n]

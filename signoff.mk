@@ -78,16 +78,16 @@ signoff-eco-views:
 own-checks: $(OWN_CHECKS)
 
 rules rules-bad abstract-bad:
-	$(MAKE) -f tests/checks.mk ROUTED_DB=$(signoff_results)/6_final.odb ABSTRACT_LEF=$(VIEWS)/$(DESIGN).lef $@
+	$(MAKE) -f tests/checks.mk ROUTED_DB=$(signoff_results)/6_final.odb ABSTRACT_LEF=$(VIEWS)/$(DESIGN).lef REPORTS=$(REPORTS) $@
 
 floorplan-check floorplan-bad:
 	$(MAKE) -f tests/checks.mk RESULTS=$(RESULTS) $@
 
 models-check models-bad:
-	$(MAKE) -f tests/checks.mk ROUTED_DB=$(signoff_results)/6_final.odb VIEWS=$(VIEWS) $@
+	$(MAKE) -f tests/checks.mk ROUTED_DB=$(signoff_results)/6_final.odb VIEWS=$(VIEWS) REPORTS=$(REPORTS) $@
 
 sdc-check sdc-bad:
-	$(MAKE) -f tests/checks.mk VIEWS=$(VIEWS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json $@
+	$(MAKE) -f tests/checks.mk VIEWS=$(VIEWS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json REPORTS=$(REPORTS) $@
 
 scan-sim:
 	$(MAKE) -C tests/scan RESULTS=$(signoff_results) CHAINS=$(RESULTS)/scan_chains.txt OUT=$(BUILD)/scan/sim run

@@ -300,9 +300,22 @@ path-classes:
 		$(PNR_EXE) -exit flow/scripts/path_classes.tcl > $(LOGS)/$(STAGE)_path_classes.log 2>&1 || (tail -20 $(LOGS)/$(STAGE)_path_classes.log; false)
 	cat $(REPORTS)/$(STAGE)_path_classes.txt
 
+# each SRAM's read and input slacks and clock advance on the routed layout, from its views: setup at
+# the slow corner and hold at the fast corner, each in a session of its own
+macro-report:
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; check=setup; else libs="$(FAST_LIB_FILES)"; check=hold; fi; \
+		MACRO_CORNER=$$corner MACRO_CHECK=$$check MACRO_LIBS="$$libs" MACRO_DB=$(signoff_results)/6_final.odb \
+			MACRO_SDC=$(VIEWS)/$(DESIGN)_func_$$corner.sdc MACRO_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+			MACRO_REPORT=$(REPORTS)/macro_report_$$corner.txt \
+			$(PNR_EXE) -exit flow/scripts/macro_report.tcl > $(LOGS)/macro_report_$$corner.log 2>&1 \
+			|| { tail -20 $(LOGS)/macro_report_$$corner.log; exit 1; }; \
+		cat $(REPORTS)/macro_report_$$corner.txt; \
+	done
+
 # layout pictures of a saved stage, for example make picture STAGE=3_place
 STAGE ?= 3_place
-.PHONY: def picture readme-picture path-classes
+.PHONY: def picture readme-picture path-classes macro-report
 def: $(RESULTS)/$(STAGE).def
 
 # a DEF newer than its database is kept, so that the final step's 6_final.def, which sign-off reads, stays as written

@@ -42,7 +42,7 @@ define ci_step
 	exit $$status
 endef
 
-.PHONY: ci ci-steps ci-eco-src ci-function ci-function-eco ci-place ci-export ci-reference ci-placed-func ci-placed-shift ci-placed-bad \
+.PHONY: ci ci-steps ci-eco-src ci-function ci-function-eco ci-function-grade ci-place ci-export ci-reference ci-placed-func ci-placed-shift ci-placed-bad \
 	ci-equiv ci-early ci-floorplan
 
 ci:
@@ -53,7 +53,7 @@ ci:
 	echo "ci: $$(awk '$$3 == 0' $(CI_LOGS)/times.txt | wc -l) passed, $$(awk '$$3 != 0' $(CI_LOGS)/times.txt | wc -l) failed"; \
 	exit $$status
 
-ci-steps: ci-function ci-function-eco ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad ci-equiv ci-early \
+ci-steps: ci-function ci-function-eco ci-function-grade ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad ci-equiv ci-early \
 	ci-grade-floorplan ci-grade-placed-func ci-grade-placed-shift ci-grade-equiv ci-grade-early
 
 # sign-off of the RTL and the testbench; only FAIL and ERROR exit non-zero
@@ -70,6 +70,13 @@ ci-function-eco: ci-function ci-eco-src
 	$(call ci_step,function-eco,\
 		taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(DESIGN)_eco.toml --only $(CI_FUNCTION_CHECKS) \
 		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-eco,^SIGNOFF)
+
+# the grade's bench at its own core period, after those of 1.1 on the same cores; its RTL, bench and
+# model are 1.1's, so coverage and mutants are left to the checks of 1.1
+ci-function-grade: ci-function-eco
+	$(call ci_step,function-grade,$(MAKE) --no-print-directory $(GRADE_DESIGN_JSON) && \
+		taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(GRADE).toml --only lock,design,bench \
+		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-grade,^SIGNOFF)
 
 # synthesis through global placement, with scan swap and stitch
 # the layout flow's makefile writes some files as side effects of others, so it runs one job at a time

@@ -31,3 +31,19 @@ vpe-eco,setup_slack_ns,0.117859
 vpe-eco,synth_cells,32000
 vpe-eco,timed_endpoints,21936
 vpe-eco,wire_length_um,2.41687e+06
+vpe133,bench_candidate_cycles,32
+vpe133,bench_products_per_cycle,4
+vpe133,bench_unaligned_products_per_cycle,3.2
+vpe133,cell_area_um2,613222
+vpe133,core_area_um2,1.80007e+06
+vpe133,die_area_um2,1.82303e+06
+vpe133,excepted_endpoints,4810
+vpe133,exceptions,22
+vpe133,hold_slack_ns,0.076289
+vpe133,max_delays_ns,60.833
+vpe133,period_ns,7.5
+vpe133,power_mw,44.8599
+vpe133,setup_slack_ns,0.066165
+vpe133,synth_cells,32245
+vpe133,timed_endpoints,21936
+vpe133,wire_length_um,2.35957e+06

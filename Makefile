@@ -293,9 +293,11 @@ $(GRADE_DESIGN_JSON): $(FECO_SRC)/design.json
 clean:
 	rm -rf $(WORK)
 
-# failing setup endpoints of a saved stage by path class, for example make vpe133-path-classes STAGE=6_final
+# failing setup endpoints of a saved stage by path class, for example make vpe133-path-classes STAGE=6_final;
+# CLASS_SLACK_MAX=0.2 lists those under 0.2 ns instead
+CLASS_SLACK_MAX ?=
 path-classes:
-	PLATFORM_DIR=$(PLATFORM_DIR) CLASS_DB=$(RESULTS)/$(STAGE).odb CLASS_SDC=$(RESULTS)/$(STAGE).sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) CLASS_DB=$(RESULTS)/$(STAGE).odb CLASS_SDC=$(RESULTS)/$(STAGE).sdc \
 		CLASS_SPEF=$(if $(filter 6_final,$(STAGE)),$(RESULTS)/6_final.spef) CLASS_REPORT=$(REPORTS)/$(STAGE)_path_classes.txt \
 		$(PNR_EXE) -exit flow/scripts/path_classes.tcl > $(LOGS)/$(STAGE)_path_classes.log 2>&1 || (tail -20 $(LOGS)/$(STAGE)_path_classes.log; false)
 	cat $(REPORTS)/$(STAGE)_path_classes.txt

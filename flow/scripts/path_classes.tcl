@@ -1,5 +1,5 @@
-# failing setup endpoints of a saved stage at the slow corner, grouped by path class: the start
-# register or memory and the end register, with bit indices dropped
+# setup endpoints of a saved stage at the slow corner under a slack (0 unless CLASS_SLACK_MAX gives
+# one), grouped by path class: the start register or memory and the end register, with bit indices dropped
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -31,8 +31,9 @@ proc class_name {pin} {
   return $name
 }
 
+set slack_max [expr {[info exists ::env(CLASS_SLACK_MAX)] && $::env(CLASS_SLACK_MAX) ne "" ? $::env(CLASS_SLACK_MAX) : 0.0}]
 set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max 0.0 -sort_by_slack]
+  -slack_max $slack_max -sort_by_slack]
 set classes [dict create]
 foreach path $paths {
   set key "[class_name [get_property $path startpoint]] -> [class_name [get_property $path endpoint]]"
@@ -49,8 +50,8 @@ dict for {key value} $classes {
   lappend rows [list $key {*}$value]
 }
 set report [open $::env(CLASS_REPORT) w]
-set summary [format "%s: %d failing endpoints, WNS %.3f ns, TNS %.3f ns (slow corner, %s)" \
-  [file tail $::env(CLASS_DB)] [llength $paths] [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+set summary [format "%s: %d endpoints under %.3f ns, WNS %.3f ns, TNS %.3f ns (slow corner, %s)" \
+  [file tail $::env(CLASS_DB)] [llength $paths] $slack_max [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
   [expr {$::env(CLASS_SPEF) ne "" ? "extracted" : "placement estimate"}]]
 puts $report $summary
 puts $report [format "%9s %9s %9s  %s" endpoints worst_ns total_ns class]

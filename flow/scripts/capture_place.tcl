@@ -1,7 +1,3 @@
-# capture registers of the listed SRAMs at the macros' output pins: each register that takes a
-# read bit, through at most three cells, stands just outside the pin-side halo in line with its
-# bit's pin, one row further out for each further register of that bit. They are held during global
-# placement, so that the cells around them are placed for that position, and freed after it
 source $::env(FLOW_SCRIPTS)/layout_plan.tcl
 
 proc read_captures {inst} {
@@ -55,6 +51,9 @@ proc capture_registers {} {
   return $registers
 }
 
+# each register that takes a read bit stands just outside the pin-side halo in line with its bit's
+# pin, one row further out for each further register of that bit. They are held through global
+# placement, so that the cells around them are placed for that position, and freed after it
 proc place_captures {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

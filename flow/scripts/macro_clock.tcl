@@ -1,7 +1,3 @@
-# the planned earlier clocks, built into the tree: a macro with an advance is clocked by a buffer
-# of its own beside its clock pin, fed from the upstream tree net of the same polarity whose
-# arrival comes nearest the plan, measured from the mean clock arrival at the registers that
-# capture its reads. The buffer keeps the tree net a trunk net, with buffers as its only loads
 set block [ord::get_db_block]
 set macro_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set tolerance 0.05
@@ -122,7 +118,8 @@ foreach line $lines {
     continue
   }
 
-  # the macro's own buffer at its clock pin
+  # the macro's own buffer at its clock pin keeps the tree net that feeds it a trunk net, with
+  # buffers as its only loads, so that the trunk rule still holds
   set old_net [$clock_pin getNet]
   set candidates [upstream_nets $clock_pin]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
@@ -136,7 +133,8 @@ foreach line $lines {
   [$buffer findITerm X] connect $leaf
   set input [$buffer findITerm A]
 
-  # every upstream net of the macro's polarity, timed with the buffer on it
+  # every upstream net of the macro's polarity, timed with the buffer on it; the advance counts
+  # from the mean clock arrival at the registers that capture the reads
   set best ""
   set best_error ""
   foreach candidate $candidates {

@@ -1,7 +1,3 @@
-# planned earlier clock of each SRAM, from the placed timing with ideal clocks. A macro clocked
-# d earlier gains d on its reads and loses d on the setup of its own inputs, so the advance is
-# what brings the reads to the target, but never more than half the room between the reads and
-# the worst input pin, whose setup comes from each pin's own table
 set read_target $::env(MACRO_READ_TARGET)
 set plan_file $::env(MACRO_CLOCK_PLAN)
 
@@ -49,6 +45,9 @@ foreach cell [get_cells -hierarchical -filter "is_memory"] {
       lappend inputs $slack
     }
   }
+  # a macro clocked d earlier gains d on its reads and loses d on the setup of its own inputs, so
+  # the advance brings the reads to the target but takes at most half the room between the reads
+  # and the worst input pin, whose setup comes from each pin's own table
   set advance 0.0
   if {$read ne "" && [llength $inputs]} {
     set room [expr {([tcl::mathfunc::min {*}$inputs] - $read) / 2}]

@@ -1,6 +1,3 @@
-# slack of each SRAM's reads and of its enable, address and data inputs on a routed layout, at one
-# corner with its extraction and propagated clocks, beside the macro's clock arrival against the
-# registers that capture its reads
 set corner $::env(MACRO_CORNER)
 foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib

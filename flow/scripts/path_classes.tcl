@@ -1,5 +1,3 @@
-# setup endpoints of a saved stage at the slow corner under a slack (0 unless CLASS_SLACK_MAX gives
-# one), grouped by path class: the start register or memory and the end register, with bit indices dropped
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -20,6 +18,7 @@ if {$::env(CLASS_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# class: start register or memory to end register, bit indices dropped
 proc class_name {pin} {
   set inst [get_property $pin instance]
   if {$inst ne "" && [get_full_name $inst] ne "" && [get_property $inst is_memory]} {

@@ -73,9 +73,11 @@ ci-function-eco: ci-function ci-eco-src
 
 # the grade's bench at its own core period, after those of 1.1 on the same cores; its RTL, bench and
 # model are 1.1's, so coverage and mutants are left to the checks of 1.1
+CI_GRADE_FUNCTION_CHECKS ?= lock,design,bench
+
 ci-function-grade: ci-function-eco
 	$(call ci_step,function-grade,$(MAKE) --no-print-directory $(GRADE_DESIGN_JSON) && \
-		taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(GRADE).toml --only lock,design,bench \
+		taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(GRADE).toml --only $(CI_GRADE_FUNCTION_CHECKS) \
 		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-grade,^SIGNOFF)
 
 # synthesis through global placement, with scan swap and stitch

@@ -356,6 +356,86 @@ two more cases. Both are fixed in release 1.1.
        compared with fresh ones, and a moved strap makes that comparison
        fail
 
+Review of the speed grade vpe133
+--------------------------------
+
+The plan's section on the 133 MHz grade (specification, Speed grade vpe133)
+was reviewed against its budgets before layout and gave G1 to G3. The grade's
+first layout gave G4. Figures are from the runs in
+``runs/vpe133-layout.rst`` and the release run in ``runs/release-1.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The program and data memory captures load under an enable, which
+       synthesis builds as a 2:1 multiplexer (0.17 ns) in front of a scan
+       flip-flop with 0.32 ns setup. At 7.5 ns a read leaves about 0 ns
+       before any wire (7.5 - 0.225 - 6.77 - 0.17 - 0.32), and sizing cannot
+       shorten a read. The first layout at 7.5 ns missed these reads by
+       0.33 ns at placement and 0.39 ns at the final report.
+     - serious
+     - The capture registers of both memories are placed at the macros'
+       output pins, and the clock plan gives each memory an earlier clock
+       that brings its reads to 0.35 ns at placement, built into the tree
+       by a buffer of its own (in the released layout 0.36 and 0.32 ns
+       planned for the program and data memories, 0.381 and 0.341 ns
+       built). No RTL change.
+     - signed-off setup of the grade on every SRAM read path (record run
+       ``e0548e7``: program memory +0.301 ns, data memory +0.177 ns, the
+       others +0.359 ns or more, ``make vpe133-macro-report``); each
+       macro's planned and built advance in ``runs/vpe133-layout.rst``
+   * - G2
+     - An earlier clock on a macro takes the same time from the setup of its
+       own inputs, whose enables have positive setup (+0.31 to +0.45 ns).
+       The data memory's enables come from the core's E stage through the
+       address adder and bus decode, so skew on that memory can break its
+       own enables.
+     - moderate
+     - The advance of each macro is capped at half the room between its
+       reads and its worst input pin, timed at placement with each pin's
+       own table values, and the plan lists the enable, address and data
+       slack beside it. The result buffer's read captures in the core are
+       not moved to the macro, and the result buffer gets no advance.
+     - the same runs: the data memory's enables kept +5.66 ns at placement
+       against a planned advance of 0.32 ns; on the signed-off layout the
+       macros' inputs have +0.921 ns of setup or more (result buffer
+       enables) and +0.165 ns of hold or more, next to advances of 0.411 ns
+       (program memory) and 0.378 ns (data memory) at the slow corner
+   * - G3
+     - The ``func`` bound on ``scan_out`` was the core period less 3.4 ns
+       from the clock pin, 4.1 ns at 7.5 ns, and the chain end farthest from
+       its pin missed by 0.17 ns in the first layout.
+     - moderate
+     - ``scan_out`` is bounded from the mean clock arrival as the result
+       outputs are, and the stitch ends each chain on the ungated register
+       nearest its ``scan_out`` pin among all chains, not only its own.
+       The chain ends moved from 289 to 1,577 um of their pins to 279 to
+       311 um.
+     - ``func`` sign-off of the grade (``scan_out`` inside the worst output
+       setup of +2.095 ns at ``pix_ready``); the floorplan and scan check
+       (eight chains of 553 to 561) and the scan shift simulation
+   * - G4
+     - The bus reset ``rst_fabric_n`` also clears the core side's
+       synchronizers of the request and of the fabric's reset state. Bounded
+       to one core period after the AHB inputs' arrival of 6.7 ns from the
+       fabric clock's mean arrival, its recovery at those four registers had
+       0.05 ns left at 7.5 ns and missed by 0.09 ns.
+     - moderate
+     - Their release is asynchronous to ``clk_core`` by design (the request
+       synchronizer takes 0 while the bus is in reset, and the fabric-ready
+       synchronizer's second stage resolves its first), so the grade bounds
+       them to one fabric period, as the fabric side's recovery is. The
+       crossings check lists the reset with its reason.
+     - ``func`` sign-off of the grade (recovery +1.367 ns at the slow
+       corner, removal +0.159 ns at the fast corner); the crossings check
+
 Noted without a change
 ----------------------
 

@@ -61,6 +61,14 @@ changes the cell area by less than 0.1 point.
 
 The plan's estimate of about 1,600 x 1,140 um is met within 1%.
 
+The speed grade ``vpe133`` is a drop-in for release 1.1, so its die is not
+sized from its cells: the floorplan step reads the outline from the 1.1
+abstract (``OUTLINE_LEF``), 1,596.96 x 1,141.56 um, and keeps it on the site
+and row grid. The same memory, pin, keep-out, track and grid scripts then give
+the same macro places, pins and obstructions. The grade's 32,245 synthesized
+cells fill 52.1% of the free area at the start, against the 52% that would
+have sized a die of 1,141.64 um height.
+
 Keep-out
 --------
 

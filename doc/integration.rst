@@ -2,15 +2,21 @@ Integration notes
 =================
 
 The processing element is delivered as a hard block, ``vpe``, placed four
-times on the encoder chip. The current release is 1.1, a functional ECO on the
-layout of release 1.0 (``doc/release_notes.rst``). ``make signoff`` builds the
-hand-off views of both: those of 1.0 into ``build/vpe/views`` and those of 1.1
-into ``build/vpe/views-eco``, with the same files. The abstract and the timing
-models are also committed, those of 1.0 in ``views/`` and those of 1.1 in
-``views/1.1/``, and sign-off checks that the committed ones equal the rebuilt
-ones. The two abstracts have the same outline, pins and obstructions, since
-the ECO moved no pin and no 1.0 cell; the models of 1.1 time the ECO's
-layout. The chip takes the views of 1.1.
+times on the encoder chip, in two speed grades: the 118 MHz grade, whose
+current release is 1.1, a functional ECO on the layout of release 1.0, and the
+133 MHz grade ``vpe133``, released as 1.2, which has the function of 1.1 laid
+out anew for a 7.5 ns core clock (``doc/release_notes.rst``). ``make
+signoff`` builds the hand-off views of all three layouts: those of 1.0 into
+``build/vpe/views``, those of 1.1 into ``build/vpe/views-eco`` and those of
+``vpe133`` into ``build/vpe133/vpe/views``, with the same files. The abstract
+and the timing models are also committed, those of 1.0 in ``views/``, those of
+1.1 in ``views/1.1/`` and those of the grade in ``views/vpe133/``, and
+sign-off checks that the committed ones equal the rebuilt ones. The three
+abstracts have the same outline, pins and obstructions: the ECO moved no pin
+and no 1.0 cell, and the grade was laid out in the outline of 1.1 with the
+same pin and grid scripts, which the abstract comparison confirms for every
+grade layout. Only the timing models, netlist, SPEF, SDC views and GDS differ
+between the grades.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -54,6 +60,48 @@ nets, they gave the routed layout's setup, hold and clock-to-output within
 3.4 ps on every one of the 104 arcs compared (``models-check`` in the
 sign-off run of ``d9b6c97``, ``runs/signoff-chain-ends.rst``). A chip timed
 with another derate gets input checks off by the difference.
+
+Choosing a grade
+----------------
+
+The chip picks a grade by its core clock. The 118 MHz grade (views of 1.1)
+meets a ``clk_core`` period of 8.474 ns and no shorter; ``vpe133`` meets
+7.5 ns, and also any longer period, since its hold checks do not depend on
+the period. The two grades place in the same site with the same abstract, so
+the chip's floorplan, pin access, power connection, bus tracks and keep-out
+do not change when the grade does. The chip swaps the timing models, the
+netlist, the SPEF, the SDC views and the GDS of the block, and times its own
+paths to the block's ports again, because the grades' port timing differs
+(their clock insertion delays and port registers differ). All four copies on
+a chip clocked above 118 MHz must be ``vpe133``.
+
+The grade's port budgets are the same in nanoseconds as those of the 118 MHz
+grade (AHB 6.7 ns, pixel input 3.8 ns, result outputs 3.4 ns, from the mean
+clock arrival), so the chip's wires to the ports keep their time and the
+block's share of each period shrinks. The grade also bounds ``scan_out`` in
+``func`` from the mean clock arrival with the result port's 3.4 ns, where
+the 118 MHz grade bounds it from the clock pin. Its workload draws 44.9 mW at
+the typical corner against 40.2 mW, and the static IR drop was checked with
+the same feed points (``runs/release-1.2.rst``).
+
+.. list-table:: Grades
+   :header-rows: 1
+
+   * - grade
+     - release
+     - ``clk_core``
+     - committed views
+     - sign-off configuration
+   * - 118 MHz
+     - 1.1 (ECO of 1.0)
+     - 8.474 ns
+     - ``views/1.1/``
+     - ``signoff/vpe_eco.toml``
+   * - ``vpe133``, 133 MHz
+     - 1.2
+     - 7.5 ns
+     - ``views/vpe133/``
+     - ``signoff/vpe133.toml``
 
 Constraints
 -----------
@@ -236,7 +284,10 @@ in the via stacks and rails below TopMetal1. ``signoff/vpe.power.toml`` holds
 the last row, which gave the largest drop on both rails. The sign-off of
 release 1.1 feeds its IR check from that file, and gave 0.049% (0.593 mV) on
 ``VDD`` and 0.061% (0.727 mV) on ``VSS`` at 40.2 mW
-(``runs/release-1.1.rst``).
+(``runs/release-1.1.rst``). The grade ``vpe133`` has the same straps, and its
+configuration feeds the IR check from the same file; the record run of the
+grade gave 0.054% (0.648 mV) on ``VDD`` and 0.056% (0.671 mV) on ``VSS`` at
+44.9 mW, both rails worst at the clock buffer ``clkbuf_0__00382_`` near (269.7, 690) um.
 
 The static IR drop limit of 3% a rail is the block's share of the drop from
 the chip's supply to the block's cells. The drops of the two levels add, so
@@ -277,6 +328,13 @@ registers around it were, in the sign-off run of ``d9b6c97``:
      - fast
      - 0.204 ns
      - 3 ps
+
+In ``vpe133`` the trees are built the same way, and the record run of the
+grade (``e0548e7``) gave mean arrivals of 2.608 ns (slow) and 1.137 ns (fast)
+on ``clk_core``, with its 218 port registers within 43 ps, and 0.501 ns and
+0.231 ns on ``clk_fabric``, within 8 ps. The grade clocks its program and data
+memories about 0.4 ns ahead of their capture registers; the chip sees this
+only inside the block.
 
 In ``shift`` both clocks run at 25 MHz from one tester edge. The chip may
 deliver them to the two pins up to 5 ns apart, either way. The lockup latch

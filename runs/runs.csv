@@ -22,3 +22,9 @@ functional-eco-so2,71efeb9,2026-12-20,signoff,0.118,0.000,0.087,0,0,51.8,39775,6
 record-1.1-first,117d07e,2026-12-20,eco layout,-,-,-,-,-,51.8,-,-,first make signoff-1.1 --record from a clean clone; the ECO's layout was written but the make rule looked for FLW-97 and stopped before sign-off; fixed in caf2edc; see release-1.1.rst
 record-1.1,caf2edc,2026-12-20,signoff,0.118,0.000,0.087,0,0,51.8,39775,610859,make signoff-1.1 with --record for the ECO configuration from a clean clone; SIGNOFF PASS; all project checks passed; see release-1.1.rst
 release-1.1,5262b4a,2026-12-20,signoff,0.118,0.000,0.087,0,0,51.8,39775,610859,make signoff with --release on the ECO configuration from a clean clone beside the lock; 1.0 rebuilt and SIGNOFF PASS with its record; 1.1 SIGNOFF PASS with lock record and frozen binding; see release-1.1.rst
+vpe133-first,da5ebbe,2026-12-20,final,-0.386,-57.838,-,-,0,52.1,-,-,grade vpe133 at 7.5 ns with 1.0's settings; flow's extraction; 207 failing endpoints led by the program and data memory reads; see vpe133-layout.rst
+vpe133-clock-plan,da5ebbe,2026-12-20,final,-0.091,-0.363,-,-,-,52.1,-,-,planned earlier clocks of the program and data memories (0.603 and 0.536 ns built) and scan_out from the mean arrival; only the bus reset's recovery at four synchronizers fails; see vpe133-layout.rst
+vpe133-captures,a3896b4,2026-12-20,final,0.104,0.000,-,-,-,52.1,-,-,capture registers at the memory pins and the bus reset bounded to one fabric period; sign-off extraction +0.091 setup and +0.067 hold; its first sign-off failed power and sdc and was stopped in drc; see vpe133-layout.rst
+vpe133-chain-ends,2de41ec,2026-12-20,final,0.130,0.000,-,-,-,52.1,-,-,trial layout in a scratch folder with chain ends on the registers nearest their scan_out pins (279 to 311 um); see vpe133-layout.rst
+record-1.2,e0548e7,2026-12-20,signoff,0.066,0.000,0.076,0,0,52.1,40228,613222,make signoff-1.2 with --record in the working tree with build/vpe133 rebuilt; SIGNOFF PASS; all project checks of the grade passed; see release-1.2.rst
+release-1.2,341bbc3,2026-12-20,signoff,0.066,0.000,0.076,0,0,52.1,40228,613222,make signoff with --release on the ECO and grade configurations from a clean clone beside the lock; 1.0 PASS with its record; 1.1 PASS with lock record and frozen binding; vpe133 PASS with lock and record binding; every project check passed; see release-1.2.rst

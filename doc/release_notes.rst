@@ -1,6 +1,123 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the speed grade ``vpe133`` of the block, commit ``341bbc3``.
+It has the function of release 1.1, cycle for cycle at the ports, with the
+core clock at 7.5 ns (133.3 MHz), and it places in the same site as the
+118 MHz grade: its abstract equals that of 1.1 in outline, pins and
+obstructions, and only its timing models, netlist, SPEF, SDC views and GDS
+differ (specification, Speed grade vpe133; integration notes, Choosing a
+grade). Releases 1.0 and 1.1 are unchanged, and ``make signoff`` still builds
+and signs off both. The release contains:
+
+* ``make vpe133`` and ``make vpe133-STEP``: the 1.1 sources (the patched copy
+  of the functional ECO) synthesized and laid out anew in a build folder
+  and flow variant of their own, with the grade's constraints
+  (``constraints/vpe133_func.sdc``, ``constraints/vpe133_shift.sdc``) and
+  the outline read from the 1.1 abstract
+* the clock plan: each SRAM's advance from its placed read and input slacks,
+  built into the tree by a buffer of its own; the capture registers of the
+  program and data memories placed at the macros' output pins; the scan
+  chains ended on the registers nearest their ``scan_out`` pins (findings G1
+  to G3 of the review of the grade, and G4 from its first layout,
+  ``doc/design_review.rst``)
+* the sign-off configuration ``signoff/vpe133.toml`` with the locked limits of
+  the grade, the IR feed points of 1.1, and a design description that runs
+  every bench run at the grade's period
+* the grade's abstract and timing models in ``views/vpe133/``, and the
+  abstract comparison with 1.1, whose bad case moves a pin
+* CI runs the grade through placement with its checks, the equivalence of its
+  placed netlist, its early sign-off and its bench at 7.5 ns
+
+No RTL change was needed: the placed timing left no path that placement, the
+clock plan and repair could not close.
+
+Sign-off of 1.2
+~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ECO_FLAGS=--release SIGNOFF_GRADE_FLAGS=--release``
+from a clean checkout at ``341bbc3`` rebuilt and signed off 1.0 and 1.1 and
+then gave SIGNOFF PASS for the grade with ``signoff run signoff/vpe133.toml
+--release``, with the lock and record checks binding. The project's own
+checks passed on the grade's layout: the rules report, the floorplan and
+scan check, the scan shift simulation through every chain, the four-state
+reset check, the comparison of the timing models and of the SDC views with
+the layout, the IR feed points and the abstract comparison with 1.1 and its
+bad case. Its record is ``runs/release-1.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (``vpe133``)
+     - 1.1
+   * - core clock
+     - 7.5 ns, 0.225 ns uncertainty
+     - 8.474 ns, 0.255 ns uncertainty
+   * - setup slack, ``func``, slow corner
+     - +0.066 ns
+     - +0.118 ns
+   * - hold slack, fast corner
+     - +0.076 ns
+     - +0.087 ns
+   * - SRAM reads, slow corner
+     - +0.177 ns or more (data memory)
+     - +0.351 ns or more
+   * - port registers from the mean clock arrival
+     - at most 43 ps
+     - at most 69 ps
+   * - cells at synthesis
+     - 32,245
+     - 32,000
+   * - die
+     - 1,596.96 x 1,141.56 um, as 1.1
+     - 1,596.96 x 1,141.56 um
+   * - power of the workload, typical corner
+     - 44.9 mW
+     - 40.2 mW
+   * - static IR drop, VDD / VSS, fed at the chip's strap crossings
+     - 0.054% / 0.056%
+     - 0.049% / 0.061%
+   * - DRC, LVS
+     - clean
+     - clean
+   * - coverage, lines / branches
+     - 99.4% / 99.6%
+     - 99.4% / 99.6%
+   * - mutants, all / control logic
+     - 26 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
+   * - throughput of the workload
+     - 32.00 cycles a candidate, 4.00 products a cycle
+     - the same
+
+The 1.1 column is from the release run of 1.1 (``runs/release-1.1.rst``);
+its SRAM read figure was read afterwards with ``make macro-report`` from that
+run's layout. The grade's record run at ``e0548e7`` gave the same figures, and
+the release run's record check compared all 18 of them.
+
+Known weaknesses of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup slack is +0.066 ns, on one path from the microsequencer into
+  address generator 0; 20 endpoints lie under +0.2 ns, the rest of them in
+  the multiplier's write-back and the data memory's reads.
+* The grade bounds the release of ``rst_fabric_n`` at the core side's
+  synchronizers to one fabric period where the 118 MHz grade bounds it to one
+  core period, and ``scan_out`` from the mean clock arrival where the 118 MHz
+  grade bounds it from the clock pin. Both are stated in the integration
+  notes; a chip that uses the block's SDC views gets them.
+* The mutant ``offset[1]`` stuck at 0 of 1.1's configuration decode, which
+  changes nothing, was left undecided in the record and release runs and
+  counted as a survivor (26 of 30); the four survivors of 1.0 remain.
+* The grade's bench is 1.1's locked bench with the core period passed by
+  ``+period_ns=7.5``; coverage and mutants are measured again at that
+  period.
+* The IR figure rests on the same assumed chip grid as 1.1's.
+
 Release 1.1
 -----------
 

@@ -4,94 +4,113 @@ The processing element of an H.264-class encoder for 720p cameras: an RV32IM
 control core driving a microcoded coprocessor with four ALU-multiply lanes, a
 40-bit multioperand accumulator and a shifter-limiter, for motion-estimation
 sums of absolute differences and integer transforms. It is one flat block,
-`vpe`, on IHP SG13G2 at 118 MHz, with about 32,000 synthesized cells and nine
-single-port SRAM macros. The chip places four copies.
+`vpe`, on IHP SG13G2, with about 32,000 synthesized cells and nine
+single-port SRAM macros, in two speed grades that place in the same site:
+118 MHz (release 1.1) and 133 MHz (`vpe133`, release 1.2). The chip places
+four copies.
 
 ![layout](doc/images/vpe_layout.png)
 
-The picture is the signed-off layout of release 1.1, drawn by `make
-readme-picture FLOW_VARIANT=functional_eco`.
+The picture is the signed-off layout of release 1.2, the grade `vpe133`,
+drawn by `make vpe133-readme-picture`.
 
-**Status.** The design is signed off and released. Release 1.1 is commit
-`5262b4a` and release 1.0 is commit `cf4a3b7`. `make signoff` from a clean
-checkout at `5262b4a` signed off both: release 1.0 with its own configuration
-(`signoff/vpe.toml`), which gave SIGNOFF PASS on the layout that the flow
-rebuilt unchanged, and release 1.1 with `signoff run signoff/vpe_eco.toml
---release`, which gave SIGNOFF PASS with the lock, record and frozen checks
-binding (32 checks passed; levels and faults not applicable). The project's
-own checks passed on both layouts, and `.ci/run` passed at the same commit.
-Its record is `runs/release-1.1.rst`, and `doc/release_notes.rst` says what
-each release contains. The figures below come from that run; the commits after
-`5262b4a` change documents, records and comments only. One item stays open in
-`signoff/pending` as the project's own row: the locked limits plan 64,000
-cells where the requirements plan 32,000, which loosens the size bar but is
-met either way. The design is one level, so there is no flat timing across a
-hierarchy to check.
+**Status.** The design is signed off and released in both grades. Release
+1.2 (`vpe133`) is commit `341bbc3`, release 1.1 is commit `5262b4a` and
+release 1.0 is commit `cf4a3b7`. `make signoff SIGNOFF_ECO_FLAGS=--release
+SIGNOFF_GRADE_FLAGS=--release` from a clean checkout at `341bbc3` signed off
+all three: release 1.0 with `signoff/vpe.toml` on the layout that the flow
+rebuilt unchanged, release 1.1 with `signoff run signoff/vpe_eco.toml
+--release` and the grade with `signoff run signoff/vpe133.toml --release`,
+each SIGNOFF PASS with the lock and record checks binding (and the frozen
+check for 1.1), and the project's own checks passed on every layout. Its
+record is `runs/release-1.2.rst`, and `doc/release_notes.rst` says what each
+release contains. The figures below come from that run, and the 1.1 column
+from the release run of 1.1 (`runs/release-1.1.rst`; its SRAM read figure was
+read later by `make macro-report` from that run's layout). The commits after
+`341bbc3` change documents, records, comments, report scripts and one CI step
+(the grade's bench, whose check list had split the step's arguments). One item stays
+open in `signoff/pending` as the project's own row: the locked limits plan
+64,000 cells where the requirements plan 32,000, which loosens the size bar
+but is met either way. The design is one level, so there is no flat timing
+across a hierarchy to check.
+
+**What 1.2 is.** The 1.1 function, cycle for cycle at the ports, with the core
+clock at 7.5 ns (specification, Speed grade vpe133). It is built from the 1.1
+sources (the 1.0 RTL with the patches in `eco/`), synthesized and laid out
+anew in its own build folder and flow variant, in the outline of the 1.1
+abstract; its abstract equals 1.1's in outline, pins and obstructions, and
+only its timing views differ. No RTL change was needed. The program and data
+memories, whose reads bind the cycle, get capture registers at their output
+pins and a planned earlier clock (0.41 and 0.38 ns at the slow corner),
+capped by the slack of their own inputs, and the scan chains end next to
+their `scan_out` pins (findings G1 to G4 of the grade's review,
+`doc/design_review.rst`).
 
 **What 1.1 changes.** A core write to a configuration register while the
 coprocessor is busy is refused and sets `STATUS` bit 4, and `ID` reads
 `0x0001_0104` (interface specification, Configuration writes). The change is a
 functional ECO on the routed 1.0 database: the 1.0 RTL, layout scripts and
-configuration are unchanged (only the timing-repair stage's make target and
-folder were renamed to the timing ECO), the RTL, model and testbench changes are patches
+configuration are unchanged, the RTL, model and testbench changes are patches
 in `eco/`, and `make functional-eco` brings the resynthesized logic into the
 1.0 layout without moving a 1.0 cell. 1.1 also fixes the two findings of the
-review of the 1.0 hand-off (`doc/design_review.rst`): the SDC views now
-stand alone (H1), and the IR check feeds the grid only where the chip's
-TopMetal2 straps cross the block's straps (H2).
+review of the 1.0 hand-off (`doc/design_review.rst`): the SDC views stand
+alone (H1), and the IR check feeds the grid only where the chip's TopMetal2
+straps cross the block's straps (H2).
 
-## Targets and results of release 1.1
+## Targets and results of releases 1.2 and 1.1
 
-| target | specification | measured | checked by |
-| --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.118 ns (`func`, slow; 1.0: +0.351 ns) | sign-off slack |
-| fabric clock | 75 MHz, asynchronous | met within the same run; crossings bounded by maximum delays | sign-off slack, crossings |
-| hold | 50 ps uncertainty, slow and fast corners | +0.087 ns (`func` and `shift`, fast) | sign-off slack |
-| port budgets | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns, from the mean clock arrival | met; port registers within 69 ps of the mean | sign-off sdc, slack, clocks |
-| scan shift | 25 MHz; chain ends 0 to 20 ns from the clock pin, clock pins up to 5 ns apart | setup +14.3 ns, hold +0.087 ns | sign-off slack, sdc |
-| throughput | at most 32 cycles a candidate, at least 4 products a cycle | 32.00 cycles, 4.00 products (3.20 with an unaligned prediction, outside the transform schedule) | bench workload and unaligned, sign-off goals |
-| size | about 32,000 cells, four lanes | 32,000 cells at synthesis (30,504 logic), 39,775 standard cells in the layout | sign-off size |
-| outline | width 1.4 x height, 52% of the free area at the start; die area 1,805,000 to 1,841,000 um2 | 1,596.96 x 1,141.56 um (1.399), 1,823,025.66 um2, 51.8% at the start | sign-off goals, floorplan check |
-| keep-out | north-east, 0.2 W x 0.25 H, no cells, no Metal1 to Metal5; left to the chip in the abstract | 319 x 285 um, empty; abstract's outline and obstructions leave it open | floorplan check, rules report |
-| reserved tracks | one Metal5 track in four empty | 679 tracks, no shape; an open strip on each in the abstract | rules report |
-| clock trunk | Metal4 and Metal5 only | no trunk wire below Metal4 away from a pin | rules report |
-| padding | one site each side of cells with 5 or more signal pins | 10,801 cells, none unpadded | rules report |
-| static IR drop | at most 3% a rail | 0.049% on VDD, 0.061% on VSS at 40.2 mW, fed at the chip's TopMetal2 crossings (1.0, fed along the straps: 0.047% and 0.058%) | sign-off ir |
-| scan | eight chains within 10%, clock gating | 559 to 560 flops, 32 clock gates, shift simulation clean | floorplan check, scan simulation |
-| DRC, LVS | no marker | clean (the kit's main DRC deck; density not checked); LVS clean | sign-off drc, lvs |
-| function | bench, coverage, mutants | 12 runs pass on RTL and netlists, `config_busy` among them; 99.4% lines, 99.6% branches; mutants 90% (27 of 30), control 95% (19 of 20) | sign-off bench, gatesim, coverage, mutants |
-| equivalence | layout equal to the 1.1 RTL | the ECO's layout proved equal to the resynthesized 1.1 netlist; RTL check passed | sign-off equiv, rtl |
-| hand-off views | abstract, Liberty, netlist, SPEF, SDC | committed 1.1 abstract and models equal the rebuilt ones; models within 3.4 ps of the layout on 104 arcs; SDC views time the layout alone within 1.1 ps of sign-off | sign-off rebuilt, models check, SDC check |
+| target | specification | 1.2, `vpe133` | 1.1 | checked by |
+| --- | --- | --- | --- | --- |
+| core clock | 1.2: 133 MHz (7.5 ns); 1.1: 118 MHz (8.474 ns); slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.066 ns | +0.118 ns (1.0: +0.351 ns) | sign-off slack |
+| SRAM reads | within the core period | +0.177 ns or more (data memory), program memory +0.301 ns | +0.351 ns or more | `make macro-report` on the release layouts |
+| fabric clock | 75 MHz, asynchronous | met; crossings bounded by maximum delays | met | sign-off slack, crossings |
+| hold | 50 ps uncertainty, slow and fast corners | +0.076 ns (fast) | +0.087 ns | sign-off slack |
+| port budgets | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns, from the mean clock arrival | met; port registers within 43 ps of the mean | met; within 69 ps | sign-off sdc, slack, clocks |
+| scan shift | 25 MHz; chain ends 0 to 20 ns from the clock pin, clock pins up to 5 ns apart | setup +14.4 ns, hold +0.076 ns | +14.3 ns, +0.087 ns | sign-off slack, sdc |
+| throughput | at most 32 cycles a candidate, at least 4 products a cycle | 32.00 cycles, 4.00 products (3.20 with an unaligned prediction) | the same | bench workload and unaligned, sign-off goals |
+| size | about 32,000 cells, four lanes | 32,245 cells at synthesis (31,121 logic), 40,228 standard cells in the layout | 32,000 (30,504), 39,775 | sign-off size |
+| outline | width 1.4 x height, 52% of the free area at the start; die area 1,805,000 to 1,841,000 um2; the grade in 1.1's outline | 1,596.96 x 1,141.56 um, 52.1% at the start; abstract equal to 1.1's | 1,596.96 x 1,141.56 um (1.399), 1,823,025.66 um2, 51.8% | sign-off goals, floorplan check, abstract comparison |
+| keep-out | north-east, 0.2 W x 0.25 H, no cells, no Metal1 to Metal5; left to the chip in the abstract | 319 x 285 um, empty | the same | floorplan check, rules report |
+| reserved tracks | one Metal5 track in four empty | 679 tracks, no shape; an open strip on each in the abstract | the same | rules report |
+| clock trunk | Metal4 and Metal5 only | no trunk wire below Metal4 away from a pin | the same | rules report |
+| padding | one site each side of cells with 5 or more signal pins | 10,785 cells, none unpadded | 10,801 cells, none unpadded | rules report |
+| static IR drop | at most 3% a rail, fed at the chip's TopMetal2 crossings | 0.054% on VDD, 0.056% on VSS at 44.9 mW | 0.049%, 0.061% at 40.2 mW | sign-off ir |
+| scan | eight chains within 10%, clock gating | 553 to 561 flops, ends 279 to 311 um from their pins, shift simulation clean | 559 to 560 flops | floorplan check, scan simulation |
+| DRC, LVS | no marker | clean (the kit's main DRC deck; density not checked) | clean | sign-off drc, lvs |
+| function | bench, coverage, mutants | 12 runs pass on RTL and netlists at 7.5 ns; 99.4% lines, 99.6% branches; mutants 87% (26 of 30), control 95% (19 of 20) | the same runs at 8.474 ns; mutants 27 of 30 | sign-off bench, gatesim, coverage, mutants |
+| equivalence | layout equal to the 1.1 RTL | passed | passed (against the 1.1 netlist) | sign-off equiv, rtl |
+| hand-off views | abstract, Liberty, netlist, SPEF, SDC | committed abstract and models equal the rebuilt ones; models within 3.5 ps of the layout on 104 arcs; SDC views time the layout alone within 0.5 ps of sign-off | the same checks; within 3.4 ps and 1.1 ps | sign-off rebuilt, models check, SDC check |
 
-| ECO figure (frozen check) | 1.1 target | measured |
-| --- | --- | --- |
-| 1.0 cells moved | 0 | 0 |
-| 1.0 cells resized | none set | 0 |
-| cells added | at most 790 (2% of the 39,504 cells of 1.0) | 666 (the patch's 440, electrical and setup repair) |
-| cells removed | none set | 395, the gates that the change left unread, each named in the frozen table |
-| nets rerouted | at most 2,400 (6% of the 39,976 nets of 1.0) | 1,995 |
+The ECO figures of release 1.1 (frozen check): 0 cells of 1.0 moved or
+resized, 666 cells added (at most 790), 395 removed and named in the frozen
+table, 1,995 nets rerouted (at most 2,400).
 
-Known weaknesses: setup slack at the slow corner fell from +0.351 ns in 1.0
-to +0.118 ns in 1.1, on paths through cells that the ECO placed between the
+Known weaknesses: the grade's setup slack is +0.066 ns, on one path from the
+microsequencer into address generator 0, and 20 endpoints lie under +0.2 ns.
+The grade bounds two things differently from the 118 MHz grade, each with its
+reason in its constraints and in the review: the release of the bus reset at
+the core side's synchronizers (one fabric period) and `scan_out` (from the
+mean clock arrival). In 1.1 setup slack at the slow corner fell from +0.351 ns
+in 1.0 to +0.118 ns, on paths through cells that the ECO placed between the
 bus decode and the configuration registers. Sign-off allows twelve bench runs,
-so the two random runs of 1.0 (seeds 1 and 2) are one run in 1.1, with both
-seeds and a core reset between them. Three mutants of the draw survive, and
-one of control logic, as in 1.0: they change only memory reads that nothing
-uses or add a fetch after HALT. A mutant of the new decode (`offset[1]` stuck
-at 0 in `offset >= AG0_PTR`) changes nothing, because `AG0_PTR` is 8; the
-release run proved it so, while in one development run the proof did not
-finish and it counted as a survivor. The patch's list of changed registers
-(`eco/registers.txt`) is read from the RTL change, and the equivalence check
-of the layout against the 1.1 netlist, not the patch finder, proves it
-complete. Hold at the fast corner has +0.087 ns. The IR figure
-rests on an assumed chip grid, stated in the integration notes, and the
-chip's own drop to its straps adds to it. The timing models hold the block's
-5% on-chip variation inside their setup and hold arcs, so a chip timed with
-another derate reads input checks off by the difference. A core reset needs
-`clk_core` running and acts two edges after `rst_core_n` falls, which keeps
-every memory's contents. The SRAM simulation models in `tb/models` are the
-project's own, written from the kit's behaviour, with a rule that scrambles a
-memory whose pins move off the clock edge.
+so the two random runs of 1.0 (seeds 1 and 2) are one run in 1.1 and 1.2, with
+both seeds and a core reset between them. Three mutants of the draw survive,
+and one of control logic, as in 1.0: they change only memory reads that
+nothing uses or add a fetch after HALT. A mutant of 1.1's decode (`offset[1]`
+stuck at 0 in `offset >= AG0_PTR`) changes nothing, because `AG0_PTR` is 8;
+the 1.1 release run proved it so, while in other runs, the grade's record run
+among them, the proof did not finish and it counted as a survivor. The patch's
+list of changed registers (`eco/registers.txt`) is read from the RTL change,
+and the equivalence check of the layout against the 1.1 netlist, not the patch
+finder, proves it complete. The IR figures rest on an assumed chip grid,
+stated in the integration notes, and the chip's own drop to its straps adds to
+them. The timing models hold the block's 5% on-chip variation inside their
+setup and hold arcs, so a chip timed with another derate reads input checks
+off by the difference. A core reset needs `clk_core` running and acts two
+edges after `rst_core_n` falls, which keeps every memory's contents. The SRAM
+simulation models in `tb/models` are the project's own, written from the
+kit's behaviour, with a rule that scrambles a memory whose pins move off the
+clock edge.
 
 ## Building
 
@@ -101,9 +120,12 @@ memory whose pins move off the clock edge.
 | `make views-commit`, `make views-commit-eco` | copy the rebuilt abstract and timing models of 1.0 into `views/` and of 1.1 into `views/1.1/`, which sign-off compares with the rebuilt ones |
 | `make timing-eco` | the timing ECO on the routed 1.0 database, where the final layout needs one |
 | `make functional-eco` | release 1.1: applies `eco/` to a copy, synthesizes it, finds the patch and brings it into the routed 1.0 database |
+| `make vpe133`, `make vpe133-STEP` | release 1.2: the grade's synthesis, layout and views in `build/vpe133`, or one step of them with the grade's settings (for example `make vpe133-place`) |
+| `make views-commit-grade` | copy the grade's rebuilt abstract and timing models into `views/vpe133/` |
+| `make path-classes`, `make macro-report` | failing or near-critical paths of a saved stage by class, and each SRAM's read and input slacks and clock advance (prefix `vpe133-` for the grade) |
 | `make power-sources` | the IR check's feed points at the chip's strap crossings, from the 1.1 abstract |
-| `make signoff` | all of the above from a clean checkout, the sign-off runs of 1.0 and 1.1 and the project's own checks on both layouts |
-| `make ci` | the test command: the function checks of 1.0 and 1.1, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off and the floorplan and scan check |
+| `make signoff` | all of the above from a clean checkout, the sign-off runs of 1.0, 1.1 and the grade, and the project's own checks on every layout |
+| `make ci` | the test command: the function checks of 1.0 and 1.1 and the grade's bench, the flow of 1.0 and of the grade through placement with their checks, equivalence of the placed netlists, the early sign-offs and the floorplan and scan checks |
 
 The test command is `make ci`, which `.ci/run` calls. The build folder is
 `build/`. The project needs the installed `signoff`
@@ -117,7 +139,7 @@ kit (`$PDK_ROOT`) are used where they are installed.
 
 | document | content |
 | --- | --- |
-| `doc/plan.rst` | the specification: units, memories, pipeline, floorplan, clocks and scan |
+| `doc/plan.rst` | the specification: units, memories, pipeline, floorplan, clocks, scan and the speed grade |
 | `doc/interface.rst` | ports, resets, registers, microword, arbitration: what the testbench checks |
 | `doc/floorplan.rst` | derivation of the die, channels, halos, reserved tracks, grid and abstract |
 | `doc/integration.rst` | notes for the chip: views, pins, clocks, budgets, power, keep-out, resets, test |
@@ -125,5 +147,6 @@ kit (`$PDK_ROOT`) are used where they are installed.
 | `doc/design_review.rst` | review findings of the plan, their fixes and covering runs |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `eco/` | the RTL, model and testbench changes of release 1.1 as patches, and the registers that the change reaches |
-| `signoff/` | the sign-off configurations of 1.0 and 1.1, the locked limits, the generated frozen table and IR feed points, and the list of open items |
-| `views/` | the committed abstract and timing models of 1.0, and of 1.1 in `views/1.1/`, generated by `make views` |
+| `signoff/` | the sign-off configurations of 1.0, 1.1 and the grade, the locked limits of both grades, the generated frozen table and IR feed points, and the list of open items |
+| `views/` | the committed abstract and timing models of 1.0, of 1.1 in `views/1.1/` and of the grade in `views/vpe133/`, generated by `make views` and `make vpe133` |
+| `constraints/` | the constraints of each mode, `vpe_*.sdc` for 1.0 and 1.1 and `vpe133_*.sdc` for the grade |

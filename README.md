@@ -28,7 +28,9 @@ release contains. The figures below come from that run, and the 1.1 column
 from the release run of 1.1 (`runs/release-1.1.rst`; its SRAM read figure was
 read later by `make macro-report` from that run's layout). The commits after
 `341bbc3` change documents, records, comments, report scripts and one CI step
-(the grade's bench, whose check list had split the step's arguments). One item stays
+(the grade's bench, whose check list had split the step's arguments);
+`.ci/run` passed in a clean clone with an empty HOME at `1c67b7a`, in 21 steps
+and 13 minutes. One item stays
 open in `signoff/pending` as the project's own row: the locked limits plan
 64,000 cells where the requirements plan 32,000, which loosens the size bar
 but is met either way. The design is one level, so there is no flat timing

@@ -28,3 +28,5 @@ vpe133-captures,a3896b4,2026-12-20,final,0.104,0.000,-,-,-,52.1,-,-,capture regi
 vpe133-chain-ends,2de41ec,2026-12-20,final,0.130,0.000,-,-,-,52.1,-,-,trial layout in a scratch folder with chain ends on the registers nearest their scan_out pins (279 to 311 um); see vpe133-layout.rst
 record-1.2,e0548e7,2026-12-20,signoff,0.066,0.000,0.076,0,0,52.1,40228,613222,make signoff-1.2 with --record in the working tree with build/vpe133 rebuilt; SIGNOFF PASS; all project checks of the grade passed; see release-1.2.rst
 release-1.2,341bbc3,2026-12-20,signoff,0.066,0.000,0.076,0,0,52.1,40228,613222,make signoff with --release on the ECO and grade configurations from a clean clone beside the lock; 1.0 PASS with its record; 1.1 PASS with lock record and frozen binding; vpe133 PASS with lock and record binding; every project check passed; see release-1.2.rst
+vpe133-signoff-first,a3896b4,2026-12-20,signoff,0.091,0.000,0.067,-,-,52.1,-,-,first sign-off of the grade on the vpe133-captures layout; power failed (workload at 8.474 ns) and sdc failed (scan_out without a minimum output delay); stopped in drc; slacks as the timing ECO read them; fixed in 42e7c02; see vpe133-layout.rst
+ci-grade-first,9e16e4c,2026-12-20,early,-,-,-,-,-,52.1,-,-,first CI run with the grade; its early sign-off failed constrained (scan_out setup budget with hold cut) and sdc (no port budget for scan_out); fixed in 67b9de2; see release-1.2.rst

@@ -54,7 +54,8 @@ ci:
 	exit $$status
 
 ci-steps: ci-function ci-function-eco ci-function-grade ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad ci-equiv ci-early \
-	ci-grade-floorplan ci-grade-placed-func ci-grade-placed-shift ci-grade-equiv ci-grade-early
+	ci-grade-floorplan ci-grade-placed-func ci-grade-placed-shift ci-grade-equiv ci-grade-early \
+	ci-function-lp ci-lp-floorplan ci-lp-placed-func ci-lp-placed-shift ci-lp-equiv ci-lp-early
 
 # sign-off of the RTL and the testbench; only FAIL and ERROR exit non-zero
 ci-function:
@@ -178,3 +179,61 @@ ci-grade-early: ci-grade-export ci-early
 ci-grade-floorplan: ci-grade-place
 	$(call ci_step,grade-floorplan,$(CI_ON_FLOW_CPUS) $(MAKE) -j 1 --no-print-directory -f tests/checks.mk floorplan-check \
 		REPO=$(REPO) RESULTS=$(CI_GRADE_RESULTS),^ok\|^FAIL\|floorplan check)
+
+# vpe_lp through placement, after the grade's on the same cores, with the same checks; the floorplan
+# check also counts its spare cells
+CI_LP_BUILD = $(CI_BUILD)/$(LP)
+CI_LP_RESULTS = $(CI_LP_BUILD)/$(DESIGN)/results/$(PLATFORM)/$(DESIGN)/$(LP)
+CI_LP_PLACED = $(CI_BUILD)/lp-placed
+CI_LP_EQUIV = $(CI_BUILD)/lp-equiv
+CI_LP_SDC_FUNC = constraints/$(LP)_func.sdc
+CI_LP_SDC_SHIFT = constraints/$(LP)_shift.sdc
+
+.PHONY: ci-lp-src ci-function-lp ci-lp-place ci-lp-export ci-lp-reference ci-lp-placed-func ci-lp-placed-shift ci-lp-equiv \
+	ci-lp-early ci-lp-floorplan
+
+ci-lp-place: ci-grade-place ci-lp-src
+	$(call ci_step,lp-place,$(MAKE) -j 1 --no-print-directory $(LP)-place LP_BUILD=$(CI_LP_BUILD) LEAVE_OUT= \
+		NUM_CORES=$(CI_FLOW_CORES) CPUS=$(CI_FLOW_CPUS))
+
+ci-lp-export: ci-lp-place
+	@mkdir -p $(CI_LP_PLACED) $(CI_LP_EQUIV)/in
+	$(call ci_step,lp-export,PLACED_ODB=$(CI_LP_RESULTS)/3_place.odb PLACED_DEF=$(CI_LP_PLACED)/3_place.def \
+		PLACED_NETLIST=$(CI_LP_PLACED)/3_place.v EQUIV_NETLIST=$(CI_LP_EQUIV)/in/netlist.v \
+		$(CI_ON_FLOW_CPUS) $(PNR_EXE) -exit tests/ci/placed_export.tcl)
+
+ci-lp-reference: ci-lp-src
+	@mkdir -p $(CI_LP_EQUIV)/in
+	$(call ci_step,lp-reference,$(call equiv_reference,$(DESIGN),$(SLOW_LIB_FILES),$(CI_SCAN_OUTPUTS),$(CI_LP_EQUIV)/in/reference.v,\
+		$(addprefix $(LP_SRC)/,$(RTL_FILES))))
+
+ci-lp-placed-func: ci-lp-export
+	$(call ci_step,lp-placed-func,$(CI_CHECK_ENV) CHECK_DEF=$(CI_LP_PLACED)/3_place.def CHECK_SDC=$(CI_LP_SDC_FUNC) \
+		CHECK_LAYOUT=1 $(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/ci/placed_check.tcl,^ok\|^FAIL)
+
+ci-lp-placed-shift: ci-lp-export
+	$(call ci_step,lp-placed-shift,$(CI_CHECK_ENV) CHECK_DEF=$(CI_LP_PLACED)/3_place.def CHECK_SDC=$(CI_LP_SDC_SHIFT) \
+		CHECK_LAYOUT=0 $(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/ci/placed_check.tcl,^ok\|^FAIL)
+
+ci-lp-equiv: ci-lp-export ci-lp-reference ci-grade-equiv
+	@$(call equiv_job,$(DESIGN),$(SLOW_LIB_FILES),$(CI_CLOCKS),$(CI_SCAN_HOLD),$(CI_EQUIV_THREADS),$(CI_EQUIV_WALL),$(CI_LP_EQUIV)/job.yaml)
+	$(call ci_step,lp-equiv,$(call equiv_check,$(CI_LP_EQUIV),$(CI_ON_FLOW_CPUS),job.yaml),Verdict)
+
+ci-lp-early: ci-lp-export ci-grade-early
+	$(call ci_step,lp-early,$(CI_ON_FLOW_CPUS) signoff run signoff/$(LP).toml --early $(CI_LP_PLACED)/3_place.def \
+		-j $(CI_EARLY_CORES) --out build/signoff/ci-lp-early,^SIGNOFF)
+
+ci-lp-floorplan: ci-lp-place
+	$(call ci_step,lp-floorplan,$(CI_ON_FLOW_CPUS) $(MAKE) -j 1 --no-print-directory -f tests/checks.mk floorplan-check \
+		REPO=$(REPO) RESULTS=$(CI_LP_RESULTS) SPARE_CELLS=1,^ok\|^FAIL\|floorplan check)
+
+# the patched copy of vpe_lp, and its bench after the grade's on the same cores; coverage and mutants
+# of its RTL are left to sign-off
+CI_LP_FUNCTION_CHECKS ?= lock,design,bench
+
+ci-lp-src: ci-eco-src
+	$(call ci_step,lp-src,$(MAKE) --no-print-directory lp-src)
+
+ci-function-lp: ci-function-grade ci-lp-src
+	$(call ci_step,function-lp,taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(LP).toml --only $(CI_LP_FUNCTION_CHECKS) \
+		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-lp,^SIGNOFF)

@@ -1,7 +1,7 @@
 # make signoff: release 1.0 from the checkout (its layout, the timing ECO where it is needed, the
 # sign-off command and the project's own checks), then release 1.1 as a functional ECO on that
-# layout, then the speed grade vpe133 (release 1.2), each signed off the same way; every step
-# runs, and the target fails if any did
+# layout, then the speed grade vpe133 (release 1.2) and the power recovery vpe_lp (release 1.3), each
+# signed off the same way; every step runs, and the target fails if any did
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/$(DESIGN)-eco
 SIGNOFF_CORES ?= 8
@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?=
 SIGNOFF_GRADE_FLAGS ?=
+SIGNOFF_LP_FLAGS ?=
 OWN_CHECKS = rules floorplan-check rules-bad abstract-bad floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad \
 	models-check models-bad sdc-check sdc-bad
 ECO_OWN_CHECKS = $(addprefix eco-,rules floorplan-check scan-sim xcheck models-check sdc-check) power-sources-check power-sources-bad \
@@ -17,13 +18,15 @@ ECO_OWN_CHECKS = $(addprefix eco-,rules floorplan-check scan-sim xcheck models-c
 # the grade's checks run in its own settings; the bad cases of the shared checks are those of 1.0
 GRADE_OWN_CHECKS = $(addprefix $(GRADE)-,rules floorplan-check scan-sim xcheck models-check sdc-check power-sources-check \
 	abstract-compare abstract-compare-bad)
+LP_OWN_CHECKS = $(addprefix $(LP)-,rules floorplan-check scan-sim xcheck models-check sdc-check power-sources-check \
+	abstract-compare)
 
 # the timing ECO's database, where it wrote one, is the 1.0 layout that sign-off reads
 signoff_layout = $(release_1p0_variant)
 signoff_results = $(release_1p0_results)
 VIEWS_ECO = $(WORK)/views-eco
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-run abstract-compare abstract-compare-bad signoff-eco-run signoff-views signoff-eco-views \
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-run abstract-compare abstract-compare-bad signoff-eco-run signoff-views signoff-eco-views \
 	own-checks eco-own-checks $(OWN_CHECKS) $(ECO_OWN_CHECKS)
 
 signoff: final
@@ -31,6 +34,7 @@ signoff: final
 	$(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
+	$(MAKE) signoff-1.3 || status=1; \
 	exit $$status
 
 signoff-1.0:
@@ -56,6 +60,15 @@ signoff-1.2:
 	status=0; \
 	$(MAKE) $(GRADE)-signoff-run SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || status=1; \
 	$(MAKE) -k $(GRADE_OWN_CHECKS) || status=1; \
+	exit $$status
+
+# vpe_lp likewise, with its own flags
+signoff-1.3:
+	$(MAKE) $(LP)-timing-eco
+	$(MAKE) $(LP)-signoff-views
+	status=0; \
+	$(MAKE) $(LP)-signoff-run SIGNOFF_FLAGS="$(SIGNOFF_LP_FLAGS)" || status=1; \
+	$(MAKE) -k $(LP_OWN_CHECKS) || status=1; \
 	exit $$status
 
 signoff-run:

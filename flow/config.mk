@@ -55,10 +55,15 @@ export CAPTURE_MACROS ?=
 # 1 ends each scan chain on the flop nearest its scan_out pin among all chains, 0 among its own first
 export SCAN_END_ANY_CHAIN ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
+# 1 spreads groups of tied-off spare cells over the rows after the scan chains are stitched
+export SPARE_CELLS ?= 0
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding_hook.tcl
 # setup repair with ideal clocks before legalization: without it the placed design read -4.4 ns,
 # and the repair after the tree alone ended 0.15 ns worse at the final report
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# expected delay of the tree below a clock gate, by region: the placed design times each gate's
+# enable that much early, since ideal clocks give the gate its registers' edge; empty leaves them at it
+export GATE_BRANCH_DELAYS ?=
 # the sign-off extracts the slow corner with 12% more capacitance than the flow's nominal rules,
 # so capacitance is repaired to 80% of its limit. Slew is repaired to half of the 2.5 ns limit:
 # at 80% the nets that detour round the microcode memory were left with 2 ns slews on weak drivers,

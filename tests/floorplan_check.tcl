@@ -307,6 +307,43 @@ if {$stage eq "placed"} {
   set longest [tcl::mathfunc::max {*}$lengths]
   check [expr {$shortest > 0 && $longest <= 1.1 * $shortest && [expr [join $lengths +]] == $flops}] \
     "chain lengths $lengths within 10% and holding all $flops scan flops"
+
+  # spare cells, where the layout has them: at least 300, every input on a tie cell, every output
+  # open, and groups in each eighth of the core's height
+  set spares 0
+  set kinds [dict create]
+  set problems {}
+  set core [$block getCoreArea]
+  set bands [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_[0-9]+_(.*)$} $name -> kind] || [string match tie* $kind]} {
+      continue
+    }
+    incr spares
+    dict incr kinds $kind
+    dict incr bands [expr {min(7, 8 * ([lindex [$inst getLocation] 1] - [$core yMin]) / [$core dy])}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+          lappend problems "$name/[[$iterm getMTerm] getName] not tied"
+        }
+      } elseif {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        lappend problems "$name/[[$iterm getMTerm] getName] drives a load"
+      }
+    }
+  }
+  if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+    check [expr {$spares >= 300 && [llength $problems] == 0 && [dict size $bands] == 8}] \
+      "spare cells: $spares ([dict get $kinds inv_2] of each gate kind, [expr {[dict exists $kinds dfrbpq_1] ? [dict get $kinds dfrbpq_1] : 0}] flip-flops) in [dict size $bands] of 8 bands, tied and open ([lrange $problems 0 3])"
+  } else {
+    check [expr {$spares == 0}] "no spare cells ($spares)"
+  }
 }
 
 puts [expr {$failures ? "floorplan check: FAIL ($failures)" : "floorplan check: PASS"}]

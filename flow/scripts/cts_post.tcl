@@ -19,3 +19,8 @@ source_step_script padding
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+if {$::env(GATE_BRANCH_DELAYS) ne ""} {
+  source $::env(FLOW_SCRIPTS)/gate_timing.tcl
+  report_gate_enables $::env(REPORTS_DIR)/4_gate_enables.txt "after the tree, propagated clocks, with each gate's branch as built" 1
+}

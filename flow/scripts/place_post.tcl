@@ -6,3 +6,7 @@ if {$::env(CAPTURE_MACROS) ne ""} {
 }
 
 source_step_script scan_stitch
+
+if {$::env(SPARE_CELLS)} {
+  source $::env(FLOW_SCRIPTS)/spare_cells.tcl
+}

@@ -154,6 +154,18 @@ foreach shape $metal5_shapes {
 set metal4_level [[$tech findLayer Metal4] getRoutingLevel]
 set margin [expr {2 * $dbu}]
 set trunk_nets [trunk_clock_nets $block]
+# the net into a clock gate follows the trunk rule even where it also reaches registers
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  incr gate_count
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && $net ni $trunk_nets} {
+    lappend trunk_nets $net
+  }
+}
 set trunk_length [dict create]
 foreach net $trunk_nets {
   set pins {}
@@ -487,7 +499,7 @@ if {$abstract_lef eq ""} {
 
 puts $report ""
 puts $report "reserved Metal5 tracks: [llength $reserved], Metal5 shapes: [llength $metal5_shapes], on a reserved track: [dict get $violations tracks]"
-puts $report "trunk clock nets: [llength $trunk_nets], wires below Metal4 away from a pin: [dict get $violations trunk]"
+puts $report "trunk clock nets: [llength $trunk_nets] (with the nets into $gate_count clock gates), wires below Metal4 away from a pin: [dict get $violations trunk]"
 set lengths {}
 foreach layer [lsort [dict keys $trunk_length]] {
   lappend lengths "$layer [format %.0f [expr {double([dict get $trunk_length $layer]) / $dbu}]] um"

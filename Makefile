@@ -42,7 +42,7 @@ PNR_FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 	SPARE_CELLS=$(SPARE_CELLS) GATE_BRANCH_DELAYS=$(GATE_BRANCH_DELAYS)
 FLOW = $(PNR_FLOW) FLOW_VARIANT=$(FLOW_VARIANT) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts groute route final views view-files views-commit views-commit-eco views-commit-grade pin-table clean
+.PHONY: all synth floorplan place cts groute route final views view-files views-commit views-commit-eco views-commit-grade views-commit-lp pin-table clean
 all: views
 
 synth: $(RESULTS)/1_2_yosys.v
@@ -180,6 +180,10 @@ views-commit:
 views-commit-grade:
 	mkdir -p views/$(GRADE)
 	cp $(GRADE_BUILD)/$(DESIGN)/views/$(DESIGN).lef $(GRADE_BUILD)/$(DESIGN)/views/$(DESIGN)_*_*.lib views/$(GRADE)/
+
+views-commit-lp:
+	mkdir -p views/$(LP)
+	cp $(LP_BUILD)/$(DESIGN)/views/$(DESIGN).lef $(LP_BUILD)/$(DESIGN)/views/$(DESIGN)_*_*.lib views/$(LP)/
 
 views-commit-eco:
 	mkdir -p views/1.1

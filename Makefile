@@ -301,7 +301,9 @@ $(GRADE_DESIGN_JSON): $(FECO_SRC)/design.json
 
 # power recovery vpe_lp: the sources of release 1.1 with the patch series in lp/, which gates the
 # clocks of idle registers, laid out anew in the outline of the 1.1 abstract with spare cells, in a
-# build folder of its own; make vpe_lp-STEP runs a step of it, for example make vpe_lp-place
+# build folder of its own; make vpe_lp-STEP runs a step of it, for example make vpe_lp-place. The
+# timing ECO always runs: the routed layout leaves the result outputs' hold at the fast corner
+# under the 0.1 ns margin, since those registers sit behind a gate and take the edge early
 LP = vpe_lp
 LP_BUILD ?= $(BUILD)/$(LP)
 LP_SRC := $(LP_BUILD)/src
@@ -311,7 +313,7 @@ LP_SETTINGS = BUILD=$(LP_BUILD) FLOW_VARIANT=$(LP) RTL_DIR=$(LP_SRC)/rtl DESIGN_
 	POWER_ABSTRACT=$(LP_BUILD)/$(DESIGN)/views/$(DESIGN).lef \
 	SDC_FUNC=constraints/$(LP)_func.sdc SDC_SHIFT=constraints/$(LP)_shift.sdc \
 	OUTLINE_LEF=views/1.1/$(DESIGN).lef SIGNOFF_CONFIG=signoff/$(LP).toml \
-	SPARE_CELLS=1 GATE_BRANCH_DELAYS=$(REPO)/flow/$(LP)_branch_delays.tcl
+	SPARE_CELLS=1 GATE_BRANCH_DELAYS=$(REPO)/flow/$(LP)_branch_delays.tcl ECO_FORCE=1
 .PHONY: $(LP) $(LP)-% lp-src
 $(LP): $(LP)-views
 

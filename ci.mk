@@ -225,7 +225,7 @@ ci-lp-early: ci-lp-export ci-grade-early
 
 ci-lp-floorplan: ci-lp-place
 	$(call ci_step,lp-floorplan,$(CI_ON_FLOW_CPUS) $(MAKE) -j 1 --no-print-directory -f tests/checks.mk floorplan-check \
-		REPO=$(REPO) RESULTS=$(CI_LP_RESULTS) SPARE_CELLS=1,^ok\|^FAIL\|floorplan check)
+		REPO=$(REPO) RESULTS=$(CI_LP_RESULTS) SPARE_CELLS=1 OUTLINE_LEF=views/1.1/$(DESIGN).lef,^ok\|^FAIL\|floorplan check)
 
 # the patched copy of vpe_lp, and its bench after the grade's on the same cores; coverage and mutants
 # of its RTL are left to sign-off

@@ -102,13 +102,14 @@ reason = "holding registers loaded with the answer before the acknowledge rises;
 
 # scan chain ends in shift. The specification counts them from the edge at the clock pins (0 to 20 ns),
 # as the shift constraints do, while a budget here counts from the mean register arrival, which lies
-# up to 2.4 ns after the pin's edge, and on it before the tree: these bounds hold in both cases
+# 3.2 ns after the pin's edge at the slow corner once the tree runs through the clock gates, and on it
+# before the tree: these bounds hold for any insertion delay up to 3.5 ns
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 17.0]
+input_ns = [0.0, 16.5]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [3.0, 20.0]
+output_ns = [3.5, 20.0]

@@ -105,7 +105,7 @@ sdc-check:
 			log=$(SDC_WORK)/vpe_$${mode}_$$corner.log; \
 			CHECK_SIDE=time CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DIR=$(SDC_WORK) CHECK_LIBS="$$libs" \
 				CHECK_SDC_DIR=$(SDC_VIEWS) CHECK_LAYOUT_DIR=$(VIEWS) \
-				$(HIDE_SIGNOFF) $(PNR_EXE) -exit $(REPO)/tests/views/sdc_check.tcl > $$log 2>&1 || tail -5 $$log; \
+				$(HIDE_SIGNOFF) $(SDC_TIMER) $(REPO)/tests/views/sdc_check.tcl > $$log 2>&1 || tail -5 $$log; \
 		done; \
 	done
 	CHECK_SIDE=compare CHECK_DIR=$(SDC_WORK) CHECK_MODES="$(SDC_MODES)" CHECK_CORNERS="$(SDC_CORNERS)" \

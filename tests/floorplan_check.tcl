@@ -185,8 +185,16 @@ if {$stage eq "floorplan"} {
   set free [expr {double([$core dx]) * [$core dy] - $taken_area}]
   set utilisation [expr {$cell_area / $free}]
   set target $::env(CORE_UTILIZATION_TARGET)
-  check [expr {abs($utilisation - $target) <= 0.01}] \
-    [format "utilisation at the start %.1f%% (target %.0f%%, free %.0f um2)" [expr {100 * $utilisation}] [expr {100 * $target}] [expr {$free / $dbu / $dbu}]]
+  if {[info exists ::env(OUTLINE_LEF)] && $::env(OUTLINE_LEF) ne ""} {
+    # a drop-in takes its outline from an abstract, so its utilisation follows from its cells; up to
+    # three points over the target leave placement and repair the room that sizing gave 1.0
+    check [expr {$utilisation <= $target + 0.03}] \
+      [format "utilisation at the start %.1f%% in the outline of [file tail $::env(OUTLINE_LEF)] (at most %.0f%%, free %.0f um2)" \
+        [expr {100 * $utilisation}] [expr {100 * ($target + 0.03)}] [expr {$free / $dbu / $dbu}]]
+  } else {
+    check [expr {abs($utilisation - $target) <= 0.01}] \
+      [format "utilisation at the start %.1f%% (target %.0f%%, free %.0f um2)" [expr {100 * $utilisation}] [expr {100 * $target}] [expr {$free / $dbu / $dbu}]]
+  }
 }
 
 if {$stage eq "placed"} {

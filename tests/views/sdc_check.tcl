@@ -82,16 +82,20 @@ if {$side eq "time"} {
     # no file may be read from here on, so that a view that needs the sign-off procedure file fails
     rename source refused_source
     proc source {args} { error "source is refused in this session: $args" }
-    rename include refused_include
+    if {[info commands include] ne ""} {
+      rename include refused_include
+    }
     proc include {args} { error "include is refused in this session: $args" }
 
     # the extraction is read after the view, as sign-off reads it
-    with_output_to_variable messages { set status [catch { read_sdc $name.sdc } error] }
+    sta::redirect_string_begin
+    set status [catch { read_sdc $name.sdc } error]
+    set messages [sta::redirect_string_end]
     if {$status} {
       lappend problems "$name.sdc: $error"
     }
     foreach line [split $messages \n] {
-      if {[regexp {^\[(WARNING|ERROR)} $line]} {
+      if {[regexp {^(\[(WARNING|ERROR)|(Warning|Error)\M)} $line]} {
         lappend problems "$name.sdc: $line"
       }
     }

@@ -436,6 +436,99 @@ first layout gave G4. Figures are from the runs in
      - ``func`` sign-off of the grade (recovery +1.367 ns at the slow
        corner, removal +0.159 ns at the fast corner); the crossings check
 
+Review of the power recovery
+----------------------------
+
+The plan's section on ``vpe_lp`` (specification, Power recovery vpe_lp) was
+reviewed before any RTL change and gave P1 to P4. Its first layouts and
+sign-off gave P5 to P7. Figures are from the runs in
+``runs/vpe_lp-layout.rst`` and the sign-off runs named there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The first estimate counted flip-flops by how often their data
+       changes, not by how often their enable is low. The core's pipeline
+       registers load whenever the pipeline advances, the lanes are valid on
+       every search cycle, and late enables could cost the configuration
+       registers and the stall-driven groups their gates.
+     - serious
+     - Each group is budgeted and reported at its enable's low share on the
+       workload. Late groups gate on an early, registered superset with the
+       exact enable kept on the multiplexer (configuration registers: a
+       store in the execute stage, from the D/E register; coefficient
+       store: the coprocessor idle). The lanes' multiply stages load from
+       the microword's fields as well as the valid bit.
+     - the power report by group, unit and gate with each enable's low
+       share at placement, after the tree and on the routed layout
+       (``make vpe_lp-power-report``); the sign-off power check
+   * - P2
+     - With ideal clocks a gate's enable is timed to its registers' edge,
+       but the gate gets the edge earlier by its branch (about 0.5 ns for a
+       32-bit group), and the tree's repair cannot turn a gate back into a
+       multiplexer.
+     - serious
+     - At placement each gate's clock pin takes a negative latency equal to
+       the branch expected below it, by region of the die, measured on the
+       routed 1.1 layout (0.54 to 0.61 ns); placed repair and the gate-or-
+       multiplexer choice use it, and the enables are timed again after the
+       tree with propagated clocks.
+     - ``3_gate_enables.txt`` and ``4_gate_enables.txt`` of each layout,
+       every gate with its branch delay and enable slack; the signed-off
+       setup
+   * - P3
+     - A valid-bit enable on the coprocessor's control stage would repeat
+       the last result write or hang the next run.
+     - moderate
+     - The valid bits stay on the free clock. The result stages' fields
+       load on "incoming valid or own valid"; stages 1 to 7 keep their
+       multiplexers, since that enable is high on 35,713 of the 35,737
+       cycles on which the pipeline clock runs.
+     - the locked bench, unchanged, on the RTL and the routed netlist
+       (back-to-back runs, a run after idle, resets)
+   * - P4
+     - A skipped program-memory read after an AHB read of that macro, or
+       across a core reset, would return the wrong word, and a skip on the
+       chip enable comes 1.0 to 1.15 ns later than a stall on the address.
+     - moderate
+     - No read is skipped. Stalls are a small share of the workload, and
+       the macros' 10.6 mW are reads that it needs.
+     - nothing to cover: no skip is built
+   * - P5
+     - Arrays whose entries were given clocks of their own (fetch slots,
+       held microwords, lane partial products) are read by the sign-off's
+       RTL reader as memories with several write clocks, which no library
+       cell maps.
+     - moderate
+     - Those arrays are packed, so they read as registers; their bits are
+       numbered flat. No function changes.
+     - sign-off rtl and equivalence checks of ``vpe_lp``; the bench
+   * - P6
+     - A gated register with a reset value other than zero never takes it in
+       a two-state simulation that starts with the reset already low, since
+       no reset edge occurs and the gate is shut.
+     - moderate
+     - Such registers (``ring_margin``, the lanes' new flags) stay on the
+       free or pipeline clock's ungated side; every gated register resets
+       to zero. Silicon resets them asynchronously in any case.
+     - the locked bench and the sign-off's netlist simulation
+   * - P7
+     - The result registers sit behind a gate and take the edge about
+       0.08 ns before the mean clock arrival at the fast corner, so the
+       result outputs' hold against their 0 ns budget was 4 ps on the routed
+       layout, under the 0.1 ns margin that the flow repairs to.
+     - moderate
+     - The timing ECO always runs on ``vpe_lp`` and pads hold on the routed
+       database to the 0.1 ns margin.
+     - the timing ECO's log and the signed-off hold; the SDC view check
+
 Noted without a change
 ----------------------
 

@@ -69,6 +69,12 @@ the same macro places, pins and obstructions. The grade's 32,245 synthesized
 cells fill 52.1% of the free area at the start, against the 52% that would
 have sized a die of 1,141.64 um height.
 
+``vpe_lp`` takes the same outline from the same abstract. Its clock gates,
+enable multiplexers and compare logic bring its synthesized cells to 53.5%
+of the free area at the start. The floorplan check holds a drop-in to at
+most three points over the 52% that sized 1.0, the room that placement
+density and repair were given.
+
 Keep-out
 --------
 
@@ -152,6 +158,22 @@ carries the pixel input from channel A to channel B. The microcode memory lies
 midway between the halos of the current block and of the program memory, with
 the microsequencer between it and the current block. The result buffer's top
 halo abuts the keep-out.
+
+Spare cells
+-----------
+
+``vpe_lp`` places 50 groups of spare cells after the scan chains are
+stitched, one at each point of a ten by eight grid over the core (columns
+every 158 um, rows every 141 um from the core's corner, each point at the
+centre of its cell of the grid) that lies at least 20 um from a memory. The
+detailed placer moves each cell to the nearest free site with the padding of
+its kind. A group holds one each of ``sg13g2_inv_2``, ``sg13g2_buf_2``,
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_a22oi_1`` and
+``sg13g2_mux2_1``, and every other group an ``sg13g2_dfrbpq_1``: 300 gates
+and 25 flip-flops, with 100 tie cells, about 0.8% of the standard cells. Every
+input is tied low and every output is open, and the spares are outside the
+scan chains and the clock tree. The floorplan and scan check requires at
+least 300 spares, in every eighth of the core's height, tied and open.
 
 Pins
 ----

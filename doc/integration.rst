@@ -102,6 +102,42 @@ the same feed points (``runs/release-1.2.rst``).
      - 7.5 ns
      - ``views/vpe133/``
      - ``signoff/vpe133.toml``
+   * - ``vpe_lp``, 118 MHz with gated clocks
+     - 1.3
+     - 8.474 ns
+     - ``views/vpe_lp/``
+     - ``signoff/vpe_lp.toml``
+
+Choosing between 1.3 and 1.1
+----------------------------
+
+``vpe_lp`` (release 1.3) is the 118 MHz block with the clocks of its idle
+registers gated. It places in the same site with the same abstract, meets the
+same core period and port budgets, and has the same function cycle for cycle
+at the ports, so a chip clocked at 118 MHz takes 1.3 in place of 1.1 for its
+lower power and swaps the same files as for a change of grade. Its clock
+insertion delay is larger, because the tree runs through the clock gates,
+so the chip times its paths to the block's ports again with the 1.3 models.
+In ``shift`` the tester's budget of 0 to 20 ns at the clock pins holds as for
+1.1. The figures are in ``runs/release-1.3.rst``.
+
+Spare cells
+-----------
+
+``vpe_lp`` carries spare cells for a later metal-only change. A group stands
+at each point of a ten by eight grid over the core that lies at least 20 um
+from a memory, 50 groups in all. Each group holds an ``sg13g2_inv_2``, an
+``sg13g2_buf_2``, an ``sg13g2_nand2_2``, an ``sg13g2_nor2_2``, an
+``sg13g2_a22oi_1`` and an ``sg13g2_mux2_1``, and every other group an
+``sg13g2_dfrbpq_1``: 300 gates and 25 flip-flops, named
+``spare_GROUP_KIND``. Their inputs, the flip-flops' clock and reset
+included, are tied low through the group's own ``sg13g2_tielo`` cells
+(``spare_GROUP_tieN``, at most eight inputs each), and their outputs are open.
+A change cuts an input from its tie net and wires it on Metal2 to Metal5. A
+spare flip-flop has no scan path and no clock until the change gives it one,
+and it then needs its own hold check against the tree. The floorplan and scan
+check counts the spares and checks that each input is tied and each output
+open.
 
 Constraints
 -----------

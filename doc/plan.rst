@@ -386,3 +386,103 @@ their ``scan_out`` pins. The bus reset's release at the core side's
 synchronizers is bounded to one fabric period, as at the fabric side, since
 one core period after the AHB inputs' arrival leaves no time at 7.5 ns and
 those synchronizers need no recovery margin.
+
+Power recovery vpe_lp
+---------------------
+
+``vpe_lp`` is the 118 MHz block laid out anew with the clocks of its idle
+registers gated and with spare cells for a later metal-only change. It has the
+function of release 1.1, cycle for cycle at the ports, and the limits of
+``vpe`` with one more goal: at most 32.0 mW on the sign-off power check
+(final netlist with extracted parasitics, the workload's activity at
+8.474 ns, typical corner, glitches left out), a fifth below 1.1's 40.2 mW.
+The chip places four copies, so the goal saves at least 33 mW a chip. The
+limits are ``signoff/vpe_lp.limits.toml``. The block keeps the outline,
+pins, keep-out, reserved tracks and abstract obstructions of release 1.1 and
+is compared with its abstract by the same script as ``vpe133``.
+
+It is built from the 1.1 sources with the patch series in ``lp/`` applied
+after the 1.1 patches, so 1.0, 1.1 and 1.2 build as before. A gated register
+keeps its variable and module, so equivalence pairs it by name. Where the
+entries of an array now load on clocks of their own, the array is packed, and
+its bits are numbered flat (``held_word[100]`` is bit 4 of entry 2).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+On the sign-off power check of release 1.1 (40.2 mW) the sequential cells
+take 17.6 mW, the macros 10.7, the clock tree 8.4 and the combinational cells
+3.5. A flip-flop takes about 5 uW from its clock pin alone, whether or not it
+loads, so 4,477 flip-flops, of which only the register file's 992 were gated,
+are the largest share. The macros' 10.7 mW come from reads that the workload
+needs. The breakdown by unit is in ``runs/vpe_lp-layout.rst``.
+
+Clock gates
+~~~~~~~~~~~
+
+A register group of four bits or more that loads under an enable and whose
+enable is low on most of the workload's cycles gets a clock gate
+(``sg13g2_slgcp_1`` behind ``vpe_clock_gate``, test enable on ``scan_en``).
+A gate serves one enable's registers, and its enable is a superset of every
+condition under which they change. The exact load condition stays on the
+register's multiplexer, so the gate only stops clocks that would not have
+changed a value. A gate saves only on the cycles on which its enable is low,
+so each group is judged at its enable's low share on the workload, and the
+core's pipeline groups, which load whenever the pipeline advances, save only
+their stall and idle cycles.
+
+A gate sees the clock edge earlier than its registers by the delay of the
+branch below it, about 0.55 ns for a 32-bit group at the slow corner. Its
+enable therefore comes from registers through little logic. Enables that come
+late take an early, registered superset: the configuration registers gate on
+a store in the core's execute stage (``e_valid`` and ``e_is_store`` of the
+D/E register), not on the bus decode, and the coefficient store gates on the
+coprocessor being idle, since writes while busy are refused. Registers with
+no enable that hold their value for most cycles get one where the ports stay
+unchanged: the lanes' multiply stages load from the microword's multiply and
+accumulate fields as well as the valid bit, and the pixel input's empty
+holding registers load only when the port's word differs from what they hold.
+In the coprocessor's control stage the valid bits stay on the free clock, and
+the result stages' fields load on "incoming valid or own valid".
+
+Registers whose reset value is not zero stay on the free clock. A gated
+register keeps its asynchronous reset, so silicon resets it whatever the gate
+does, but a two-state simulation that starts with the reset already low sees
+no reset edge and would leave it at its start value.
+
+SRAM reads whose data nothing uses are not skipped: stalls are a small share
+of the workload's cycles, and a skip needs a registered flag that every other
+access and every reset clear.
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+Placement times with ideal clocks, which give a gate the edge of its
+registers. At placement each gate's clock pin is therefore given a negative
+latency equal to the branch delay expected below it, and the placed repair
+and the report of every gate's enable slack use it. The expected delay comes
+from the routed 1.1 layout at the slow corner (``make lp-branch-delays``):
+the branches below the register file's gates (0.541 ns over 992 registers)
+less their leaf stage, plus the mean leaf stage of each of twelve regions of
+the die, which gives 0.54 to 0.61 ns. After the tree the enables are timed
+again with propagated clocks, and the branch as built is listed beside each.
+A group whose enable cannot meet this keeps its multiplexer.
+
+The tree is built through the gates, and gated branches are balanced with
+free ones. The trunk rule covers every clock net from the root to the last
+buffer before the registers, the nets into and out of each gate included.
+
+Spare cells
+~~~~~~~~~~~
+
+After the scan chains are stitched, a group of spare cells is placed at each
+point of a ten by eight grid over the core that lies at least 20 um from a
+macro. A group holds an inverter, a buffer, a NAND2, a NOR2, an AND-OR-invert
+(``sg13g2_a22oi_1``) and a 2:1 multiplexer, and every other group a
+flip-flop with reset (``sg13g2_dfrbpq_1``). Every input, the flip-flops'
+clock and reset included, is tied low through tie cells of the group's own
+(eight inputs each at most), and every output is open. The gates and ties are
+held against repair, and the flip-flops are left free because the tree
+builder stops on a register under ``dont_touch``. The spares join no scan
+chain and no clock net, and the detailed placer legalizes them with the
+padding of their kind.

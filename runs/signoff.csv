@@ -47,3 +47,19 @@ vpe133,setup_slack_ns,0.066165
 vpe133,synth_cells,32245
 vpe133,timed_endpoints,21936
 vpe133,wire_length_um,2.35957e+06
+vpe_lp,bench_candidate_cycles,32
+vpe_lp,bench_products_per_cycle,4
+vpe_lp,bench_unaligned_products_per_cycle,3.2
+vpe_lp,cell_area_um2,645418
+vpe_lp,core_area_um2,1.80007e+06
+vpe_lp,die_area_um2,1.82303e+06
+vpe_lp,excepted_endpoints,4838
+vpe_lp,exceptions,23
+vpe_lp,hold_slack_ns,0.130777
+vpe_lp,max_delays_ns,66.881
+vpe_lp,period_ns,8.474
+vpe_lp,power_mw,26.1872
+vpe_lp,setup_slack_ns,0.030583
+vpe_lp,synth_cells,33832
+vpe_lp,timed_endpoints,22055
+vpe_lp,wire_length_um,2.50283e+06

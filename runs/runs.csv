@@ -30,3 +30,12 @@ record-1.2,e0548e7,2026-12-20,signoff,0.066,0.000,0.076,0,0,52.1,40228,613222,ma
 release-1.2,341bbc3,2026-12-20,signoff,0.066,0.000,0.076,0,0,52.1,40228,613222,make signoff with --release on the ECO and grade configurations from a clean clone beside the lock; 1.0 PASS with its record; 1.1 PASS with lock record and frozen binding; vpe133 PASS with lock and record binding; every project check passed; see release-1.2.rst
 vpe133-signoff-first,a3896b4,2026-12-20,signoff,0.091,0.000,0.067,-,-,52.1,-,-,first sign-off of the grade on the vpe133-captures layout; power failed (workload at 8.474 ns) and sdc failed (scan_out without a minimum output delay); stopped in drc; slacks as the timing ECO read them; fixed in 42e7c02; see vpe133-layout.rst
 ci-grade-first,9e16e4c,2026-12-20,early,-,-,-,-,-,52.1,-,-,first CI run with the grade; its early sign-off failed constrained (scan_out setup budget with hold cut) and sdc (no port budget for scan_out); fixed in 67b9de2; see release-1.2.rst
+vpe_lp-bare,a7bbe0c,2026-12-20,final,0.420,0.000,-,-,-,51.7,-,-,vpe_lp flow with spare cells and gate enable timing on the unpatched 1.1 sources; a sign-off trial stopped on tie nets named like their cells; see vpe_lp-layout.rst
+vpe_lp-fabric,3a1c598,2026-12-20,place,-0.07,-0.21,-,-,-,-,-,-,patches 20 to 29 (result output, pixel input, bridge, bus slave); 27.62 mW at placement by the power report against 29.97 for 1.0; see vpe_lp-layout.rst
+vpe_lp-coprocessor,3a1c598,2026-12-20,final,0.35,0.000,-,-,-,-,-,-,and patches 30 to 33; 25.18 mW placed and 33.18 routed; a sign-off trial stopped on arrays read as memories; see vpe_lp-layout.rst
+vpe_lp-lanes,3a1c598,2026-12-20,final,-0.09,-0.18,-,-,-,-,-,-,and patches 34 and 40 to 49; 23.95 mW placed and 30.34 routed; see vpe_lp-layout.rst
+vpe_lp-all,8d0380e,2026-12-20,final,0.32,0.000,-,-,-,53.5,-,-,the full series with the core (10 to 19); 20.76 mW placed and 25.82 routed; 85 gates; see vpe_lp-layout.rst
+vpe_lp-signoff-first,8d0380e,2026-12-20,signoff,0.033,0.000,0.092,0,0,53.5,-,638450,first sign-off of vpe_lp; failed sdc (chain-end bounds against a 3.2 ns insertion) and rebuilt and record; the floorplan check and the SDC view check failed; power 26.115 mW; see vpe_lp-layout.rst
+vpe_lp-signoff-second,a026c11,2026-12-20,signoff,0.031,0.000,0.131,0,0,53.5,43447,645418,forced timing ECO (922 hold buffers); every check but record passed; power 26.187 mW; see vpe_lp-layout.rst
+record-1.3,bf01c85,2026-12-20,signoff,0.031,0.000,0.131,0,0,53.5,43447,645418,make signoff-1.3 with --record in the working tree with build/vpe_lp rebuilt; SIGNOFF PASS; 26.187 mW; all project checks of vpe_lp passed; see release-1.3.rst
+ci-lp-first,bf01c85,2026-12-20,early,-,-,-,-,-,53.5,-,-,make ci in a clean clone with vpe_lp on seven cores; 31 steps passed in 20 minutes; see release-1.3.rst

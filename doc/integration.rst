@@ -255,7 +255,8 @@ The supply pins are the block's TopMetal1 straps, 41 for ``VDD`` and 41 for
 connects them from TopMetal2, which the block leaves free.
 
 The workload draws 40.1 mW at the typical corner (1.20 V, 25 C), the only
-corner at which power was run.
+corner at which power was run; ``vpe_lp`` draws 26.2 mW, with a static drop
+of 0.040% at the same feed points (``runs/release-1.3.rst``).
 
 The chip feeds the straps from its own TopMetal2 straps, which run east to
 west and meet each TopMetal1 strap of their net only at the chip's pitch, so
@@ -371,6 +372,13 @@ on ``clk_core``, with its 218 port registers within 43 ps, and 0.501 ns and
 0.231 ns on ``clk_fabric``, within 8 ps. The grade clocks its program and data
 memories about 0.4 ns ahead of their capture registers; the chip sees this
 only inside the block.
+
+In ``vpe_lp`` the trees run through 85 clock gates, and its record run
+(``bf01c85``) gave mean arrivals of 3.197 ns (slow) and 1.347 ns (fast) on
+``clk_core`` and 0.671 ns and 0.283 ns on ``clk_fabric``. Its port registers
+lie up to 178 ps from the mean, because the result output's registers sit
+behind a gate and take the edge early; the timing models and SDC views carry
+this.
 
 In ``shift`` both clocks run at 25 MHz from one tester edge. The chip may
 deliver them to the two pins up to 5 ns apart, either way. The lockup latch

@@ -1,6 +1,140 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the power recovery ``vpe_lp`` of the 118 MHz block, commit
+``cda57f3``. It has the function of release 1.1, cycle for cycle at the
+ports, at the same core period and port budgets, and places in the same site:
+its abstract equals that of 1.1 in outline, pins, keep-out, reserved tracks
+and obstructions. The clocks of its idle registers are gated, and it carries
+spare cells for a later metal-only change (specification, Power recovery
+vpe_lp; integration notes, Choosing between 1.3 and 1.1, and Spare cells).
+Releases 1.0, 1.1 and 1.2 are unchanged, and ``make signoff`` still builds and
+signs off each of them. The release contains:
+
+* the patch series ``lp/``, applied after the 1.1 patches, a patch per unit:
+  53 clock gates beside the 32 of 1.1 (85 in all), each on an early enable
+  with the exact load condition kept on the register's multiplexer, for the
+  core's fetch slots, pipeline groups, multiplier and divider, the
+  configuration registers (on a store in the execute stage), the bus slave,
+  bridge, pixel input, result output, sequencer, result writer, coefficient
+  store, local memory, lanes and limiter
+* ``make vpe_lp`` and ``make vpe_lp-STEP``: the patched sources synthesized
+  and laid out anew in a build folder and flow variant of their own, with
+  constraints of their own (equal to 1.1's), the outline of the 1.1 abstract,
+  each gate's enable timed at placement with the branch delay measured on the
+  1.1 tree and again after the tree, 325 spare cells, and a timing ECO that
+  always runs
+* ``make power-report``: power by group, unit and clock gate from a
+  simulation of a saved stage's netlist on the bench's workload, at placement,
+  after the tree or on the routed layout
+* the sign-off configuration ``signoff/vpe_lp.toml`` with the locked limits of
+  ``vpe_lp`` and the IR feed points of 1.1; the abstract and timing models in
+  ``views/vpe_lp/``
+* CI runs ``vpe_lp`` through placement with its checks, the equivalence of its
+  placed netlist, its early sign-off and its bench
+
+Sign-off of 1.3
+~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ECO_FLAGS=--release SIGNOFF_GRADE_FLAGS=--release
+SIGNOFF_LP_FLAGS=--release`` from a clean checkout at ``cda57f3`` rebuilt and
+signed off 1.0, 1.1 and ``vpe133`` and then gave SIGNOFF PASS for ``vpe_lp``
+with ``signoff run signoff/vpe_lp.toml --release``, with the lock and record
+checks binding. The project's own checks passed on its layout: the rules
+report, the floorplan and scan check with the spare cells, the scan shift
+simulation through every chain, the four-state reset check, the comparison of
+the timing models and of the SDC views with the layout, the IR feed points and
+the abstract comparison with 1.1. Its record is ``runs/release-1.3.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3 (``vpe_lp``)
+     - 1.1
+   * - power of the workload, typical corner
+     - 26.19 mW
+     - 40.21 mW
+   * - of which clock tree / flip-flops / other cells / memories
+     - 4.85 / 7.21 / 3.42 / 10.71 mW
+     - 8.42 / 17.60 / 3.50 / 10.70 mW
+   * - clock gates, spare cells
+     - 85, 325 (with 100 tie cells)
+     - 32, none
+   * - setup slack, ``func``, slow corner
+     - +0.031 ns
+     - +0.118 ns
+   * - hold slack, fast corner
+     - +0.131 ns
+     - +0.087 ns
+   * - SRAM reads, slow corner
+     - +0.391 ns or more (program memory)
+     - +0.351 ns or more
+   * - clock insertion delay, ``clk_core``, slow corner
+     - 3.197 ns
+     - 2.444 ns
+   * - port registers from the mean clock arrival
+     - at most 178 ps
+     - at most 69 ps
+   * - cells at synthesis, standard cells in the layout
+     - 33,832; 43,447
+     - 32,000; 39,775
+   * - standard cell area
+     - 645,418 um2
+     - 610,859 um2
+   * - static IR drop, fed at the chip's strap crossings
+     - 0.040%
+     - 0.061%
+   * - DRC, LVS
+     - clean
+     - clean
+   * - coverage, lines / branches
+     - 99.5% / 95.3%
+     - 99.4% / 99.6%
+   * - mutants, all / control logic
+     - 26 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
+   * - throughput of the workload
+     - 32.00 cycles a candidate, 4.00 products a cycle
+     - the same
+
+The 1.1 column is from the release run of 1.2 (``runs/release-1.2.rst``),
+which rebuilt 1.1 unchanged. The record run of ``vpe_lp`` (``make
+signoff-1.3`` with ``--record`` in the working tree at ``bf01c85``, with its
+build folder rebuilt from nothing) gave the same figures.
+
+Known weaknesses of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup slack is +0.031 ns, on the microsequencer's loop counter
+  (``word_q`` to ``fetch_left[0]``), whose registers sit behind a gate and
+  take the edge early; the next endpoint has +0.158 ns. No attempt was made
+  to widen it.
+* The result registers sit behind a gate, so the port registers lie up to
+  178 ps from the mean clock arrival, against 69 ps in 1.1, and the timing
+  ECO adds 922 hold buffers to keep the result outputs' hold at the flow's
+  margin.
+* Branch coverage fell from 99.6% to 95.3%. Of the 26 arms not reached, 24
+  are the "hold" arms of a gated register's exact load condition: where the
+  gate opens only when that condition holds, the arm cannot be reached, and
+  where the gate takes a superset, no bench run reached it. The other two are
+  the bus slave's default state and the ring counter's overflow arm in the
+  configuration registers (``vpe_regs.sv`` line 229). No test was added.
+* The mutant ``count[5]`` inverted in the divider survives: the divider then
+  counts 0, 31, 30 to 1 instead of 32 to 1, the same 32 steps, so it changes
+  nothing; this is reasoned, not proved. The four survivors of 1.0 remain.
+* A mutant that holds a gate's enable high changes only power, and the bench
+  cannot see it; none was drawn in the release run.
+* The power report's own figures (``make power-report``) are within 0.5% of
+  the sign-off check on 1.1's layout; at placement they have no clock tree
+  and compare only with other placement figures.
+* No SRAM read skip was built (review finding P4). The largest group left is
+  the coprocessor's pipeline gate, open on 75% of the workload's cycles, whose
+  672 flip-flops take 3.6 mW.
+
 Release 1.2
 -----------
 

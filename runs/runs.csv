@@ -39,3 +39,5 @@ vpe_lp-signoff-first,8d0380e,2026-12-20,signoff,0.033,0.000,0.092,0,0,53.5,-,638
 vpe_lp-signoff-second,a026c11,2026-12-20,signoff,0.031,0.000,0.131,0,0,53.5,43447,645418,forced timing ECO (922 hold buffers); every check but record passed; power 26.187 mW; see vpe_lp-layout.rst
 record-1.3,bf01c85,2026-12-20,signoff,0.031,0.000,0.131,0,0,53.5,43447,645418,make signoff-1.3 with --record in the working tree with build/vpe_lp rebuilt; SIGNOFF PASS; 26.187 mW; all project checks of vpe_lp passed; see release-1.3.rst
 ci-lp-first,bf01c85,2026-12-20,early,-,-,-,-,-,53.5,-,-,make ci in a clean clone with vpe_lp on seven cores; 31 steps passed in 20 minutes; see release-1.3.rst
+release-1.3,cda57f3,2026-12-21,signoff,0.031,0.000,0.131,0,0,53.5,43447,645418,make signoff with --release on the ECO grade and vpe_lp configurations from a clean clone beside the lock; 1.0 PASS with its record; 1.1 PASS with lock record and frozen binding; vpe133 and vpe_lp PASS with lock and record binding; every project check passed; 106 minutes; see release-1.3.rst
+ci-1.3,cda57f3,2026-12-21,early,-,-,-,-,-,53.5,-,-,.ci/run in a clean clone with an empty HOME on three cores; 31 steps passed in 24 minutes; see release-1.3.rst

@@ -141,6 +141,67 @@ enable-low shares on the routed layout range from 25% (pipeline) and 44%
 pixel, bridge, coefficient and lane groups; the full table is in
 ``6_final_power.txt`` of the run.
 
+Gate enables
+------------
+
+In the record run (``bf01c85``) every one of the 85 gates met its enable's
+setup at placement with the branch delay expected below it (0.54 to
+0.61 ns by region) and again after the tree with the branch as built. The
+built branches run from 0.31 ns (groups of 12 registers) to 1.69 ns (the
+pipeline gate, 682 registers); 8 gates, all of 64 registers or more, came out
+above the placement's allowance, and each kept its margin. The gates with
+least slack, from ``3_gate_enables.txt`` and ``4_gate_enables.txt``:
+
+.. list-table:: enable setup slack at the slow corner (ns)
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - branch allowed
+     - slack placed
+     - branch built
+     - slack after the tree
+   * - ``u_pixin.u_head_gate``
+     - 64
+     - 0.595
+     - 0.329
+     - 0.651
+     - 0.728
+   * - ``u_pixin.u_skid_gate``
+     - 64
+     - 0.606
+     - 0.677
+     - 0.521
+     - 0.511
+   * - ``u_regs.u_pix_count_gate``
+     - 10
+     - 0.581
+     - 1.548
+     - 0.309
+     - 1.550
+   * - ``u_resout.u_output_gate``
+     - 66
+     - 0.555
+     - 1.817
+     - 0.538
+     - 1.468
+   * - ``u_resout.u_count_gate``
+     - 18
+     - 0.564
+     - 1.991
+     - 0.508
+     - 1.853
+   * - ``u_cop.u_pipe_gate``
+     - 682
+     - 0.581
+     - 6.164
+     - 1.686
+     - 2.981
+
+The pixel input's gates compare the port's word with the register, so their
+enables start at ``pix_data`` with its 3.8 ns input budget; the pixel count's
+gate takes ``pix_valid``. No gate had to give way to a multiplexer.
+
 Failures on the way
 -------------------
 

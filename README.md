@@ -34,7 +34,8 @@ release run matched on all 18 recorded figures, the 1.2
 column from the release run of 1.2 (`runs/release-1.2.rst`) and the 1.1
 column from the release run of 1.1 (`runs/release-1.1.rst`; its SRAM read
 figure was read later by `make macro-report` from that run's layout). The
-commits after `cda57f3` change documents and records only. `.ci/run`
+commits after `cda57f3` change documents and records, and the names of
+four patch files in `lp/` (their contents and order are unchanged). `.ci/run`
 passed in a clean clone with an empty HOME at `cda57f3`, in 31 steps and 24
 minutes on three cores while the release run held the rest. One item stays
 open in `signoff/pending` as the project's own row: the locked

@@ -11,8 +11,10 @@ gated clocks (`vpe_lp`, release 1.3). The chip places four copies.
 
 ![layout](doc/images/vpe_layout.png)
 
-The picture is the signed-off layout of release 1.3, `vpe_lp`, drawn by
-`make readme-picture BUILD=build/vpe_lp FLOW_VARIANT=timing_eco`.
+The picture is the layout of release 1.3, `vpe_lp`, from its record run
+(working tree at `bf01c85`, the layout that the release run at `cda57f3`
+rebuilt and matched), drawn by `make readme-picture BUILD=build/vpe_lp
+FLOW_VARIANT=timing_eco`.
 
 **Status.** The design is signed off and released in all three variants.
 Release 1.3 (`vpe_lp`) is commit `cda57f3`, release 1.2 (`vpe133`) is

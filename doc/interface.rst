@@ -181,15 +181,17 @@ both high.
    * - ``0x1804``
      - ``DOORBELL``
      - a write stores the value for the core and sets the doorbell flag; a
-       read returns the stored value
+       write taken while the flag is set also sets the overrun bit, as
+       described under the doorbell. A read returns the stored value
    * - ``0x1808``
      - ``IRQ``
      - bit 0 reads the pending interrupt request; writing 1 to bit 0 clears it
    * - ``0x180C``
      - ``ID``
-     - reads ``0x0001_0104`` (version 1 in bits 23 to 16, revision 1 in
+     - reads ``0x0001_0204`` (version 1 in bits 23 to 16, revision 2 in
        bits 15 to 8, four lanes in bits 7 to 0); writes are ignored.
-       Release 1.0 reads ``0x0001_0004``
+       Releases 1.1 to 1.3 read ``0x0001_0104`` and release 1.0 reads
+       ``0x0001_0004``
    * - any other address
      - none
      - ERROR
@@ -273,8 +275,10 @@ except where stated.
    * - ``0x04``
      - ``STATUS``
      - R: [0] coprocessor busy, [1] pixel descriptor active, [2] streamer
-       busy, [3] doorbell flag, [4] configuration write refused
-     - bit 4 is described under configuration writes
+       busy, [3] doorbell flag, [4] configuration write refused, [5]
+       doorbell overrun
+     - bit 4 is described under configuration writes, bit 5 under the
+       doorbell
    * - ``0x08``
      - ``RES_COUNT``
      - R: [8:0]
@@ -289,7 +293,8 @@ except where stated.
      - ring-room condition: ``RES_COUNT`` + ``RING_MARGIN`` <= 256
    * - ``0x14``
      - ``DOORBELL``
-     - R: [31:0] value from AHB. W: clears the doorbell flag
+     - R: [31:0] value from AHB. W: clears the doorbell flag, and with bit
+       5 set also the overrun bit
      -
    * - ``0x18``
      - ``IRQ``
@@ -372,6 +377,28 @@ busy, leaves it set, as do all other writes and reads.
 Release 1.0 has no bit 4, and in it a configuration write while the
 coprocessor is busy takes effect at once, with an undefined effect on the run
 in progress.
+
+Doorbell
+~~~~~~~~
+
+An AHB write to ``DOORBELL`` stores its value and sets the doorbell flag
+(``STATUS`` bit 3) at the core edge at which the write is taken into the core
+domain. A core write to ``DOORBELL`` clears the flag. When both are taken at
+the same core edge the AHB write wins: the new value is stored and the flag
+stays set.
+
+``STATUS`` bit 5, the doorbell overrun bit, is set at a core edge at which an
+AHB ``DOORBELL`` write is taken while the doorbell flag is set, unless the core
+writes ``DOORBELL`` at the same edge. In that case the value is not lost, since
+the core has not yet cleared the flag for it, and bit 5 is not set. The bit is
+cleared by a core write to ``DOORBELL`` with bit 5 of the data set, and by a
+core reset. A core write to ``DOORBELL`` with bit 5 of the data clear clears
+the flag and leaves bit 5 unchanged, so that firmware which clears the flag
+between reading the value and a later host write still sees the overrun. A
+core write blocks the set, so a set and a clear never meet.
+
+Release 1.4 adds bit 5. Release 1.3 and earlier read ``STATUS`` bit 5 as 0 and
+ignore bit 5 of a core ``DOORBELL`` write.
 
 Coprocessor
 -----------
@@ -781,3 +808,8 @@ Order between requesters
    * - ``DOORBELL`` flag
      - AHB write and core clear in the same core cycle
      - the AHB write wins
+   * - ``STATUS`` bit 5
+     - AHB ``DOORBELL`` write while the flag is set, and core ``DOORBELL``
+       write, in the same core cycle
+     - the core write wins: bit 5 is not set, and it is cleared if the core
+       write has bit 5 set

@@ -42,7 +42,7 @@ PNR_FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 	SPARE_CELLS=$(SPARE_CELLS) GATE_BRANCH_DELAYS=$(GATE_BRANCH_DELAYS)
 FLOW = $(PNR_FLOW) FLOW_VARIANT=$(FLOW_VARIANT) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts groute route final views view-files views-commit views-commit-eco views-commit-grade views-commit-lp pin-table clean
+.PHONY: all synth floorplan place cts groute route final views view-files views-commit views-commit-eco views-commit-grade views-commit-lp views-commit-lpe pin-table clean
 all: views
 
 synth: $(RESULTS)/1_2_yosys.v
@@ -184,6 +184,10 @@ views-commit-grade:
 views-commit-lp:
 	mkdir -p views/$(LP)
 	cp $(LP_BUILD)/$(DESIGN)/views/$(DESIGN).lef $(LP_BUILD)/$(DESIGN)/views/$(DESIGN)_*_*.lib views/$(LP)/
+
+views-commit-lpe:
+	mkdir -p views/$(LPE)
+	cp $(LPE_BUILD)/$(DESIGN)/views/$(DESIGN).lef $(LPE_BUILD)/$(DESIGN)/views/$(DESIGN)_*_*.lib views/$(LPE)/
 
 views-commit-eco:
 	mkdir -p views/1.1
@@ -333,6 +337,88 @@ $(LP_DESIGN_JSON): $(FECO_SRC)/design.json $(LP_PATCHES)
 	grep -q '"constraints/$(LP)_func.sdc"' $@.tmp
 	mv $@.tmp $@
 
+# metal-only ECO vpe_lp-eco (release 1.4): the sources of vpe_lp with the patches in lp-eco/, which
+# add the doorbell overrun bit and the ID revision 2, mapped by hand onto the spare cells of the
+# routed vpe_lp database in a build folder of its own; make vpe_lp-eco-STEP runs a step of it
+LPE = vpe_lp-eco
+LPE_BUILD ?= $(BUILD)/vpe_lp_eco
+LPE_SRC := $(LPE_BUILD)/src
+LPE_PATCHES ?= $(sort $(wildcard lp-eco/*.patch))
+LPE_DESIGN_JSON = $(LPE_SRC)/design.json
+.PHONY: lpe-src
+
+# the vpe_lp copy with the change applied, and a design description whose paths point into it
+lpe-src: $(LPE_DESIGN_JSON)
+$(LPE_DESIGN_JSON): $(LP_DESIGN_JSON) $(LPE_PATCHES)
+	rm -rf $(LPE_SRC)
+	mkdir -p $(LPE_SRC)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/model $(LP_SRC)/tb $(LPE_SRC)/
+	for patch in $(LPE_PATCHES); do patch -s -p1 -d $(LPE_SRC) < $$patch || exit 1; done
+	sed -e 's#"$(patsubst $(REPO)/%,%,$(LP_SRC))/#"$(patsubst $(REPO)/%,%,$(LPE_SRC))/#' $(LP_DESIGN_JSON) > $@.tmp
+	test $$(grep -c '"$(patsubst $(REPO)/%,%,$(LPE_SRC))/' $@.tmp) -eq $$(grep -c '"$(patsubst $(REPO)/%,%,$(LP_SRC))/' $(LP_DESIGN_JSON))
+	mv $@.tmp $@
+
+# the settings of vpe_lp-eco: its build folder and flow variant, the sources above, the constraints
+# and outline of vpe_lp; make vpe_lp-eco-STEP runs a step of it, for example make vpe_lp-eco-metal-eco
+LPE_VARIANT = metal_eco
+ECO_CONNECTIONS ?= lp-eco/connections.txt
+LPE_SETTINGS = BUILD=$(LPE_BUILD) LP_BUILD=$(LP_BUILD) FLOW_VARIANT=$(LPE_VARIANT) RTL_DIR=$(LPE_SRC)/rtl \
+	LPE_PATCHES="$(LPE_PATCHES)" ECO_CONNECTIONS=$(ECO_CONNECTIONS) \
+	DESIGN_JSON=$(LPE_DESIGN_JSON) POWER_ABSTRACT=$(LPE_BUILD)/$(DESIGN)/views/$(DESIGN).lef \
+	SDC_FUNC=constraints/$(LP)_func.sdc SDC_SHIFT=constraints/$(LP)_shift.sdc \
+	OUTLINE_LEF=views/1.1/$(DESIGN).lef SIGNOFF_CONFIG=signoff/$(LPE).toml SPARE_CELLS=1 \
+	SPARES_USED=$(LPE_BUILD)/$(DESIGN)/results/$(PLATFORM)/$(DESIGN)/$(LPE_VARIANT)/used_spares.txt
+.PHONY: $(LPE) $(LPE)-% metal-eco mask-diff lpe-synth lpe-trial
+
+$(LPE)-%: $(LPE_DESIGN_JSON)
+	$(MAKE) --no-print-directory $* $(LPE_SETTINGS)
+
+# the change on a copy of the signed-off vpe_lp database: the spares are reconnected, the changed
+# nets are routed in a scratch session that holds every other wire, and their wiring is spliced into
+# the patched layout, which the flow's final report and GDS steps then take as their own
+LP_SIGNED_OFF = $(LP_BUILD)/$(DESIGN)/results/$(PLATFORM)/$(DESIGN)/$(TIMING_ECO_VARIANT)
+ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+metal-eco:
+	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	rm -f $(RESULTS)/6_* $(RESULTS)/eco_*
+	cd $(REPO) && ECO_START_DB=$(LP_SIGNED_OFF)/6_final.odb ECO_CONNECTIONS=$(ECO_CONNECTIONS) ECO_RESULTS=$(RESULTS) \
+		$(PNR_EXE) -exit flow/scripts/metal_eco.tcl > $(LOGS)/6_metal_eco.log 2>&1 || (tail -20 $(LOGS)/6_metal_eco.log; false)
+	cd $(REPO) && ECO_LEFS="$(ECO_LEFS)" ECO_PATCHED_DEF=$(RESULTS)/eco_patched.def ECO_CHANGED_NETS=$(RESULTS)/changed_nets.txt \
+		ECO_ROUTED_DEF=$(RESULTS)/eco_routed.def ECO_RESULTS=$(RESULTS) ECO_REPORTS=$(REPORTS) \
+		taskset -c $(CPUS) $(PNR_EXE) -threads $(NUM_CORES) -exit flow/scripts/metal_eco_route.tcl > $(LOGS)/6_metal_eco_route.log 2>&1 \
+		|| (tail -20 $(LOGS)/6_metal_eco_route.log; false)
+	python3 flow/scripts/metal_eco_splice.py $(RESULTS)/eco_patched.def $(RESULTS)/eco_routed.def $(RESULTS)/changed_nets.txt \
+		$(RESULTS)/eco_spliced.def
+	cd $(REPO) && ECO_LEFS="$(ECO_LEFS)" ECO_SPLICED_DEF=$(RESULTS)/eco_spliced.def ECO_RESULTS=$(RESULTS) \
+		$(PNR_EXE) -exit flow/scripts/metal_eco_final.tcl > $(LOGS)/6_metal_eco_final.log 2>&1 || (tail -20 $(LOGS)/6_metal_eco_final.log; false)
+	cp $(LP_SIGNED_OFF)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(LP_BUILD)/$(DESIGN)/results/$(PLATFORM)/$(DESIGN)/$(LP)/scan_chains.txt $(RESULTS)/scan_chains.txt
+	$(PNR_FLOW) FLOW_VARIANT=$(FLOW_VARIANT) do-6_report do-gds
+
+# the GDS layers on which the change differs from the signed-off vpe_lp layout, with the area of
+# the difference, for the list of masks that change
+mask-diff:
+	taskset -c $(CPUS) python3 flow/scripts/mask_diff.py $(LP_SIGNED_OFF)/6_final.gds $(RESULTS)/6_final.gds $(DESIGN) \
+		$(REPORTS)/mask_diff.txt
+	cat $(REPORTS)/mask_diff.txt
+
+# the changed RTL synthesized as vpe_lp was, which the equivalence checks take as the reference
+lpe-synth: $(LPE_BUILD)/synth/1_2_yosys.v
+$(LPE_BUILD)/synth/1_2_yosys.v: $(LPE_DESIGN_JSON) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(dir $@)
+	cd $(LPE_SRC) && PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+		SYNTH_DIR=$(dir $@) SYNTH_SDC=$(REPO)/constraints/$(LP)_func.sdc SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		DESIGN_NAME=$(DESIGN) RTL_FILES="$(patsubst $(RTL_DIR)/%,$(LPE_SRC)/rtl/%,$(RTL_FILES))" NUM_CORES=$(NUM_CORES) \
+		taskset -c $(CPUS) $(SYNTH_EXE) $(REPO)/$(SYNTH_SCRIPT) > $(dir $@)/synth.log 2>&1 || (tail -30 $(dir $@)/synth.log; false)
+	mv $(dir $@)/$(DESIGN).v $@
+
+# the trial ahead of the change: STATUS bit 5 reads the doorbell flag, through the spares of the
+# change's STATUS term, in a build folder of its own
+LPE_TRIAL = LPE_BUILD=$(BUILD)/vpe_lp_trial LPE_PATCHES=lp-eco/trial/rtl.patch ECO_CONNECTIONS=lp-eco/trial/connections.txt
+lpe-trial:
+	$(MAKE) --no-print-directory lpe-synth $(LPE_TRIAL)
+	$(MAKE) --no-print-directory $(LPE)-metal-eco $(LPE_TRIAL)
+
 # the expected delay below a clock gate by region, measured on the routed 1.1 layout at the slow
 # corner; the table is committed, and make lp-branch-delays-check compares it with a fresh one
 LP_BRANCH_DELAYS = flow/$(LP)_branch_delays.tcl
@@ -371,6 +457,22 @@ macro-report:
 			$(PNR_EXE) -exit flow/scripts/macro_report.tcl > $(LOGS)/macro_report_$$corner.log 2>&1 \
 			|| { tail -20 $(LOGS)/macro_report_$$corner.log; exit 1; }; \
 		cat $(REPORTS)/macro_report_$$corner.txt; \
+	done
+
+# arrival and slack at the pins listed in POINTS (one a line) of the signed-off layout, from its views:
+# setup at the slow corner and hold at the fast corner, each in a session of its own
+POINTS ?= lp-eco/points.txt
+POINTS_DB ?= $(signoff_results)/6_final.odb
+.PHONY: eco-points
+eco-points:
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; check=setup; else libs="$(FAST_LIB_FILES)"; check=hold; fi; \
+		POINTS_CORNER=$$corner POINTS_CHECK=$$check POINTS_LIBS="$$libs" POINTS_DB=$(POINTS_DB) \
+			POINTS_SDC=$(VIEWS)/$(DESIGN)_func_$$corner.sdc POINTS_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+			POINTS_PINS="$$(cat $(POINTS))" POINTS_REPORT=$(REPORTS)/eco_points_$$corner.txt \
+			$(PNR_EXE) -exit flow/scripts/eco_points.tcl > $(LOGS)/eco_points_$$corner.log 2>&1 \
+			|| { tail -20 $(LOGS)/eco_points_$$corner.log; exit 1; }; \
+		cat $(REPORTS)/eco_points_$$corner.txt; \
 	done
 
 # layout pictures of a saved stage, for example make picture STAGE=3_place

@@ -13,7 +13,7 @@ PNR = $(PNR_EXE) -exit
 RUN = cd $(REPO) &&
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 
-.PHONY: rules rules-bad abstract-bad floorplan-check placed-check floorplan-bad models-check models-bad sdc-check sdc-bad abstract-compare abstract-compare-bad
+.PHONY: rules rules-bad abstract-bad floorplan-check placed-check spares-bad floorplan-bad models-check models-bad sdc-check sdc-bad abstract-compare abstract-compare-bad
 
 rules:
 	$(RUN) RULES_DB=$(ROUTED_DB) ABSTRACT_LEF=$(ABSTRACT_LEF) RULES_REPORT=$(REPORTS)/rules_report.txt $(PNR) flow/scripts/rules_report.tcl
@@ -26,6 +26,19 @@ floorplan-check:
 # the placement part of the check on a later layout, for example an ECO's
 placed-check:
 	$(RUN) CHECK_DB=$(ROUTED_DB) CHECK_STAGE=placed $(PNR) tests/floorplan_check.tcl
+
+# the spare list of a metal-only change, against its layout: a used spare left off the list and an
+# open one put on it must each be refused
+spares-bad:
+	mkdir -p $(CASES)
+	sed 1d $(SPARES_USED) > $(CASES)/spares_unlisted.txt
+	$(RUN) ! CHECK_DB=$(ROUTED_DB) CHECK_STAGE=placed SPARES_USED=$(CASES)/spares_unlisted.txt $(PNR) tests/floorplan_check.tcl \
+		> $(CASES)/spares_unlisted.out
+	grep -q "^FAIL spare cells: .*$$(head -1 $(SPARES_USED))/[A-Z0-9_]* \(not tied\|drives a load\)" $(CASES)/spares_unlisted.out
+	{ cat $(SPARES_USED); echo spare_0_inv_2; } > $(CASES)/spares_open.txt
+	$(RUN) ! CHECK_DB=$(ROUTED_DB) CHECK_STAGE=placed SPARES_USED=$(CASES)/spares_open.txt $(PNR) tests/floorplan_check.tcl \
+		> $(CASES)/spares_open.out
+	grep -q "^FAIL spare cells: .*spare_0_inv_2 listed as used but open" $(CASES)/spares_open.out
 
 # each bad case plants violations into a copy and must be refused
 rules-bad:
@@ -53,6 +66,7 @@ floorplan-bad:
 	grep -q "FAIL eight chains" $(CASES)/floorplan_bad.txt
 	grep -q "arrives inverted" $(CASES)/floorplan_bad.txt
 	grep -q "FAIL scan_en tree.* 1 inverted" $(CASES)/floorplan_bad.txt
+	grep -q "FAIL flip-flops without scan: .*(bad_loose_flop)" $(CASES)/floorplan_bad.txt
 
 # timing models against the routed layout, one session for each mode, corner and side
 MODELS ?= $(VIEWS)

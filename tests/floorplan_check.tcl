@@ -6,6 +6,16 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set failures 0
 
+# spares that a metal-only change used, which it lists
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set fh [open $::env(SPARES_USED)]
+  foreach name [split [string trim [read $fh]] \n] {
+    dict set used $name 0
+  }
+  close $fh
+}
+
 proc check {ok text} {
   upvar #0 failures failures
   puts [format "%-4s %s" [expr {$ok ? "ok" : "FAIL"}] $text]
@@ -236,6 +246,24 @@ if {$stage eq "placed"} {
   check [expr {$worst <= 8 && $enabled >= $flops && $inverted == 0}] \
     "scan_en tree: largest fanout $worst, reaches $enabled enables of $flops scan flops, $inverted inverted"
 
+  # flip-flops without scan are spares. A used one has no scan path, since a metal-only change
+  # cannot stitch it into a chain without new cells
+  set unscanned {}
+  set problems {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match sg13g2_df* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[dict exists $used $name]} {
+      lappend unscanned $name
+    } elseif {![regexp {^spare_[0-9]+_} $name]} {
+      lappend problems $name
+    }
+  }
+  check [expr {[llength $problems] == 0}] \
+    "flip-flops without scan: [llength $unscanned] used by the metal-only change ([join $unscanned { }]), no other but unused spares ([lrange $problems 0 3])"
+
   # chains: from each scan_in through SCD pins (and the lockup latch) to its scan_out
   set stage_one {^(.*[./])stage1(\[[0-9]+\])?(\$.*)?$}
   set lengths {}
@@ -316,8 +344,9 @@ if {$stage eq "placed"} {
   check [expr {$shortest > 0 && $longest <= 1.1 * $shortest && [expr [join $lengths +]] == $flops}] \
     "chain lengths $lengths within 10% and holding all $flops scan flops"
 
-  # spare cells, where the layout has them: at least 300, every input on a tie cell, every output
-  # open, and groups in each eighth of the core's height
+  # spare cells, where the layout has them: at least 300 unused, every input on a tie cell, every
+  # output open, and groups in each eighth of the core's height. The used spares are exempt, and
+  # each must be connected
   set spares 0
   set kinds [dict create]
   set problems {}
@@ -328,9 +357,12 @@ if {$stage eq "placed"} {
     if {![regexp {^spare_[0-9]+_(.*)$} $name -> kind] || [string match tie* $kind]} {
       continue
     }
-    incr spares
-    dict incr kinds $kind
-    dict incr bands [expr {min(7, 8 * ([lindex [$inst getLocation] 1] - [$core yMin]) / [$core dy])}]
+    set listed [dict exists $used $name]
+    if {!$listed} {
+      incr spares
+      dict incr kinds $kind
+      dict incr bands [expr {min(7, 8 * ([lindex [$inst getLocation] 1] - [$core yMin]) / [$core dy])}]
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -339,16 +371,30 @@ if {$stage eq "placed"} {
       if {[$iterm isInputSignal]} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
-          lappend problems "$name/[[$iterm getMTerm] getName] not tied"
+          if {$listed} {
+            dict set used $name 1
+          } else {
+            lappend problems "$name/[[$iterm getMTerm] getName] not tied"
+          }
         }
       } elseif {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-        lappend problems "$name/[[$iterm getMTerm] getName] drives a load"
+        if {$listed} {
+          dict set used $name 1
+        } else {
+          lappend problems "$name/[[$iterm getMTerm] getName] drives a load"
+        }
       }
     }
   }
+  dict for {name connected} $used {
+    if {!$connected} {
+      lappend problems "$name listed as used but open"
+    }
+  }
   if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+    set used_text [expr {[dict size $used] ? ", [dict size $used] used by the metal-only change ([join [dict keys $used] { }])" : ""}]
     check [expr {$spares >= 300 && [llength $problems] == 0 && [dict size $bands] == 8}] \
-      "spare cells: $spares ([dict get $kinds inv_2] of each gate kind, [expr {[dict exists $kinds dfrbpq_1] ? [dict get $kinds dfrbpq_1] : 0}] flip-flops) in [dict size $bands] of 8 bands, tied and open ([lrange $problems 0 3])"
+      "spare cells: $spares unused ([join [lsort [dict keys $kinds]] {, }]: [join [lmap kind [lsort [dict keys $kinds]] {dict get $kinds $kind}] {, }]) in [dict size $bands] of 8 bands, tied and open$used_text ([lrange $problems 0 3])"
   } else {
     check [expr {$spares == 0}] "no spare cells ($spares)"
   }

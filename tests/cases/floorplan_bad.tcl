@@ -1,5 +1,5 @@
-# a flipped macro, a cell in the keep-out, a broken chain, an inverted one and an inverted scan enable,
-# planted into a copy of a placed database
+# a flipped macro, a cell in the keep-out, a broken chain, an inverted one, an inverted scan enable
+# and a flip-flop outside the chains, planted into a copy of a placed database
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -42,5 +42,10 @@ $enable_input disconnect
 [$enable_inverter findITerm A] connect $enable_net
 [$enable_inverter findITerm Y] connect $enable_inverted
 $enable_input connect $enable_inverted
+
+# a flip-flop that no chain holds and no change lists
+set loose [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbpq_1] bad_loose_flop]
+$loose setLocation [expr {[$die xMin] + 40000}] [expr {[$die yMin] + 40000}]
+$loose setPlacementStatus PLACED
 
 write_db $::env(BAD_DB)

@@ -55,7 +55,7 @@ ci:
 
 ci-steps: ci-function ci-function-eco ci-function-grade ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad ci-equiv ci-early \
 	ci-grade-floorplan ci-grade-placed-func ci-grade-placed-shift ci-grade-equiv ci-grade-early \
-	ci-function-lp ci-lp-floorplan ci-lp-placed-func ci-lp-placed-shift ci-lp-equiv ci-lp-early
+	ci-function-lp ci-lp-floorplan ci-lp-placed-func ci-lp-placed-shift ci-lp-equiv ci-lp-early ci-function-lpe
 
 # sign-off of the RTL and the testbench; only FAIL and ERROR exit non-zero
 ci-function:
@@ -237,3 +237,12 @@ ci-lp-src: ci-eco-src
 ci-function-lp: ci-function-grade ci-lp-src
 	$(call ci_step,function-lp,taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(LP).toml --only $(CI_LP_FUNCTION_CHECKS) \
 		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-lp,^SIGNOFF)
+
+# the bench of release 1.4 on its patched RTL, on the flow's cores, which the flows leave free by then
+.PHONY: ci-lpe-src ci-function-lpe
+ci-lpe-src: ci-lp-src
+	$(call ci_step,lpe-src,$(MAKE) --no-print-directory lpe-src)
+
+ci-function-lpe: ci-lp-early ci-lpe-src
+	$(call ci_step,function-lpe,taskset -c $(CI_FLOW_CPUS) signoff run signoff/$(LPE).toml --only $(CI_LP_FUNCTION_CHECKS) \
+		-j $(CI_FLOW_CORES) --out build/signoff/ci-function-lpe,^SIGNOFF)

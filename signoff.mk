@@ -1,7 +1,8 @@
 # make signoff: release 1.0 from the checkout (its layout, the timing ECO where it is needed, the
 # sign-off command and the project's own checks), then release 1.1 as a functional ECO on that
-# layout, then the speed grade vpe133 (release 1.2) and the power recovery vpe_lp (release 1.3), each
-# signed off the same way; every step runs, and the target fails if any did
+# layout, then the speed grade vpe133 (release 1.2), the power recovery vpe_lp (release 1.3) and the
+# metal-only change vpe_lp-eco on it (release 1.4), each signed off the same way; every step runs,
+# and the target fails if any did
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/$(DESIGN)-eco
 SIGNOFF_CORES ?= 8
@@ -11,6 +12,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?=
 SIGNOFF_GRADE_FLAGS ?=
 SIGNOFF_LP_FLAGS ?=
+SIGNOFF_LPE_FLAGS ?=
 OWN_CHECKS = rules floorplan-check rules-bad abstract-bad floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad \
 	models-check models-bad sdc-check sdc-bad
 ECO_OWN_CHECKS = $(addprefix eco-,rules floorplan-check scan-sim xcheck models-check sdc-check) power-sources-check power-sources-bad \
@@ -20,13 +22,16 @@ GRADE_OWN_CHECKS = $(addprefix $(GRADE)-,rules floorplan-check scan-sim xcheck m
 	abstract-compare abstract-compare-bad)
 LP_OWN_CHECKS = $(addprefix $(LP)-,rules floorplan-check scan-sim xcheck models-check sdc-check power-sources-check \
 	abstract-compare)
+# the metal-only change's, on its routed layout; its abstract is compared with those of 1.1 and 1.3
+LPE_OWN_CHECKS = $(addprefix $(LPE)-,rules placed-check spares-bad scan-sim xcheck models-check sdc-check \
+	power-sources-check abstract-compare abstract-compare-lp)
 
 # the timing ECO's database, where it wrote one, is the 1.0 layout that sign-off reads
 signoff_layout = $(release_1p0_variant)
 signoff_results = $(release_1p0_results)
 VIEWS_ECO = $(WORK)/views-eco
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-run abstract-compare abstract-compare-bad signoff-eco-run signoff-views signoff-eco-views \
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-run abstract-compare abstract-compare-bad signoff-eco-run signoff-views signoff-eco-views \
 	own-checks eco-own-checks $(OWN_CHECKS) $(ECO_OWN_CHECKS)
 
 signoff: final
@@ -35,6 +40,7 @@ signoff: final
 	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
 	$(MAKE) signoff-1.3 || status=1; \
+	$(MAKE) signoff-1.4 || status=1; \
 	exit $$status
 
 signoff-1.0:
@@ -71,6 +77,16 @@ signoff-1.3:
 	$(MAKE) -k $(LP_OWN_CHECKS) || status=1; \
 	exit $$status
 
+# the metal-only change on the signed-off vpe_lp layout, which signoff-1.3 leaves built
+signoff-1.4:
+	$(MAKE) $(LP)-timing-eco
+	$(MAKE) $(LPE)-metal-eco
+	$(MAKE) $(LPE)-signoff-views
+	status=0; \
+	$(MAKE) $(LPE)-signoff-run SIGNOFF_FLAGS="$(SIGNOFF_LPE_FLAGS)" || status=1; \
+	$(MAKE) -k $(LPE_OWN_CHECKS) || status=1; \
+	exit $$status
+
 signoff-run:
 	cd $(REPO) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) -D layout=$(signoff_layout) --out $(SIGNOFF_OUT) \
 		2>&1 | tee $(SIGNOFF_OUT).log; \
@@ -95,6 +111,10 @@ rules rules-bad abstract-bad:
 
 floorplan-check floorplan-bad:
 	$(MAKE) -f tests/checks.mk RESULTS=$(RESULTS) $@
+
+# the placement part of that check on a routed layout, and the list of used spares against it
+placed-check spares-bad:
+	$(MAKE) -f tests/checks.mk ROUTED_DB=$(signoff_results)/6_final.odb CASES=$(BUILD)/cases $@
 
 models-check models-bad:
 	$(MAKE) -f tests/checks.mk ROUTED_DB=$(signoff_results)/6_final.odb VIEWS=$(VIEWS) REPORTS=$(REPORTS) $@
@@ -133,10 +153,15 @@ eco-sdc-check:
 eco-scan-sim:
 	$(MAKE) -C tests/scan RESULTS=$(FECO_RESULTS) CHAINS=$(FECO_RESULTS)/scan_chains.txt OUT=$(BUILD)/scan/sim-eco run
 
-# the grade's abstract against that of release 1.1, which it replaces
+# the grade's abstract against that of release 1.1, which it replaces, and the metal-only change's
+# also against that of release 1.3
 abstract-compare abstract-compare-bad:
 	$(MAKE) -f tests/checks.mk GRADE_LEF=$(VIEWS)/$(DESIGN).lef REFERENCE_LEF=$(REPO)/views/1.1/$(DESIGN).lef \
 		REPORTS=$(REPORTS) CASES=$(BUILD)/cases $@
+
+abstract-compare-lp:
+	$(MAKE) -f tests/checks.mk GRADE_LEF=$(VIEWS)/$(DESIGN).lef REFERENCE_LEF=$(REPO)/views/$(LP)/$(DESIGN).lef \
+		REPORTS=$(REPORTS)/lp CASES=$(BUILD)/cases abstract-compare
 
 eco-xcheck:
 	$(MAKE) -C tests/xcheck DESIGN_JSON=$(FECO_SRC)/design.json OUT=$(BUILD)/xcheck-eco run

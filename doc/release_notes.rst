@@ -114,9 +114,11 @@ Known weaknesses of 1.3
   take the edge early; the next endpoint has +0.158 ns. No attempt was made
   to widen it.
 * The result registers sit behind a gate, so the port registers lie up to
-  178 ps from the mean clock arrival, against 69 ps in 1.1, and the timing
-  ECO adds 922 hold buffers to keep the result outputs' hold at the flow's
-  margin.
+  178 ps from the mean clock arrival, against 69 ps in 1.1. The timing ECO
+  adds 922 hold buffers. They were first put down to the result outputs'
+  hold; a later reading (``runs/vpe_lp-hold-buffers.rst``) found that none
+  serves a result output and that the routed layout met the sign-off's hold
+  (+0.092 ns) without them.
 * Branch coverage fell from 99.6% to 95.3%. Of the 26 arms not reached, 24
   are the "hold" arms of a gated register's exact load condition: where the
   gate opens only when that condition holds, the arm cannot be reached, and

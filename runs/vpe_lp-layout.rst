@@ -239,7 +239,10 @@ target, and the view check times the views in the open timer, which gives
 the sign-off's slacks exactly on this layout and within the old tolerance on
 1.0, 1.1 and ``vpe133``. The timing ECO also found the result outputs' hold
 at 4 ps against the flow's 0.1 ns margin; it is forced on ``vpe_lp`` and
-added 922 hold buffers (power 26.115 mW before, 26.187 mW after).
+added 922 hold buffers (power 26.115 mW before, 26.187 mW after). A later
+reading (``runs/vpe_lp-hold-buffers.rst``) found that the 4 ps was an SRAM
+address pin under the flow's extra SRAM hold uncertainty, not a result
+output, and that none of the 922 buffers serves a result output.
 
 Second sign-off
 ---------------

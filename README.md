@@ -116,9 +116,11 @@ table, 1,995 nets rerouted (at most 2,400).
 Known weaknesses of 1.3: setup slack is +0.031 ns, on the microsequencer's
 loop counter, whose registers sit behind a gate and take the edge early (the
 next endpoint has +0.158 ns). The result registers also sit behind a gate, so
-the port registers lie up to 178 ps from the mean clock arrival, and the
-timing ECO, which always runs on `vpe_lp`, adds 922 hold buffers to keep the
-result outputs' hold at the flow's 0.1 ns margin. The clock insertion delay
+the port registers lie up to 178 ps from the mean clock arrival. The timing
+ECO, which always runs on `vpe_lp`, adds 922 hold buffers, none of them on a
+result output: they pad scan, SRAM and input paths that the flow's own
+constraints judge 0.1 ns harder at SRAM pins, while the routed layout met the
+sign-off's hold by +0.092 ns without them (`runs/vpe_lp-hold-buffers.rst`). The clock insertion delay
 at the slow corner is 3.20 ns against 2.44 ns for 1.1. Branch coverage is
 95.3%: 24 of the 26 arms not reached hold a gated register's value, which a
 gate that opens only on the load condition never lets happen. The mutant

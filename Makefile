@@ -306,8 +306,9 @@ $(GRADE_DESIGN_JSON): $(FECO_SRC)/design.json
 # power recovery vpe_lp: the sources of release 1.1 with the patch series in lp/, which gates the
 # clocks of idle registers, laid out anew in the outline of the 1.1 abstract with spare cells, in a
 # build folder of its own; make vpe_lp-STEP runs a step of it, for example make vpe_lp-place. The
-# timing ECO always runs: the routed layout leaves the result outputs' hold at the fast corner
-# under the 0.1 ns margin, since those registers sit behind a gate and take the edge early
+# timing ECO always runs, as it did for release 1.3. It judged SRAM pins with the flow's extra hold
+# uncertainty and padded endpoints that met the margin (runs/vpe_lp-hold-buffers.rst); the layout
+# met the sign-off's hold without it, so a new layout should leave it unforced
 LP = vpe_lp
 LP_BUILD ?= $(BUILD)/$(LP)
 LP_SRC := $(LP_BUILD)/src
@@ -368,7 +369,7 @@ LPE_SETTINGS = BUILD=$(LPE_BUILD) LP_BUILD=$(LP_BUILD) FLOW_VARIANT=$(LPE_VARIAN
 	SDC_FUNC=constraints/$(LP)_func.sdc SDC_SHIFT=constraints/$(LP)_shift.sdc \
 	OUTLINE_LEF=views/1.1/$(DESIGN).lef SIGNOFF_CONFIG=signoff/$(LPE).toml SPARE_CELLS=1 \
 	SPARES_USED=$(LPE_BUILD)/$(DESIGN)/results/$(PLATFORM)/$(DESIGN)/$(LPE_VARIANT)/used_spares.txt
-.PHONY: $(LPE) $(LPE)-% metal-eco mask-diff lpe-synth lpe-trial
+.PHONY: $(LPE) $(LPE)-% metal-eco mask-diff eco-picture lpe-synth lpe-trial
 
 $(LPE)-%: $(LPE_DESIGN_JSON)
 	$(MAKE) --no-print-directory $* $(LPE_SETTINGS)
@@ -401,6 +402,15 @@ mask-diff:
 	taskset -c $(CPUS) python3 flow/scripts/mask_diff.py $(LP_SIGNED_OFF)/6_final.gds $(RESULTS)/6_final.gds $(DESIGN) \
 		$(REPORTS)/mask_diff.txt
 	cat $(REPORTS)/mask_diff.txt
+
+# a picture of the change for the documents: the routed nets highlighted over the cells around
+# u_regs and the bridge, with the used spares, committed
+eco-picture: $(RESULTS)/6_final.def
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" LAYOUT_DEF=$(RESULTS)/6_final.def \
+		CHANGED_NETS=$(RESULTS)/changed_nets.txt SPARES_USED_NAMES="$$(cat $(RESULTS)/used_spares.txt)" \
+		PICTURE_AREA="580 170 960 540" PICTURE_WIDTH=640 LAYOUT_PNG=$(REPO)/doc/images/vpe_lp-eco_change.png \
+		QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -gui flow/scripts/eco_picture.tcl > $(LOGS)/eco_picture.log 2>&1
 
 # the changed RTL synthesized as vpe_lp was, which the equivalence checks take as the reference
 lpe-synth: $(LPE_BUILD)/synth/1_2_yosys.v
@@ -463,16 +473,16 @@ macro-report:
 # setup at the slow corner and hold at the fast corner, each in a session of its own
 POINTS ?= lp-eco/points.txt
 POINTS_DB ?= $(signoff_results)/6_final.odb
-.PHONY: eco-points
-eco-points:
+.PHONY: timing-points
+timing-points:
 	for corner in slow fast; do \
 		if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; check=setup; else libs="$(FAST_LIB_FILES)"; check=hold; fi; \
 		POINTS_CORNER=$$corner POINTS_CHECK=$$check POINTS_LIBS="$$libs" POINTS_DB=$(POINTS_DB) \
 			POINTS_SDC=$(VIEWS)/$(DESIGN)_func_$$corner.sdc POINTS_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
-			POINTS_PINS="$$(cat $(POINTS))" POINTS_REPORT=$(REPORTS)/eco_points_$$corner.txt \
-			$(PNR_EXE) -exit flow/scripts/eco_points.tcl > $(LOGS)/eco_points_$$corner.log 2>&1 \
-			|| { tail -20 $(LOGS)/eco_points_$$corner.log; exit 1; }; \
-		cat $(REPORTS)/eco_points_$$corner.txt; \
+			POINTS_PINS="$$(cat $(POINTS))" POINTS_REPORT=$(REPORTS)/timing_points_$$corner.txt \
+			$(PNR_EXE) -exit flow/scripts/timing_points.tcl > $(LOGS)/timing_points_$$corner.log 2>&1 \
+			|| { tail -20 $(LOGS)/timing_points_$$corner.log; exit 1; }; \
+		cat $(REPORTS)/timing_points_$$corner.txt; \
 	done
 
 # layout pictures of a saved stage, for example make picture STAGE=3_place

@@ -38,11 +38,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the nets that the change routes, derived in runs/vpe_lp-eco.rst: 32 nets on a changed pin and 5
-# whose wires lay over a used spare pin
+# the nets whose wiring the change touches, derived in runs/vpe_lp-eco.rst: 32 nets routed on a
+# changed pin, 5 routed anew whose wires lay over a used spare pin, and 3 that lose their wire with
+# their last load (two old register inputs and a spare group's tie net)
 [[goal]]
 figure = "nets_rerouted"
-max = 37
+max = 40
 
 # hand-off views of vpe_lp-eco, committed and rebuilt by make signoff
 [[rebuilt]]

@@ -102,15 +102,20 @@ puts "metal ECO: [llength $cleared] nets over used spare pins routed anew: $clea
 
 # every net on a changed pin is routed anew; a tie net left with its tie cell alone keeps no wire
 set rerouted {}
+set unwired {}
 foreach net_name [lsort [dict keys $changed]] {
   set net [$block findNet $net_name]
-  if {[$net getWire] ne "NULL"} {
+  set wired [expr {[$net getWire] ne "NULL"}]
+  if {$wired} {
     odb::dbWire_destroy [$net getWire]
   }
   if {[llength [$net getITerms]] > 1} {
     lappend rerouted $net_name
+  } elseif {$wired} {
+    lappend unwired $net_name
   }
 }
+puts "metal ECO: [llength $unwired] nets lose their wire with their last load: $unwired"
 
 # fanout of the changed nets within the library's limit of 8
 foreach net_name $rerouted {

@@ -15,7 +15,10 @@ foreach name $::env(POINTS_PINS) {
   set pin [get_pins $name]
   set arrival [expr {$delay eq "max" ? [get_property $pin arrival_max_rise] : [get_property $pin arrival_min_rise]}]
   set arrival_fall [expr {$delay eq "max" ? [get_property $pin arrival_max_fall] : [get_property $pin arrival_min_fall]}]
-  set arrival [expr {$delay eq "max" ? max($arrival, $arrival_fall) : min($arrival, $arrival_fall)}]
+  # a clock pin's rising edge; a data pin's worse edge
+  if {[get_property $pin direction] ne "input" || ![string match */CLK $name]} {
+    set arrival [expr {$delay eq "max" ? max($arrival, $arrival_fall) : min($arrival, $arrival_fall)}]
+  }
   set slack [expr {$delay eq "max" ? [get_property $pin slack_max] : [get_property $pin slack_min]}]
   puts $report [format "%-44s %9.3f %9.3f" $name $arrival $slack]
 }

@@ -80,6 +80,7 @@ signoff-1.3:
 # the metal-only change on the signed-off vpe_lp layout, which signoff-1.3 leaves built
 signoff-1.4:
 	$(MAKE) $(LP)-timing-eco
+	$(MAKE) lpe-synth
 	$(MAKE) $(LPE)-metal-eco
 	$(MAKE) $(LPE)-signoff-views
 	status=0; \

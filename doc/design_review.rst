@@ -527,7 +527,107 @@ sign-off gave P5 to P7. Figures are from the runs in
      - moderate
      - The timing ECO always runs on ``vpe_lp`` and pads hold on the routed
        database to the 0.1 ns margin.
-     - the timing ECO's log and the signed-off hold; the SDC view check
+     - the timing ECO's log and the signed-off hold; the SDC view check.
+       Corrected by the review of 1.3 below: the 4 ps was an SRAM pin.
+
+Review of release 1.3
+---------------------
+
+A review of the signed-off 1.3 layout read where the forced timing ECO's 922
+hold buffers sit (``runs/vpe_lp-hold-buffers.rst``). None serves a result
+output: 524 went to scan inputs, 285 to SRAM inputs, 87 to input ports and 26
+to core registers. The 4 ps that started the ECO was an SRAM address pin
+judged with the flow's own constraints, which give every SRAM clock pin
+0.1 ns more hold uncertainty than the sign-off. In the sign-off's timer the
+routed layout met hold by +0.092 ns at the fast corner, and the result
+outputs by +0.149 ns. P7 above therefore had the wrong cause. The next layout
+of ``vpe_lp`` should leave the ECO unforced, and an ECO that does run should
+read the functional constraints and repair only what misses. The 1.3 release
+keeps its layout, since its sign-off is not affected.
+
+The start utilisation of 1.3 (53.5%) is over the 52% target because the
+outline is fixed by the 1.1 abstract, which ``vpe_lp`` must drop into, and
+its cells are 4% more than 1.1's. The floorplan check's rule for drop-in
+outlines (at most the target plus 3 points) was set after the first run
+failed the 52 +/- 1% rule.
+
+Review of the metal-only change
+-------------------------------
+
+The plan's section on ``vpe_lp-eco`` (specification, Metal-only change
+vpe_lp-eco) was reviewed before the change was mapped and gave E1 to E5.
+Figures are from the runs in ``runs/vpe_lp-eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The host's ``DOORBELL`` write and the core's clearing store are taken
+       in one cycle. The flag stays set and nothing is lost, but "unless the
+       core clears the flag" and "set wins over clear" can be read either
+       way, so specification, model and bench could disagree. The project's
+       own register test expects ``STATUS`` to read ``0x8`` there.
+     - moderate
+     - The bit is set only when the core does not write ``DOORBELL`` in that
+       cycle. A core write blocks the set, so set and clear never meet. The
+       rule is in the interface specification, Doorbell, and in the
+       arbitration table.
+     - the patched bench's ``config_busy`` trials: host write landing from
+       three cycles before to two after the core's ``DOORBELL`` write, with
+       and without bit 5 in the data; a set-wins RTL variant fails only
+       those trials
+   * - E2
+     - The overrun register's next state needs the core's ``DOORBELL``
+       write decode and ``STATUS`` bit 5 needs the ``STATUS`` select, both on
+       the late bus-decode family. Spares are drive 1 or 2 and 100 to 200 um
+       apart, and nothing can be resized or buffered.
+     - serious
+     - The 1.3 slacks at the reached pins were read first. The change taps
+       the doorbell flag's own decode nets, and the read data register's bit
+       5 takes the term through the hold input of its last gate, so the late
+       read multiplexer gains no stage. A first trial of the ``STATUS`` term
+       missed setup by 0.026 ns because a spare 230 um away loaded the small
+       NOR2 that drives the select (1.07 ns slew); the select is now tapped by
+       the nearest group, and the write decode after its 4x buffer.
+     - the trials' timing at both corners; signed-off setup and hold of
+       ``vpe_lp-eco``
+   * - E3
+     - An incremental route also moves neighbouring wires and clock trunks,
+       so far more nets are rerouted than the change touches and the tree's
+       arrivals shift after 1.3's hold was closed. Every used spare output
+       is a Metal1 pin, so Via1 must change.
+     - serious
+     - Only the changed nets are routed, in a scratch session that holds
+       every other wire as special wiring, and their wiring is spliced back.
+       The bound on rerouted nets (40) is derived from the change. The masks
+       that change are listed: Via1 to Metal5.
+     - ``[frozen]`` figures (40 at most, 39 rerouted), the frozen TopMetal1
+       and TopMetal2, and the GDS layer comparison
+   * - E4
+     - The spare check requires every spare input tied and every output
+       open, so each used spare fails it.
+     - serious
+     - The change writes the names of the spares it uses, and the check
+       exempts exactly those, fails a listed one that is open and counts
+       the rest.
+     - the spare check on the changed layout, and ``spares-bad``, which
+       leaves a used spare off the list and puts an open one on it
+   * - E5
+     - A leaf with eight sinks breaks the clock fanout limit of 8 with the
+       new register, and a leaf far from the spare shifts the arrival at the
+       leaf's other sinks.
+     - moderate
+     - The nearest free-running leaf with fewer than eight sinks
+       (``clknet_leaf_33_clk_core_trunk_3_3_net``, three sinks, 36 um away).
+       Its sinks are retimed at both corners.
+     - sign-off electrical and hold checks; the leaf's sinks with their
+       slacks before and after in the run record
 
 Noted without a change
 ----------------------

@@ -107,6 +107,11 @@ the same feed points (``runs/release-1.2.rst``).
      - 8.474 ns
      - ``views/vpe_lp/``
      - ``signoff/vpe_lp.toml``
+   * - ``vpe_lp-eco``, 1.3 with the doorbell overrun bit
+     - 1.4
+     - 8.474 ns
+     - ``views/vpe_lp-eco/``
+     - ``signoff/vpe_lp-eco.toml``
 
 Choosing between 1.3 and 1.1
 ----------------------------
@@ -120,6 +125,22 @@ insertion delay is larger, because the tree runs through the clock gates,
 so the chip times its paths to the block's ports again with the 1.3 models.
 In ``shift`` the tester's budget of 0 to 20 ns at the clock pins holds as for
 1.1. The figures are in ``runs/release-1.3.rst``.
+
+Release 1.4
+-----------
+
+Release 1.4 (``vpe_lp-eco``) is 1.3 with a metal-only change. Software gets
+``STATUS`` bit 5, the doorbell overrun bit, and ``ID`` reads ``0x0001_0204``
+(revision 2), by which it can tell the two apart (interface specification,
+Doorbell). Everything else is the function of 1.3, cycle for cycle at the
+ports. The base layers, Metal1, TopMetal1 and TopMetal2 are those of 1.3, so
+a chip whose base layers carry 1.3 takes 1.4 by a new set of the masks Via1,
+Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. The site, pins and
+abstract are those of 1.3 and 1.1. The timing models are rebuilt from the
+changed layout and differ from 1.3's by the few picoseconds that the new
+wires add along the tree; the chip times its paths to the block with the 1.4
+models and SDC views. The change uses 13 of the 325 spare cells. The
+figures are in ``runs/release-1.4.rst``.
 
 Spare cells
 -----------
@@ -137,7 +158,16 @@ A change cuts an input from its tie net and wires it on Metal2 to Metal5. A
 spare flip-flop has no scan path and no clock until the change gives it one,
 and it then needs its own hold check against the tree. The floorplan and scan
 check counts the spares and checks that each input is tied and each output
-open.
+open, except those that a change lists as used.
+
+Release 1.4 used 13: ``spare_14_dfrbpq_1`` (the overrun register, on the
+free-running leaf ``clknet_leaf_33_clk_core_trunk_3_3_net``, without scan),
+the inverter, NAND2, NOR2, AND-OR-invert and multiplexer of group 14, the
+NAND2 and AND-OR-invert of group 24, the NOR2 and multiplexer of group 15 and
+the inverter, NAND2 and NOR2 of group 8. 312 remain (24 flip-flops), tied and
+open, in every eighth of the core's height. The overrun register is the only
+flip-flop outside the scan chains, so a stuck-at fault in it is found by the
+function tests only.
 
 Constraints
 -----------

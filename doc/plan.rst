@@ -486,3 +486,81 @@ held against repair, and the flip-flops are left free because the tree
 builder stops on a register under ``dont_touch``. The spares join no scan
 chain and no clock net, and the detailed placer legalizes them with the
 padding of their kind.
+
+Metal-only change vpe_lp-eco
+----------------------------
+
+Release 1.4 (configuration ``vpe_lp-eco``) changes the function of the routed
+1.3 database in the metal and via layers only, with its spare cells, as is done
+once a block's base layers are in fabrication. It adds the doorbell overrun
+bit (``STATUS`` bit 5) and reads ``ID`` revision 2 (see the interface
+specification, Doorbell). Everything else is the function of 1.3, cycle for
+cycle at the ports. The limits are those of ``vpe_lp``, power goal included.
+The 1.3 sources, patches, scripts and configuration stay as they are, so that
+``make`` rebuilds the 1.3 database exactly, and the change is applied to a
+copy of it in a build folder and flow variant of its own.
+
+The RTL, model and bench take the change as the patches in ``lp-eco/``,
+applied after those of ``lp/``. The netlist change is the table
+``lp-eco/connections.txt``: each line joins a pin of a spare cell (or moves a
+pin of a placed cell) to a net, and a net that does not exist yet is created.
+No cell is added, removed, moved or resized, fill and decap included.
+
+Mapping
+~~~~~~~
+
+The overrun bit is the spare flip-flop of the group beside ``u_regs``. Its
+next state takes the doorbell flag logic's own decode nets, the core's
+``DOORBELL`` write (store decode and offset decode, one NAND2) and the
+mailbox's taken write, so the new register costs the late bus-decode family
+no stage. ``STATUS`` bit 5 sets the read data register's next bit through
+the hold input of its last gate, a NAND3, with one spare multiplexer whose
+other input is tied low. The late read multiplexer's input to that gate keeps
+its wire. The ``STATUS`` select is driven by a small NOR2 on the late decode,
+so it is tapped by the nearest group's AND-OR-invert, used as a NAND2, and
+not by a gate 200 um away. ``ID`` bits 8 and 9 follow the bridge's read
+multiplexer's last gate, whose complement the spares take, with the existing
+ID select (an AND4 of the held address). Thirteen spares in four groups are
+used: twelve gates and the flip-flop.
+
+The flip-flop's clock joins the nearest leaf of ``clk_core`` below the last
+buffer level with fewer than eight sinks (the fanout limit of 8 binds clock
+nets too). That leaf is free-running, so the bit can be set or cleared on
+every cycle, and it had three sinks. Its reset joins a reset net of
+``u_regs``. The flip-flop has no scan path, since a metal-only change cannot
+stitch it into a chain without new cells, and the scan check lists it.
+
+Routing
+~~~~~~~
+
+The router moves neighbouring wires and clock trunks when it routes a change
+incrementally, which would retime the block after its hold was closed. The
+change is therefore routed in a scratch session read from the patched DEF, in
+which every other routed net is made special, with its shapes as special
+wires, so that only the changed nets are routed. Their wiring is spliced into
+the patched DEF, which the flow's final report and GDS steps then take. A net
+is routed anew if a pin on it changed, or if its Metal1 or Metal2 wire, or a
+Via1 or Via2, lies within 0.4 um of a used spare pin, since the spares were
+routed over as open cells and such wires shut their pins in. A tapped net is
+routed anew as a whole, so its old wire on Metal4 and Metal5 goes too. The
+masks that change are Via1 to Metal5. Metal1 and the two top metals keep
+their shapes. Long new wires cannot get antenna diodes, and the router meets
+the antenna rules by layer changes.
+
+Targets
+~~~~~~~
+
+The limits of ``vpe_lp``, and a ``[frozen]`` table against the signed-off
+1.3 database that keeps the base layers (the same cells in the same places),
+the pins, the outline and the wiring of TopMetal1 and TopMetal2. No cell is
+added, removed, moved or resized, and the rerouted nets are at most those that
+the change routes (37). Timing, hold, the rules report, IR drop, DRC, LVS and
+antennas are signed off on the changed layout as for 1.3, and its abstract
+equals those of 1.3 and 1.1. Equivalence is proved between the changed
+layout's netlist and the changed RTL.
+
+A trial maps only the late term, ``STATUS`` bit 5 reading the doorbell flag
+through the spares of the ``STATUS`` term, against an RTL with only that term
+(``lp-eco/trial/``, ``make lpe-trial``). It is timed at both corners and run
+through the frozen, equivalence, routing and antenna checks, and it set the
+mapping of that term (``runs/vpe_lp-eco.rst``).

@@ -1,6 +1,119 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is the metal-only change ``vpe_lp-eco`` on the signed-off 1.3
+layout. ``STATUS`` bit 5 flags a doorbell overrun, and ``ID`` reads
+``0x0001_0204`` (interface specification, Doorbell). Everything else is the
+function of 1.3, cycle for cycle at the ports, and the change leaves every
+cell of 1.3 where it was: it reconnects 13 of the 325 spare cells in the
+metal and via layers (specification, Metal-only change vpe_lp-eco; integration
+notes, Release 1.4). Releases 1.0 to 1.3 are unchanged, and ``make signoff``
+still builds and signs off each of them before 1.4. The release contains:
+
+* the patches ``lp-eco/rtl.patch``, ``model.patch`` and ``tb.patch``, applied
+  after ``lp/``: the overrun register and ``STATUS`` bit 5 in ``u_regs``, the
+  bridge's ``ID``, the reference model's rule, and bench cases for each part
+  of the rule
+* ``lp-eco/connections.txt``, the change as spare connections, and ``make
+  vpe_lp-eco-metal-eco``, which applies it to a copy of the signed-off 1.3
+  database, routes the changed nets with every other wire held and runs the
+  flow's final report and GDS steps in ``build/vpe_lp_eco``
+* the trial of the late ``STATUS`` term (``lp-eco/trial/``, ``make
+  lpe-trial``), ``make timing-points``, ``make mask-diff`` and ``make
+  eco-picture``
+* the sign-off configuration ``signoff/vpe_lp-eco.toml`` with the limits of
+  ``vpe_lp``, a frozen table against the 1.3 database and goals of its own;
+  the abstract and timing models in ``views/vpe_lp-eco/``
+* the floorplan and scan check's exemption of the spares that a change lists,
+  with bad cases; CI runs the patched bench on the RTL
+
+Sign-off of 1.4
+~~~~~~~~~~~~~~~
+
+The record run (``make signoff-1.4`` steps with ``SIGNOFF_LPE_FLAGS=--record``
+in the working tree after ``91b2525``, with ``build/vpe_lp_eco`` rebuilt from
+nothing) gave SIGNOFF PASS for ``vpe_lp-eco`` (31 passed, the frozen check
+binding), and the project's own checks passed on its layout: the rules
+report, the floorplan and scan check with the 13 used spares listed, the
+spare list's bad cases, the scan shift simulation, the four-state reset check,
+the models and SDC view checks, the IR feed points and the abstract
+comparisons with 1.1 and 1.3. The release run is recorded in
+``runs/release-1.4.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.4 (``vpe_lp-eco``)
+     - 1.3 (``vpe_lp``)
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 
+   * - nets rerouted
+     - 39 (at most 40)
+     - 
+   * - masks that change
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - 
+   * - spare cells used, left
+     - 13 (one flip-flop), 312 (24 flip-flops)
+     - 0, 325
+   * - setup slack, ``func``, slow corner
+     - +0.028 ns
+     - +0.031 ns
+   * - hold slack, fast corner
+     - +0.131 ns
+     - +0.131 ns
+   * - SRAM reads, slow corner
+     - +0.391 ns or more
+     - +0.391 ns or more
+   * - power of the workload, typical corner
+     - 26.20 mW
+     - 26.19 mW
+   * - static IR drop
+     - 0.040%
+     - 0.040%
+   * - DRC, LVS
+     - clean
+     - clean
+   * - coverage, lines / branches
+     - 99.5% / 95.4%
+     - 99.5% / 95.3%
+   * - mutants, all / control logic
+     - 26 of 30 / 19 of 20
+     - 26 of 30 / 19 of 20
+   * - throughput of the workload
+     - 32.00 cycles a candidate, 4.00 products a cycle
+     - the same
+
+Known weaknesses of 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup slack is +0.028 ns, on 1.3's path in the microsequencer, 2 ps less
+  than on 1.3 through small changes of extracted capacitance along the tree.
+  The change's own paths keep +0.34 ns or more; the ``STATUS`` select, tapped
+  at a NOR2 of drive 1, lost 0.29 ns of its 0.63.
+* The overrun register is a spare flip-flop outside the scan chains, so a
+  stuck-at fault in it or in its next-state gates is found by function tests
+  only.
+* The tapped nets are routed anew as a whole, so their old wire on Metal4
+  and Metal5 goes and eight masks change. Keeping their wires and routing
+  only the new branches would have held the change to Via1 to Metal3; it was
+  not tried.
+* The bench places a host write in the same cycle as the core's
+  ``DOORBELL`` write by an offset calibrated from port timing, since it may
+  not look inside the design; the landing cycle is inferred, not observed.
+  The model takes hints from the bench about when a host write is taken
+  against the flag.
+* The four survivors of 1.0 and the divider's ``count[5]`` survivor of 1.3
+  remain.
+* The project's own unit bench of the bridge (``tests/io/vpe_bridge_tb.sv``)
+  no longer elaborates since the bridge gained the microcode ports, and its
+  ``ID`` checks expect 1.0's value. No make target runs it.
+
 Release 1.3
 -----------
 

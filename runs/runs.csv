@@ -41,3 +41,7 @@ record-1.3,bf01c85,2026-12-20,signoff,0.031,0.000,0.131,0,0,53.5,43447,645418,ma
 ci-lp-first,bf01c85,2026-12-20,early,-,-,-,-,-,53.5,-,-,make ci in a clean clone with vpe_lp on seven cores; 31 steps passed in 20 minutes; see release-1.3.rst
 release-1.3,cda57f3,2026-12-21,signoff,0.031,0.000,0.131,0,0,53.5,43447,645418,make signoff with --release on the ECO grade and vpe_lp configurations from a clean clone beside the lock; 1.0 PASS with its record; 1.1 PASS with lock record and frozen binding; vpe133 and vpe_lp PASS with lock and record binding; every project check passed; 106 minutes; see release-1.3.rst
 ci-1.3,cda57f3,2026-12-21,early,-,-,-,-,-,53.5,-,-,.ci/run in a clean clone with an empty HOME on three cores; 31 steps passed in 24 minutes; see release-1.3.rst
+lpe-trial-1,5977288,2026-12-21,eco signoff,-0.026,-0.048,0.131,0,0,53.5,43447,645418,working tree on 5977288; trial of the STATUS term alone (lp-eco/trial) on the 1.3 layout; select tapped 230 um from its NOR2 driver; frozen equiv routing antenna passed; setup failed on bus_rdata[14]; see vpe_lp-eco.rst
+lpe-mapping-b,5977288,2026-12-21,eco signoff,0.005,0.000,0.131,0,0,53.5,43447,645418,working tree on 5977288; full change with the select tapped by the nearest group and a multiplexer behind the read data's last gate; see vpe_lp-eco.rst
+lpe-mapping-c,16a0599,2026-12-21,eco signoff,0.028,0.000,0.131,0,0,53.5,43447,645418,term on the hold input of the read data's last gate (trial 2 +0.031); store decode tapped at its AND2 lost 0.33 ns; see vpe_lp-eco.rst
+lpe-mapping-d,01119ce,2026-12-21,eco signoff,0.028,0.000,0.131,0,0,53.5,43447,645418,kept mapping: store decode after its 4x buffer; 23 layout and logic checks passed with --only; 39 nets rerouted; see vpe_lp-eco.rst

@@ -63,3 +63,19 @@ vpe_lp,setup_slack_ns,0.030583
 vpe_lp,synth_cells,33832
 vpe_lp,timed_endpoints,22055
 vpe_lp,wire_length_um,2.50283e+06
+vpe_lp-eco,bench_candidate_cycles,32
+vpe_lp-eco,bench_products_per_cycle,4
+vpe_lp-eco,bench_unaligned_products_per_cycle,3.2
+vpe_lp-eco,cell_area_um2,645418
+vpe_lp-eco,core_area_um2,1.80007e+06
+vpe_lp-eco,die_area_um2,1.82303e+06
+vpe_lp-eco,excepted_endpoints,4840
+vpe_lp-eco,exceptions,23
+vpe_lp-eco,hold_slack_ns,0.130777
+vpe_lp-eco,max_delays_ns,66.881
+vpe_lp-eco,period_ns,8.474
+vpe_lp-eco,power_mw,26.1979
+vpe_lp-eco,setup_slack_ns,0.028376
+vpe_lp-eco,synth_cells,33756
+vpe_lp-eco,timed_endpoints,22059
+vpe_lp-eco,wire_length_um,2.50475e+06

@@ -40,8 +40,8 @@ binding), and the project's own checks passed on its layout: the rules
 report, the floorplan and scan check with the 13 used spares listed, the
 spare list's bad cases, the scan shift simulation, the four-state reset check,
 the models and SDC view checks, the IR feed points and the abstract
-comparisons with 1.1 and 1.3. The release run is recorded in
-``runs/release-1.4.rst``.
+comparisons with 1.1 and 1.3. The release run from a clean checkout had
+not ended when this was written, so 1.4 is not yet released.
 
 .. list-table::
    :header-rows: 1

@@ -21,11 +21,12 @@ FLOW_VARIANT=timing_eco`.
 (`vpe_lp`) is commit `cda57f3`, release 1.2 (`vpe133`) commit `341bbc3`,
 release 1.1 commit `5262b4a` and release 1.0 commit `cf4a3b7`, each by a
 `make signoff` from a clean checkout with `--release` (records in
-`runs/release-1.0.rst` to `runs/release-1.3.rst`). Release 1.4 (`vpe_lp-eco`) passed its record run, `signoff run
-signoff/vpe_lp-eco.toml --record` (SIGNOFF PASS, 31 passed), with every
-project check of its layout passing; its release run from a clean checkout
-is recorded in `runs/release-1.4.rst`. One item
-stays open in `signoff/pending` as the project's own row: the locked limits
+`runs/release-1.0.rst` to `runs/release-1.3.rst`). Release 1.4
+(`vpe_lp-eco`) passed its record run, `signoff run signoff/vpe_lp-eco.toml
+--record` (SIGNOFF PASS, 31 passed), with every project check of its layout
+passing, but it is not yet released: the release run of all five
+configurations from a clean checkout (`--release` on each) had not ended at
+this commit. One item stays open in `signoff/pending` as the project's own row: the locked limits
 plan 64,000 cells where the requirements plan 32,000, which loosens the size
 bar but is met either way. The design is one level, so there is no flat
 timing across a hierarchy to check. `doc/release_notes.rst` says what each
@@ -133,6 +134,20 @@ macro-report` from that run's layout).
 The ECO figures of release 1.1 (frozen check): 0 cells of 1.0 moved or
 resized, 666 cells added (at most 790), 395 removed and named in the frozen
 table, 1,995 nets rerouted (at most 2,400).
+
+Known weaknesses of 1.4: setup slack is +0.028 ns, on 1.3's path in the
+microsequencer, 2 ps less than on 1.3 through small changes of extracted
+capacitance along the tree; the change's own paths keep +0.34 ns or more, and
+the `STATUS` select, tapped at a NOR2 of drive 1, lost 0.29 ns. The overrun
+register is a spare flip-flop outside the scan chains, so its faults are found
+by function tests only. The tapped nets were routed anew as a whole, so eight
+masks change (Via1 to Metal5); routing only their new branches could have
+held the change to Via1 to Metal3 and was not tried. The bench places a host
+write in the same cycle as a core `DOORBELL` write by an offset calibrated
+from port timing, so that landing is inferred, not observed. The project's own
+unit bench of the bridge (`tests/io/vpe_bridge_tb.sv`) no longer elaborates
+since the bridge gained its microcode ports, expects 1.0's `ID`, and is run by
+no make target.
 
 Known weaknesses of 1.3: setup slack is +0.031 ns, on the microsequencer's
 loop counter, whose registers sit behind a gate and take the edge early (the

@@ -4,8 +4,7 @@ Metal-only change vpe_lp-eco
 Release 1.4 adds the doorbell overrun bit and ``ID`` revision 2 to the
 signed-off 1.3 layout with its spare cells, in the metal and via layers only.
 This record covers the timing read ahead of the change, the trial of its late
-term, the four mappings that were routed and timed, and the layout that was
-kept. The start database is the signed-off 1.3 layout
+term, the mappings that were routed, the layout that was kept and its bench. The start database is the signed-off 1.3 layout
 (``build/vpe_lp/vpe/results/ihp-sg13g2/vpe/timing_eco/6_final.odb``, release
 commit ``cda57f3``, rebuilt by ``make vpe_lp``). Slacks come from the sign-off
 runs named in each section (``signoff run signoff/vpe_lp-eco.toml --only
@@ -110,8 +109,8 @@ build/signoff/lpe-timing`` or ``trial-timing``).
      - +0.340
      - the store decode is back to 0.81 ns
 
-Trial 1 and mappings B to D each answer the cause that
-the run before showed. The worst setup of D, +0.028 ns, is the 1.3 path in the
+Trial 1 and mappings B to D each answer the cause that the run before
+showed. The worst setup of D, +0.028 ns, is the 1.3 path in the
 microsequencer, 2 ps worse than on 1.3 through small changes of extracted
 capacitance along the tree, and 0.31 ns below the next changed path.
 
@@ -162,7 +161,7 @@ capacitance along the tree, and 0.31 ns below the next changed path.
 The kept mapping
 ----------------
 
-``lp-eco/connections.txt`` lists 45 connections on 13 spares in four groups
+``lp-eco/connections.txt`` lists 42 connections: 39 on 13 spares in four groups
 and three moved register or gate inputs. Spare group 14, 36 um from the
 clock leaf and beside ``u_regs``, holds the overrun register and its next
 state (inverter, NAND2, AND-OR-invert as a NAND2, NOR2, multiplexer); group 24
@@ -179,7 +178,7 @@ The bound on rerouted nets in ``signoff/vpe_lp-eco.toml`` follows from this:
 32 nets routed because a pin on them changed, 5 routed anew because their
 Metal1 or Metal2 wire or a Via1 or Via2 lay within 0.4 um of a used spare pin,
 and 3 that lose their wire with their last load, 40 in all. The sign-off's
-frozen check counts 39: one of the five was routed again exactly as before.
+frozen check counts 39; which of the 40 it does not count was not read.
 
 The clock leaf
 --------------

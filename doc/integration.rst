@@ -140,7 +140,7 @@ abstract are those of 1.3 and 1.1. The timing models are rebuilt from the
 changed layout and differ from 1.3's by the few picoseconds that the new
 wires add along the tree; the chip times its paths to the block with the 1.4
 models and SDC views. The change uses 13 of the 325 spare cells. The
-figures are in ``runs/vpe_lp-eco.rst``.
+figures are in ``runs/vpe_lp-eco.rst`` and ``runs/release-1.4.rst``.
 
 Spare cells
 -----------

@@ -5,7 +5,7 @@ Release 1.4
 -----------
 
 Release 1.4 is the metal-only change ``vpe_lp-eco`` on the signed-off 1.3
-layout. ``STATUS`` bit 5 flags a doorbell overrun, and ``ID`` reads
+layout, commit ``17c213b``. ``STATUS`` bit 5 flags a doorbell overrun, and ``ID`` reads
 ``0x0001_0204`` (interface specification, Doorbell). Everything else is the
 function of 1.3, cycle for cycle at the ports, and the change leaves every
 cell of 1.3 where it was: it reconnects 13 of the 325 spare cells in the
@@ -40,8 +40,13 @@ binding), and the project's own checks passed on its layout: the rules
 report, the floorplan and scan check with the 13 used spares listed, the
 spare list's bad cases, the scan shift simulation, the four-state reset check,
 the models and SDC view checks, the IR feed points and the abstract
-comparisons with 1.1 and 1.3. The release run from a clean checkout had
-not ended when this was written, so 1.4 is not yet released.
+comparisons with 1.1 and 1.3. ``make signoff SIGNOFF_ECO_FLAGS=--release
+SIGNOFF_GRADE_FLAGS=--release SIGNOFF_LP_FLAGS=--release
+SIGNOFF_LPE_FLAGS=--release`` from a clean checkout at ``17c213b`` then
+rebuilt and signed off 1.0 to 1.3 and gave SIGNOFF PASS for ``vpe_lp-eco``
+with ``signoff run signoff/vpe_lp-eco.toml --release`` (32 passed, lock,
+record and frozen binding), the record matching on all 18 figures, and the
+project's own checks passed again. Its record is ``runs/release-1.4.rst``.
 
 .. list-table::
    :header-rows: 1

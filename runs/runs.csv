@@ -46,3 +46,4 @@ lpe-mapping-b,5977288,2026-12-21,eco signoff,0.005,0.000,0.131,0,0,53.5,43447,64
 lpe-mapping-c,16a0599,2026-12-21,eco signoff,0.028,0.000,0.131,0,0,53.5,43447,645418,term on the hold input of the read data's last gate (trial 2 +0.031); store decode tapped at its AND2 lost 0.33 ns; see vpe_lp-eco.rst
 lpe-mapping-d,01119ce,2026-12-21,eco signoff,0.028,0.000,0.131,0,0,53.5,43447,645418,kept mapping: store decode after its 4x buffer; 23 layout and logic checks passed with --only; 39 nets rerouted; see vpe_lp-eco.rst
 ci-1.4,17c213b,2026-12-21,early,-,-,-,-,-,53.5,-,-,.ci/run in a clean clone with an empty HOME on three cores while the release run held twelve; 33 steps passed in 25 minutes; the bench of 1.4 on its RTL on the flow's cores (809 s); see release-1.4.rst
+release-1.4,17c213b,2026-12-21,signoff,0.028,0.000,0.131,0,0,53.5,43447,645418,make signoff with --release on the ECO grade vpe_lp and vpe_lp-eco configurations from a clean clone beside the lock; all five PASS with lock and record binding (frozen on 1.1 and 1.4); every project check passed; 134 minutes; see release-1.4.rst

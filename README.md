@@ -17,20 +17,24 @@ The picture is the layout of release 1.3, `vpe_lp`, from its record run
 rebuilt and matched), drawn by `make readme-picture BUILD=build/vpe_lp
 FLOW_VARIANT=timing_eco`.
 
-**Status.** Releases 1.0 to 1.3 are signed off and released: release 1.3
-(`vpe_lp`) is commit `cda57f3`, release 1.2 (`vpe133`) commit `341bbc3`,
-release 1.1 commit `5262b4a` and release 1.0 commit `cf4a3b7`, each by a
-`make signoff` from a clean checkout with `--release` (records in
-`runs/release-1.0.rst` to `runs/release-1.3.rst`). Release 1.4
-(`vpe_lp-eco`) passed its record run, `signoff run signoff/vpe_lp-eco.toml
---record` (SIGNOFF PASS, 31 passed), with every project check of its layout
-passing, but it is not yet released: the release run of all five
-configurations from a clean checkout (`--release` on each) had not ended at
-this commit. One item stays open in `signoff/pending` as the project's own row: the locked limits
-plan 64,000 cells where the requirements plan 32,000, which loosens the size
-bar but is met either way. The design is one level, so there is no flat
-timing across a hierarchy to check. `doc/release_notes.rst` says what each
-release contains.
+**Status.** The design is signed off and released in all its variants.
+Release 1.4 (`vpe_lp-eco`, the metal-only change on 1.3) is commit `17c213b`,
+release 1.3 (`vpe_lp`) commit `cda57f3`, release 1.2 (`vpe133`) commit
+`341bbc3`, release 1.1 commit `5262b4a` and release 1.0 commit `cf4a3b7`.
+`make signoff SIGNOFF_ECO_FLAGS=--release SIGNOFF_GRADE_FLAGS=--release
+SIGNOFF_LP_FLAGS=--release SIGNOFF_LPE_FLAGS=--release` from a clean checkout
+at `17c213b` rebuilt and signed off all five in 134 minutes: release 1.0 with
+`signoff/vpe.toml`, 1.1, the grade, `vpe_lp` and `vpe_lp-eco` with
+`--release`, each SIGNOFF PASS with the lock and record checks binding (and
+the frozen check for 1.1 and 1.4), and the project's own checks passed on
+every layout. Its record is `runs/release-1.4.rst`. `.ci/run` passed in a
+clean clone with an empty HOME at `17c213b`, in 33 steps and 25 minutes on
+three cores. The commits after `17c213b` change documents and records only.
+One item stays open in `signoff/pending` as the project's own row: the locked
+limits plan 64,000 cells where the requirements plan 32,000, which loosens
+the size bar but is met either way. The design is one level, so there is no
+flat timing across a hierarchy to check. `doc/release_notes.rst` says what
+each release contains.
 
 **What 1.4 is.** Release 1.3 with a metal-only change, signed off as
 `vpe_lp-eco`: `STATUS` bit 5 flags a doorbell that the host wrote while the
@@ -97,7 +101,8 @@ The 1.4 column comes from the record run of `vpe_lp-eco` (`make
 signoff-1.4` steps in the working tree after `91b2525`, with
 `build/vpe_lp_eco` rebuilt from nothing and `signoff run
 signoff/vpe_lp-eco.toml --record`; its SRAM read figure from `make
-vpe_lp-eco-macro-report` on that layout). The 1.3 column comes from the record run of `vpe_lp` (working tree
+vpe_lp-eco-macro-report` on that layout), which the release run at
+`17c213b` matched on all 18 recorded figures. The 1.3 column comes from the record run of `vpe_lp` (working tree
 at `bf01c85`, with its build folder rebuilt from nothing,
 `runs/vpe_lp-layout.rst`; its SRAM read figure from `make
 vpe_lp-macro-report` on that layout), which the release run at `cda57f3`

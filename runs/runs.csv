@@ -47,3 +47,5 @@ lpe-mapping-c,16a0599,2026-12-21,eco signoff,0.028,0.000,0.131,0,0,53.5,43447,64
 lpe-mapping-d,01119ce,2026-12-21,eco signoff,0.028,0.000,0.131,0,0,53.5,43447,645418,kept mapping: store decode after its 4x buffer; 23 layout and logic checks passed with --only; 39 nets rerouted; see vpe_lp-eco.rst
 ci-1.4,17c213b,2026-12-21,early,-,-,-,-,-,53.5,-,-,.ci/run in a clean clone with an empty HOME on three cores while the release run held twelve; 33 steps passed in 25 minutes; the bench of 1.4 on its RTL on the flow's cores (809 s); see release-1.4.rst
 release-1.4,17c213b,2026-12-21,signoff,0.028,0.000,0.131,0,0,53.5,43447,645418,make signoff with --release on the ECO grade vpe_lp and vpe_lp-eco configurations from a clean clone beside the lock; all five PASS with lock and record binding (frozen on 1.1 and 1.4); every project check passed; 134 minutes; see release-1.4.rst
+record-1.4-first,e936ff8,2026-12-21,signoff,0.028,0.000,0.131,0,0,53.5,43447,645418,working tree on e936ff8 with the bench patches; make signoff-1.4 with --record and build/vpe_lp_eco rebuilt from nothing; 28 passed but size equiv and gatesim failed on a missing synthesis netlist; signoff-1.4 now synthesizes first; see vpe_lp-eco.rst
+record-1.4,91b2525,2026-12-21,signoff,0.028,0.000,0.131,0,0,53.5,43447,645418,working tree on 91b2525; lpe-synth then signoff run signoff/vpe_lp-eco.toml --record on the layout and views of record-1.4-first; SIGNOFF PASS 31 passed; 16 rows written to signoff.csv; 26.198 mW; every project check of the layout passed; see release-1.4.rst

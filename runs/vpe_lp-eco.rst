@@ -282,6 +282,19 @@ Commands
     make vpe_lp-eco-timing-points POINTS=lp-eco/leaf_points.txt
     make vpe_lp-eco-mask-diff
 
+Record run
+----------
+
+The first record run (``make signoff-1.4`` with ``SIGNOFF_LPE_FLAGS=--record``
+in the working tree on ``e936ff8``, with ``build/vpe_lp_eco`` rebuilt from
+nothing) rebuilt the change, its views and its own checks, all of which
+passed, but the sign-off's size, equivalence and netlist simulation checks
+failed on a missing synthesis netlist, because the target did not synthesize
+the changed RTL. ``signoff-1.4`` now runs ``make lpe-synth`` first. After it,
+``signoff run signoff/vpe_lp-eco.toml --record`` on the same layout (working
+tree on ``91b2525``) gave SIGNOFF PASS (31 passed) and wrote the 16 rows of
+``runs/signoff.csv``, which the release run matched (``runs/release-1.4.rst``).
+
 Not checked
 -----------
 

@@ -191,7 +191,8 @@ both high.
      - reads ``0x0001_0204`` (version 1 in bits 23 to 16, revision 2 in
        bits 15 to 8, four lanes in bits 7 to 0); writes are ignored.
        Releases 1.1 to 1.3 read ``0x0001_0104`` and release 1.0 reads
-       ``0x0001_0004``
+       ``0x0001_0004``. The derivative ``vpe_w8k`` reads ``0x0002_0004``
+       (version 2 for the 8 KiB window, revision 0, four lanes)
    * - any other address
      - none
      - ERROR
@@ -302,12 +303,13 @@ except where stated.
      - the AHB ``IRQ`` register clears it
    * - ``0x20``
      - ``AG0_PTR``
-     - RW: [11:0]
+     - RW: [11:0], in ``vpe_w8k`` [12:0]
      - search-window byte address; a write loads the pointer
    * - ``0x24`` to ``0x30``
      - ``AG0_STEP0`` to ``AG0_STEP3``
-     - RW: [11:0]
-     - signed steps, added modulo 4096
+     - RW: [11:0], in ``vpe_w8k`` [12:0]
+     - signed steps, added modulo 4096; in ``vpe_w8k`` bit 12 is the sign
+       and steps are added modulo 8192
    * - ``0x34``
      - ``AG1_PTR``
      - RW: [6:0]
@@ -318,8 +320,9 @@ except where stated.
      - signed steps, added modulo 128
    * - ``0x48``, ``0x4C``, ``0x50``, ``0x54``
      - ``WR0_PTR``, ``WR0_STEP0``, ``WR0_STEP1``, ``WR0_CFG``
-     - RW: [11:0], [11:0], [11:0], CFG [0] destination (0 result buffer, 1
-       banks), [2:1] packing (0 word, 1 halfword, 2 byte)
+     - RW: [11:0], [11:0], [11:0] (each [12:0] in ``vpe_w8k``), CFG [0]
+       destination (0 result buffer, 1 banks), [2:1] packing (0 word, 1
+       halfword, 2 byte)
      - result writer set 0
    * - ``0x58``, ``0x5C``, ``0x60``, ``0x64``
      - ``WR1_PTR``, ``WR1_STEP0``, ``WR1_STEP1``, ``WR1_CFG``
@@ -327,12 +330,12 @@ except where stated.
      - result writer set 1
    * - ``0x68``
      - ``PIX_ADDR``
-     - RW: [8:0] 64-bit word address, [15] destination (0 banks, 1 current
-       block)
+     - RW: [8:0] 64-bit word address ([9:0] in ``vpe_w8k``), [15]
+       destination (0 banks, 1 current block)
      - the address advances by one after every beat
    * - ``0x6C``
      - ``PIX_COUNT``
-     - RW: [9:0]
+     - RW: [9:0], in ``vpe_w8k`` [10:0]
      - a write sets the beats still to accept; reads the remaining count
    * - ``0x70``
      - ``OUT_ADDR``
@@ -417,6 +420,17 @@ read at ``p`` returns the eight bytes ``p`` to ``p+7`` modulo 4096, whatever
 the alignment, in one access. The current block memory is 64 x 64; address
 ``q`` (7 bits, in 32-bit units) names 64-bit word ``q[6:1]`` and its half
 ``q[0]``. Byte ``k`` of a 64-bit word is bits ``8k+7`` to ``8k``.
+
+In the derivative ``vpe_w8k`` the window is 8 KiB in four word-interleaved
+banks of 512 x 32. Byte address ``p`` is 13 bits: word ``p[12:2]`` in bank
+``p[3:2]`` at row ``p[12:4]``, and a read at ``p`` returns the bytes ``p`` to
+``p+7`` modulo 8192. A read at 4092 therefore returns bytes 4092 to 4099,
+where release 1.4 returns 4092 to 4095 and 0 to 3, and a read at 8190 returns
+8190, 8191 and 0 to 5. The bank claims and the priorities below are the same.
+Firmware writes every step of ``AG0`` and of the result writer as a full
+13-bit signed value. A step masked to 12 bits, as programs for 1.4 write it,
+reads as a positive step (-48 written as ``0xFD0`` reads as +4,048), so such
+programs must be rebuilt for ``vpe_w8k``.
 
 Each bank and the current block memory serve one access per cycle, in this
 order of priority:
@@ -545,7 +559,11 @@ unchanged.
 
 The word address is taken modulo 256 in the result buffer and modulo 1024 in
 the banks, where word ``w`` is bank ``w[1:0]``, row ``w[9:2]``. After each
-result ``P`` advances by step ``wstep`` of the set, modulo 4096.
+result ``P`` advances by step ``wstep`` of the set, modulo 4096. In
+``vpe_w8k``, ``P`` and the steps are 13 bits, the word address is taken
+modulo 2048 in the banks (row ``w[10:2]``), and ``P`` advances modulo 8192, so
+packing 0 reaches all of the window from ``P`` = 0 to 2047, packing 1 from 0
+to 4095 and packing 2 from 0 to 8191.
 
 Result writes have the first priority at the result buffer. Every write into
 the last lane of a result-buffer word (packing 0 always, packing 1 with
@@ -769,7 +787,9 @@ Writing ``PIX_COUNT`` arms the descriptor: ``pix_ready`` is high while beats
 remain and the input stage has room. Each beat is written at ``PIX_ADDR``,
 which then advances by one. In the banks, 64-bit word ``a`` (9 bits) covers
 window words ``2a`` (bits 31 to 0) and ``2a+1`` (bits 63 to 32), so byte
-``k`` of the beat is window byte ``8a + k``. In the current block memory it is
+``k`` of the beat is window byte ``8a + k``. In ``vpe_w8k``, ``a`` is 10 bits
+and advances modulo 1024, and ``PIX_COUNT`` is 11 bits, so one descriptor
+of 1,024 beats loads the whole window. In the current block memory it is
 word ``a[5:0]``. Pixel writes have the lowest priority at every memory, so
 beats wait while the coprocessor reads their banks. ``STATUS`` bit 1 stays high
 until the last beat has been written. A core reset cancels the descriptor, and

@@ -564,3 +564,128 @@ through the spares of the ``STATUS`` term, against an RTL with only that term
 (``lp-eco/trial/``, ``make lpe-trial``). It is timed at both corners and run
 through the frozen, equivalence, routing and antenna checks, and it set the
 mapping of that term (``runs/vpe_lp-eco.rst``).
+
+Derivative vpe_w8k
+------------------
+
+``vpe_w8k`` is the element for cameras that see fast motion, such as traffic
+and pan-tilt security cameras, where a search of +/-16 pixels loses the block.
+Its search window is doubled to 8 KiB, which holds an 80 x 80-pixel window,
++/-32 pixels around a 16 x 16 block. The firmware keeps the 1,089 candidates
+a macroblock of a +/-16 search but centres the search on a predicted vector
+of up to +/-16 (the left neighbour's, for example), so that the search reaches
++/-32 at the cycle count, frame rate and power of 1.4. A full +/-32 search
+takes four times as long and is not a real-time mode. The derivative is laid
+out anew in an outline of its own and is released as 1.5. Chips that keep the
++/-16 reach keep 1.3 or 1.4.
+
+Function
+~~~~~~~~
+
+The function is that of release 1.4 with these changes and no other (see the
+interface specification, Local memory, Result writer and Pixel input):
+
+- The window byte address is 13 bits. Word ``p[12:2]`` sits in bank
+  ``p[3:2]`` at row ``p[12:4]``, and a read returns the bytes ``p`` to ``p+7``
+  modulo 8192.
+- ``AG0_PTR`` and ``AG0_STEP0`` to ``AG0_STEP3`` are 13 bits, with bit 12 as
+  the sign of a step, added modulo 8192.
+- The result writer's pointers and steps are 13 bits, and its word address
+  into the banks is 11 bits. ``PIX_ADDR`` holds a 10-bit address of a 64-bit
+  window word and ``PIX_COUNT`` is 11 bits, so one descriptor of 1,024 beats
+  loads the whole window. No microword field holds a bank address, so every
+  field that does could widen and none needs another way to the upper 4 KiB.
+- ``ID`` reads ``0x0002_0004``.
+
+Steps are written as full 13-bit signed values. A program for 1.4 that masks
+a step to 12 bits must be rebuilt, since the derivative reads such a step as
+a positive one.
+
+The sources are those of 1.4 with the patch series in ``w8k/`` (RTL, model
+and bench) applied after ``lp-eco/``, so that every earlier release builds and
+signs off as before. The bench's new cases are reads across 4 KiB and at the
+8 KiB wrap (4092, 8188, 8190), unaligned reads across banks and rows, pixel
+writes and result-writer writes into rows 256 to 511 of every bank, a load of
+the whole window in 1,024 beats, pointer and step wrap at 8192 with a step of
+-48 written in full, a full +/-32 search over an 80 x 80 window, ``ID``, and
+each reset alone in mid-traffic with an access in the first cycle after it.
+The sustained workload, which gives the throughput figures and the activity
+for power, is the +/-16 search centred on predicted vectors of up to +/-16
+inside the 80 x 80 window.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_pmem``, ``u_dmem``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - program, data
+   * - ``u_ucode``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - microcode
+   * - ``u_bank0`` to ``u_bank3``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - search window, 8 KiB, word-interleaved
+   * - ``u_curblk``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - current macroblock
+   * - ``u_resbuf_ram``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - results shared with the core
+
+The 512 x 32 read takes 6.4 ns from the clock at the slow corner, against
+5.1 ns for the 256 x 32, which is the program and data memories' case, so
+every bank's read capture sits at its pins with nothing in front of it. A
+planned earlier clock on a bank would be capped by the slack of its own
+address and enable paths. The S1 address path gains one row bit and one
+carry.
+
+Floorplan
+~~~~~~~~~
+
+The local memory keeps its arrangement and grows by 145 um in height, since
+each bank is 191.34 um tall instead of 118.78. The die is sized as for 1.0,
+so that the scan-mapped cells fill 52% of the free area at the start, with
+the width 1.4 times the height. From the cells of 1.3 with its spares and
+about 121,000 um2 more macro area the estimate is about 1,668 x 1,192 um
+(1.99 mm2), with a keep-out of 334 x 298 um. The west column then leaves about
+276 um between the current block's halo and the program memory's for the
+microcode memory and the microsequencer, against 371 um in 1.1. The derived
+outline and the measured figures are in the floorplan document.
+
+Pins keep their edges and order and are placed from the new macro places.
+The grid, reserved tracks, trunk rule, padding, spare cells, clock gates and
+the IR feed points (at the chip's TopMetal2 strap pitch over the new outline)
+follow the methods of 1.3. The spare grid is set from the new macro places,
+since 1.3's grid of ten by eight with 20 um clearance from the memories
+leaves 46 to 48 groups on this outline, at or under the 300 spares that the
+floorplan check needs, and the floorplan step reports the spare count before
+placement. The port registers' gated branches are balanced to the mean
+arrival, the timing ECO runs only where the routed layout fails the
+sign-off's hold, and the loop counter of the microsequencer, 1.3's worst setup
+path, is fixed at its cause.
+
+Targets
+~~~~~~~
+
+The limits of ``vpe_lp`` without the outline goal of 1.1: 118 MHz, the port
+budgets, shift, IR drop, routing layers, the cell ceiling, the throughput
+goals and power of at most 32.0 mW on the sign-off workload. A search reads
+the banks and seldom writes them, and a 512 x 32 read takes 36.0 pJ against
+26.0 pJ for the 256 x 32 (typical). On the workload of 1.4's shape the banks'
+3.3 mW become about 4.6 mW and the block about 27.5 mW, which leaves about
+4.5 mW of margin. Power is measured with the workload's activity at the first
+placement. The outline is derived at the first synthesis and joins the limits
+as an area goal at the derivative's RTL freeze. The configuration is
+``signoff/vpe_w8k.toml`` and the build folder ``build/vpe_w8k``.

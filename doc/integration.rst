@@ -142,6 +142,26 @@ wires add along the tree; the chip times its paths to the block with the 1.4
 models and SDC views. The change uses 13 of the 325 spare cells. The
 figures are in ``runs/vpe_lp-eco.rst`` and ``runs/release-1.4.rst``.
 
+Derivative vpe_w8k
+------------------
+
+``vpe_w8k`` is the element with an 8 KiB search window, for cameras whose
+scenes move faster than a search of +/-16 pixels can follow. It has the
+ports, clocks, resets, modes, port budgets and power goal of 1.4, but a die
+of its own, sized from its netlist, so it is a new site on the chip and not a
+drop-in for 1.1 to 1.4. Its outline, pins and timing models come with its
+release. Chips that keep the +/-16 reach keep 1.3 or 1.4.
+
+Firmware must be rebuilt for the derivative. ``AG0`` and the result writer
+take 13-bit steps with bit 12 as the sign, so a step that a program for 1.4
+masks to 12 bits reads as a positive step (-48 written as ``0xFD0`` reads as
++4,048). ``PIX_ADDR`` and ``PIX_COUNT`` gain a bit each, and one descriptor
+of 1,024 beats loads the whole window. Software tells the derivative by
+``ID`` = ``0x0002_0004``. The real-time search is the 1,089 candidates of a
++/-16 search, centred on a predicted vector of up to +/-16 so that it reaches
++/-32. A full +/-32 search takes four times the cycles and is meant for
+stills and tests.
+
 Spare cells
 -----------
 

@@ -1,6 +1,7 @@
-# the project's own layout checks: make -f tests/checks.mk rules floorplan-check rules-bad abstract-bad floorplan-bad models-check models-bad sdc-check sdc-bad abstract-compare abstract-compare-bad
+# the project's own layout checks and the bridge's unit bench: make -f tests/checks.mk rules floorplan-check rules-bad abstract-bad floorplan-bad models-check models-bad sdc-check sdc-bad abstract-compare abstract-compare-bad bridge-unit bridge-unit-bad
 REPO ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(REPO)/tools/tools.mk
+include $(REPO)/tools/unit_sim.mk
 include $(REPO)/flow/config.mk
 
 RESULTS ?= $(REPO)/build/vpe/results/ihp-sg13g2/vpe/base
@@ -13,7 +14,8 @@ PNR = $(PNR_EXE) -exit
 RUN = cd $(REPO) &&
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 
-.PHONY: rules rules-bad abstract-bad floorplan-check placed-check spares-bad floorplan-bad models-check models-bad sdc-check sdc-bad abstract-compare abstract-compare-bad
+.PHONY: rules rules-bad abstract-bad floorplan-check placed-check spares-bad floorplan-bad models-check models-bad sdc-check sdc-bad abstract-compare abstract-compare-bad \
+	bridge-unit bridge-unit-bad
 
 rules:
 	$(RUN) RULES_DB=$(ROUTED_DB) ABSTRACT_LEF=$(ABSTRACT_LEF) RULES_REPORT=$(REPORTS)/rules_report.txt $(PNR) flow/scripts/rules_report.tcl
@@ -152,3 +154,34 @@ abstract-compare-bad:
 	grep -q "^FAIL pin pix_data\[5\] [^ ]*: reference RECT .*, grade RECT " $(CASES)/abstract_compare_bad.txt
 	grep -q "^FAIL obstruction Metal5 RECT .*: reference has it, grade does not" $(CASES)/abstract_compare_bad.txt
 	grep -q "^abstract compare: FAIL" $(CASES)/abstract_compare_bad.txt
+
+# unit bench of the AHB bridge on the sources of one design, against that design's ID. The default is
+# release 1.4, whose sources make lpe-src builds, and the derivative takes
+# BRIDGE_SRC=build/vpe_w8k/src/rtl BRIDGE_ID=0x00020004
+BRIDGE_SRC ?= build/vpe_lp_eco/src/rtl
+BRIDGE_ID ?= 0x00010204
+BRIDGE_SEED ?= 1
+BRIDGE_WORK ?= $(REPO)/build/bridge-unit
+bridge_id = $(subst _,,$(patsubst 0x%,%,$(BRIDGE_ID)))
+
+bridge-unit:
+	$(RUN) test -f $(BRIDGE_SRC)/vpe_bridge.sv || { echo "FAIL no vpe_bridge.sv in $(BRIDGE_SRC)"; exit 1; }
+	test -n "$(bridge_id)" || { echo "FAIL no BRIDGE_ID"; exit 1; }
+	mkdir -p $(BRIDGE_WORK)
+	rm -f $(BRIDGE_WORK)/run.log
+	$(RUN) $(call unit_sim,vpe_bridge_tb,1,$(BRIDGE_SEED),-f tests/io/vpe_bridge.f -y $(BRIDGE_SRC) +id=$(bridge_id)) \
+		> $(BRIDGE_WORK)/run.log 2>&1; status=$$?; \
+		if grep -q "^BENCH PASS" $(BRIDGE_WORK)/run.log && test $$status -eq 0; then tail -n 2 $(BRIDGE_WORK)/run.log; \
+		else grep -v " met phase " $(BRIDGE_WORK)/run.log | tail -n 20; exit 1; fi
+
+# the bench told to expect release 1.0's ID must fail on both ID reads
+BRIDGE_BAD_ID = 00010004
+
+bridge-unit-bad:
+	mkdir -p $(CASES)
+	rm -rf $(CASES)/bridge_unit_bad
+	! $(MAKE) --no-print-directory -f $(REPO)/tests/checks.mk bridge-unit BRIDGE_ID=$(BRIDGE_BAD_ID) BRIDGE_WORK=$(CASES)/bridge_unit_bad \
+		> $(CASES)/bridge_unit_bad.txt 2>&1
+	grep -q "ID: read [0-9a-f]\{8\} expected $(BRIDGE_BAD_ID)" $(CASES)/bridge_unit_bad/run.log
+	grep -q "ID byte read: read [0-9a-f]\{8\} expected $(BRIDGE_BAD_ID)" $(CASES)/bridge_unit_bad/run.log
+	grep -q "^BENCH FAIL" $(CASES)/bridge_unit_bad/run.log

@@ -1,5 +1,3 @@
-rtl/vpe_sync.sv
-rtl/vpe_reset_sync.sv
-rtl/vpe_ahb.sv
-rtl/vpe_bridge.sv
++libext+.sv
+tests/models/sg13g2_slgcp_1.sv
 tests/io/vpe_bridge_tb.sv

@@ -11,8 +11,7 @@ module vpe_bridge_tb;
     localparam logic [15:0] ID = 16'h180C;
 
     localparam logic [2:0] AHB_LAUNCH = 3'd1;
-    localparam logic [1:0] CORE_ACCESS = 2'd1;
-    localparam logic [1:0] CORE_CAPTURE = 2'd2;
+    localparam int LAST_PHASE = 6;
 
     logic clk_core = 1'b0;
     logic clk_fabric = 1'b0;
@@ -54,11 +53,14 @@ module vpe_bridge_tb;
     logic [31:0] pmem_rdata;
     logic [31:0] dmem_rdata;
     logic [47:0] ucode_rdata;
+    logic [47:0] ucode_capture;
     logic        cop_active = 1'b0;
     logic        run;
     logic        doorbell_write;
     logic [31:0] doorbell_value;
     logic        irq_clear;
+
+    logic [31:0] expected_id;
 
     int errors = 0;
     int transfers = 0;
@@ -78,6 +80,7 @@ module vpe_bridge_tb;
     vpe_ahb u_ahb (
         .clk          (clk_fabric),
         .rst_n        (rst_fabric_n),
+        .scan_en      (1'b0),
         .hsel         (hsel),
         .haddr        (haddr),
         .htrans       (htrans),
@@ -105,6 +108,7 @@ module vpe_bridge_tb;
         .rst_fabric_n   (rst_fabric_n),
         .clk_core       (clk_core),
         .rst_core_n     (rst_core_n),
+        .scan_en        (1'b0),
         .launch         (launch),
         .launch_addr    (launch_addr),
         .launch_write   (launch_write),
@@ -127,7 +131,7 @@ module vpe_bridge_tb;
         .mem_mask       (mem_mask),
         .pmem_rdata     (pmem_rdata),
         .dmem_rdata     (dmem_rdata),
-        .ucode_rdata    (ucode_rdata),
+        .ucode_capture  (ucode_capture),
         .ucode_free     (!cop_active),
         .run            (run),
         .cop_busy       (cop_active),
@@ -159,6 +163,11 @@ module vpe_bridge_tb;
             if (mem_write) ucode[mem_addr[8:1]] <= (ucode[mem_addr[8:1]] & ~ucode_bitmask) | ({mem_wdata[15:0], mem_wdata} & ucode_bitmask);
             else ucode_rdata <= ucode[mem_addr[8:1]];
         end
+    end
+
+    // the microsequencer's capture register loads the microcode output every core cycle
+    always @(posedge clk_core) begin
+        ucode_capture <= ucode_rdata;
     end
 
     always @(posedge clk_core or negedge rst_core_n) begin
@@ -286,19 +295,49 @@ module vpe_bridge_tb;
         repeat (2) @(posedge clk_fabric);
     endtask
 
-    // handshake phases at which a reset is applied
-    function automatic logic at_phase(input int phase);
-        case (phase)
-            0: return u_ahb.state == AHB_LAUNCH;
-            1: return u_bridge.request && !u_bridge.request_core;
-            2: return u_bridge.state == CORE_ACCESS;
-            3: return u_bridge.state == CORE_CAPTURE;
-            4: return u_bridge.acknowledge && !u_bridge.acknowledge_fabric;
-            default: return !u_bridge.request && u_bridge.acknowledge;
-        endcase
+    // handshake phase of the transfer in flight, -1 outside one
+    function automatic int phase_now();
+        if (u_ahb.state == AHB_LAUNCH) return 0;
+        if (u_bridge.request && u_bridge.state.name() == "IDLE" && !u_bridge.acknowledge) return 1;
+        if (u_bridge.state.name() == "ACCESS") return 2;
+        if (u_bridge.state.name() == "CAPTURE") return 3;
+        if (u_bridge.state.name() == "LATE") return 4;
+        if (u_bridge.request && u_bridge.acknowledge) return 5;
+        if (u_bridge.acknowledge) return 6;
+        return -1;
     endfunction
 
-    task automatic phase_test(input int phase, input logic core_side, input int length);
+    // A core reset enters at a core edge, so the phase that it meets is the one taken just
+    // before that edge.
+    int core_phase = -1;
+    bit launch_seen = 1'b0;
+
+    always @(posedge clk_core) begin
+        core_phase = phase_now();
+        if (core_phase == 0) launch_seen = 1'b1;
+    end
+
+    // the word after a reset, then a fresh write to it
+    task automatic check_after_reset(input string side, input int phase, input logic [15:0] addr,
+                                     input logic [31:0] old_value, input logic [31:0] new_value);
+        logic [31:0] rdata;
+        logic [31:0] value;
+        int status;
+        ahb(1'b0, addr, 3'd2, 32'd0, rdata, status);
+        if (status != 0 || (rdata !== old_value && rdata !== new_value)) begin
+            $error("after %s reset at phase %0d: status %0d read %h", side, phase, status, rdata);
+            errors++;
+        end
+        if (phase >= LAST_PHASE && rdata !== new_value) begin
+            $error("completed write lost at %s reset in phase %0d", side, phase);
+            errors++;
+        end
+        value = $urandom;
+        expect_ok(1'b1, addr, 3'd2, value, 32'd0, "write after reset");
+        expect_ok(1'b0, addr, 3'd2, 32'd0, value, "read after reset");
+    endtask
+
+    task automatic fabric_phase_test(input int phase, input int length);
         logic [31:0] old_value;
         logic [31:0] new_value;
         logic [31:0] rdata;
@@ -308,79 +347,112 @@ module vpe_bridge_tb;
         old_value = $urandom;
         new_value = ~old_value;
         expect_ok(1'b1, addr, 3'd2, old_value, 32'd0, "phase set-up write");
-        if (core_side) begin
-            expect_ok(1'b1, RUN_CTRL, 3'd2, 32'd1, 32'd0, "RUN before core reset");
-        end
         fork
             ahb(1'b1, addr, 3'd2, new_value, rdata, status);
             begin
-                while (!at_phase(0)) begin
+                while (phase_now() != 0) begin
                     @(posedge clk_fabric);
                     #0.1;
                 end
-                while (!at_phase(phase)) begin
+                while (phase_now() != phase) begin
                     @(posedge clk_core or posedge clk_fabric);
                     #0.1;
                 end
-                if (core_side) core_reset(length);
-                else fabric_reset(length);
+                fabric_reset(length);
             end
         join
-        if (core_side && phase < 5 && status != 1) begin
-            $error("core reset at phase %0d: status %0d, expected ERROR", phase, status);
-            errors++;
-        end
-        if (core_side && phase == 5 && status != 0) begin
-            $error("core reset at phase 5: status %0d", status);
-            errors++;
-        end
-        if (!core_side && phase < 5 && status != 2) begin
+        if (phase < LAST_PHASE && status != 2) begin
             $error("fabric reset at phase %0d: status %0d, expected a dropped transfer", phase, status);
             errors++;
         end
-        if (core_side) begin
-            wait_core_ready();
-            expect_ok(1'b0, RUN_CTRL, 3'd2, 32'd0, 32'd0, "RUN after core reset");
-        end else begin
-            // first fabric cycle after the reset: the address phase is already on the bus
-            #1;
-            hsel = 1'b1;
-            haddr = addr;
-            htrans = 2'b10;
-            hwrite = 1'b0;
-            hsize = 3'd2;
-            while (!rst_fabric_n) @(posedge clk_fabric);
-            @(posedge clk_fabric);
-            #1;
-            if (!(hreadyout == 1'b0 && u_ahb.state == AHB_LAUNCH)) begin
-                $error("fabric reset at phase %0d: first transfer not accepted", phase);
-                errors++;
-            end
-            hsel = 1'b0;
-            htrans = 2'b00;
-            do @(posedge clk_fabric); while (!hreadyout);
-            if (hresp) begin
-                $error("fabric reset at phase %0d: first transfer got ERROR", phase);
-                errors++;
-            end
-            rdata = hrdata;
-            if (rdata !== old_value && rdata !== new_value) begin
-                $error("fabric reset at phase %0d: read %h, neither %h nor %h", phase, rdata, old_value, new_value);
-                errors++;
-            end
-        end
-        ahb(1'b0, addr, 3'd2, 32'd0, rdata, status);
-        if (status != 0 || (rdata !== old_value && rdata !== new_value)) begin
-            $error("after reset at phase %0d: status %0d read %h", phase, status, rdata);
+
+        // first fabric cycle after the reset: the address phase is already on the bus
+        #1;
+        hsel = 1'b1;
+        haddr = addr;
+        htrans = 2'b10;
+        hwrite = 1'b0;
+        hsize = 3'd2;
+        while (!rst_fabric_n) @(posedge clk_fabric);
+        @(posedge clk_fabric);
+        #1;
+        if (!(hreadyout == 1'b0 && u_ahb.state == AHB_LAUNCH)) begin
+            $error("fabric reset at phase %0d: first transfer not accepted", phase);
             errors++;
         end
-        if (phase == 5 && rdata !== new_value) begin
-            $error("completed write lost at phase 5");
+        hsel = 1'b0;
+        htrans = 2'b00;
+        do @(posedge clk_fabric); while (!hreadyout);
+        if (hresp) begin
+            $error("fabric reset at phase %0d: first transfer got ERROR", phase);
             errors++;
         end
-        new_value = $urandom;
-        expect_ok(1'b1, addr, 3'd2, new_value, 32'd0, "write after reset");
-        expect_ok(1'b0, addr, 3'd2, 32'd0, new_value, "read after reset");
+        rdata = hrdata;
+        if (rdata !== old_value && rdata !== new_value) begin
+            $error("fabric reset at phase %0d: read %h, neither %h nor %h", phase, rdata, old_value, new_value);
+            errors++;
+        end
+
+        check_after_reset("fabric", phase, addr, old_value, new_value);
+    endtask
+
+    // One write with the core port dropped a given number of core edges after it starts. The
+    // phase met is -1 before the launch and LAST_PHASE + 1 after the handshake has ended.
+    task automatic core_trial(input int offset, input int length, input logic [15:0] addr, output int entered);
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] rdata;
+        int status;
+        old_value = $urandom;
+        new_value = ~old_value;
+        expect_ok(1'b1, addr, 3'd2, old_value, 32'd0, "phase set-up write");
+        expect_ok(1'b1, RUN_CTRL, 3'd2, 32'd1, 32'd0, "RUN before core reset");
+        while (u_bridge.acknowledge) @(posedge clk_fabric);
+        launch_seen = 1'b0;
+        fork
+            ahb(1'b1, addr, 3'd2, new_value, rdata, status);
+            begin
+                repeat (offset) @(posedge clk_core);
+                core_reset(length);
+            end
+            begin
+                @(negedge rst_core_n);
+                entered = core_phase;
+                if (entered < 0 && launch_seen) entered = LAST_PHASE + 1;
+            end
+        join
+        if (entered < LAST_PHASE && status != 1) begin
+            $error("core reset at phase %0d: status %0d, expected ERROR", entered, status);
+            errors++;
+        end
+        if (entered >= LAST_PHASE && status != 0) begin
+            $error("core reset at phase %0d: status %0d", entered, status);
+            errors++;
+        end
+
+        wait_core_ready();
+        expect_ok(1'b0, RUN_CTRL, 3'd2, 32'd0, 32'd0, "RUN after core reset");
+        check_after_reset("core", entered, addr, old_value, new_value);
+    endtask
+
+    // The core domain enters reset two core edges after the port falls, so the port is dropped
+    // earlier by a stepped offset until the reset meets the wanted phase. The clocks slide
+    // against each other from one trial to the next, so the offset steps back after an overshoot.
+    task automatic core_phase_test(input int phase, input int length, inout int offset);
+        logic [15:0] addr;
+        int entered;
+        addr = 16'h0800 + 16'(4 * (phase + 8 * length));
+        for (int trial = 0; trial < 16; trial++) begin
+            core_trial(offset, length, addr, entered);
+            if (entered == phase) begin
+                $display("core reset of %0d cycles met phase %0d at offset %0d, trial %0d", length, phase, offset, trial + 1);
+                return;
+            end
+            if (entered > phase && offset > 0) offset--;
+            if (entered < phase) offset++;
+        end
+        $error("core reset of %0d cycles never met phase %0d in 16 trials", length, phase);
+        errors++;
     endtask
 
     // a transfer in the first fabric cycle after the core domain leaves reset
@@ -446,7 +518,7 @@ module vpe_bridge_tb;
         for (int i = 0; i < count; i++) begin
             repeat ($urandom_range(20, 400)) @(posedge clk_core);
             if ($test$plusargs("verbose")) $display("%t reset", $realtime);
-            if ($urandom_range(0, 1)) core_reset($urandom_range(1, 6));
+            if ($urandom_range(0, 1)) core_reset($urandom_range(3, 6));
             else begin
                 @(posedge clk_fabric);
                 fabric_reset($urandom_range(1, 4));
@@ -457,6 +529,12 @@ module vpe_bridge_tb;
     initial begin
         logic [31:0] rdata;
         int status;
+        int offset;
+
+        if (!$value$plusargs("id=%h", expected_id) || $isunknown(expected_id)) begin
+            $fatal(1, "no expected ID: run with +id=HEX");
+        end
+        $display("expected ID %h", expected_id);
 
         known = '0;
         #1;
@@ -477,8 +555,8 @@ module vpe_bridge_tb;
         wait_core_ready();
 
         // registers
-        expect_ok(1'b0, ID, 3'd2, 32'd0, 32'h0001_0004, "ID");
-        expect_ok(1'b0, ID, 3'd0, 32'd0, 32'h0001_0004, "ID byte read");
+        expect_ok(1'b0, ID, 3'd2, 32'd0, expected_id, "ID");
+        expect_ok(1'b0, ID, 3'd0, 32'd0, expected_id, "ID byte read");
         expect_ok(1'b0, RUN_CTRL, 3'd2, 32'd0, 32'd0, "RUN reset value");
         expect_ok(1'b1, DOORBELL, 3'd2, 32'hCAFE_0123, 32'd0, "DOORBELL write");
         if (doorbell_value !== 32'hCAFE_0123) begin
@@ -571,7 +649,7 @@ module vpe_bridge_tb;
                 do begin
                     @(posedge clk_core);
                     #0.1;
-                end while (u_bridge.state != CORE_ACCESS);
+                end while (u_bridge.state.name() != "ACCESS");
                 cop_active = 1'b1;
                 @(posedge clk_core);
                 #1;
@@ -647,11 +725,12 @@ module vpe_bridge_tb;
         rst_fabric_n = 1'b1;
         expect_ok(1'b0, 16'h0820, 3'd2, 32'd0, 32'h0000_0001, "no write during fabric reset");
 
-        // each reset alone at each handshake phase, with long and short resets
+        // each reset alone at each handshake phase, short and long, with core resets of three edges or more
         for (int length = 1; length <= 3; length += 2) begin
-            for (int phase = 0; phase <= 5; phase++) begin
-                phase_test(phase, 1'b1, length);
-                phase_test(phase, 1'b0, length);
+            offset = 0;
+            for (int phase = 0; phase <= LAST_PHASE; phase++) begin
+                core_phase_test(phase, length + 2, offset);
+                fabric_phase_test(phase, length);
             end
         end
 

@@ -28,9 +28,11 @@ SDC_SHIFT ?= constraints/vpe_shift.sdc
 # make place LEAVE_OUT="scan_swap scan_stitch"
 LEAVE_OUT ?=
 
-# spare cells and the expected branch delay below each clock gate at placement, both of vpe_lp only
+# spare cells and the expected branch delay below each clock gate at placement, of vpe_lp and vpe_w8k
 SPARE_CELLS ?= 0
 GATE_BRANCH_DELAYS ?=
+# clock gate branches balanced to the mean register arrival after the tree, of vpe_w8k only
+GATE_BALANCE_TOLERANCE ?=
 
 include flow/config.mk
 
@@ -39,7 +41,7 @@ PNR_FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LEAVE_OUT="$(LEAVE_OUT)" \
 	SDC_FUNC=$(SDC_FUNC) OUTLINE_LEF=$(OUTLINE_LEF) MACRO_READ_TARGET=$(MACRO_READ_TARGET) \
 	CAPTURE_MACROS="$(CAPTURE_MACROS)" SCAN_END_ANY_CHAIN=$(SCAN_END_ANY_CHAIN) \
-	SPARE_CELLS=$(SPARE_CELLS) GATE_BRANCH_DELAYS=$(GATE_BRANCH_DELAYS)
+	SPARE_CELLS=$(SPARE_CELLS) GATE_BRANCH_DELAYS=$(GATE_BRANCH_DELAYS) GATE_BALANCE_TOLERANCE=$(GATE_BALANCE_TOLERANCE)
 FLOW = $(PNR_FLOW) FLOW_VARIANT=$(FLOW_VARIANT) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan place cts groute route final views view-files views-commit views-commit-eco views-commit-grade views-commit-lp views-commit-lpe pin-table clean
@@ -152,16 +154,18 @@ CHIP_VSS_OFFSET ?= 145.01
 POWER_SOURCES = signoff/$(DESIGN).power.toml
 POWER_ABSTRACT ?= views/1.1/$(DESIGN).lef
 POWER_WORK = $(BUILD)/power-sources
+# the make goal that the file's header names
+POWER_SOURCES_GOAL ?= power-sources
 power_sources = tclsh flow/scripts/power_sources.tcl $(1) $(2) $(CHIP_STRAP_PITCH) $(CHIP_STRAP_WIDTH) \
-	$(CHIP_VDD_OFFSET) $(CHIP_VSS_OFFSET) "make power-sources CHIP_STRAP_PITCH=$(CHIP_STRAP_PITCH) \
+	$(CHIP_VDD_OFFSET) $(CHIP_VSS_OFFSET) "make $(POWER_SOURCES_GOAL) CHIP_STRAP_PITCH=$(CHIP_STRAP_PITCH) \
 	CHIP_STRAP_WIDTH=$(CHIP_STRAP_WIDTH) CHIP_VDD_OFFSET=$(CHIP_VDD_OFFSET) CHIP_VSS_OFFSET=$(CHIP_VSS_OFFSET)"
 
 .PHONY: power-sources power-sources-check power-sources-bad
-power-sources:
+power-sources: $(POWER_ABSTRACT)
 	$(call power_sources,$(POWER_ABSTRACT),$(POWER_SOURCES))
 
 # the committed feed points against fresh ones
-power-sources-check:
+power-sources-check: $(POWER_ABSTRACT)
 	mkdir -p $(POWER_WORK)
 	$(call power_sources,$(POWER_ABSTRACT),$(POWER_WORK)/fresh.toml)
 	diff $(POWER_SOURCES) $(POWER_WORK)/fresh.toml
@@ -444,6 +448,68 @@ lp-branch-delays-check:
 	$(call lp_branch_delays,$(FECO_WORK)/branch_delays.tcl)
 	diff $(LP_BRANCH_DELAYS) $(FECO_WORK)/branch_delays.tcl
 
+# derivative vpe_w8k (release 1.5): the sources of release 1.4 with the patch series in w8k/, which
+# doubles the search window on four 512 x 32 banks, laid out anew with spare cells in an outline sized
+# from its own netlist, in a build folder of its own; make vpe_w8k-STEP runs a step of it, for example
+# make vpe_w8k-place. The timing ECO writes a database only where the routed layout fails.
+# The gate branch delays are those of 1.3. Against the branches that the routed 1.3 layout built below
+# its 76 gates of up to 64 registers, that table allows at least the built branch at 65 gates, where
+# a table measured on that layout allows it at 41, with the same spread (0.11 ns rms); a branch longer
+# than allowed takes enable slack that placement does not see
+W8K = vpe_w8k
+W8K_BUILD ?= $(BUILD)/$(W8K)
+W8K_SRC := $(W8K_BUILD)/src
+W8K_PATCHES ?= $(sort $(wildcard w8k/*.patch))
+W8K_DESIGN_JSON = $(W8K_SRC)/design.json
+W8K_SETTINGS = BUILD=$(W8K_BUILD) FLOW_VARIANT=$(W8K) RTL_DIR=$(W8K_SRC)/rtl DESIGN_JSON=$(W8K_DESIGN_JSON) \
+	SDC_FUNC=constraints/$(W8K)_func.sdc SDC_SHIFT=constraints/$(W8K)_shift.sdc SIGNOFF_CONFIG=signoff/$(W8K).toml \
+	POWER_SOURCES=signoff/$(W8K).power.toml POWER_ABSTRACT=$(W8K_BUILD)/power-sources/$(DESIGN).lef \
+	POWER_SOURCES_GOAL=$(W8K)-power-sources \
+	KEEPOUT_ON_GRID=1 SPARE_CELLS=1 SPARE_GRID=memories GATE_BRANCH_DELAYS=$(REPO)/$(LP_BRANCH_DELAYS) \
+	GATE_BALANCE_TOLERANCE=0.1
+.PHONY: $(W8K) $(W8K)-% w8k-src
+$(W8K): $(W8K)-views
+
+$(W8K)-%: $(W8K_DESIGN_JSON)
+	$(MAKE) --no-print-directory $* $(W8K_SETTINGS)
+
+# the 1.4 copy with the derivative's patches applied, and a design description whose paths point into
+# it; every RTL file of the copy must be in the description, since a patch may add one. The copy is
+# made aside and only files whose content changed are replaced, so that a new bench patch does not
+# date the RTL and start synthesis and layout again
+W8K_NEW = $(W8K_SRC).new
+w8k-src: $(W8K_DESIGN_JSON)
+$(W8K_DESIGN_JSON): $(LPE_DESIGN_JSON) $(W8K_PATCHES)
+	test -n "$(W8K_PATCHES)"
+	rm -rf $(W8K_NEW)
+	mkdir -p $(W8K_NEW)
+	cp -r $(LPE_SRC)/rtl $(LPE_SRC)/model $(LPE_SRC)/tb $(W8K_NEW)/
+	for patch in $(W8K_PATCHES); do patch -s -p1 -d $(W8K_NEW) < $$patch || exit 1; done
+	sed -e 's#"$(patsubst $(REPO)/%,%,$(LPE_SRC))/#"$(patsubst $(REPO)/%,%,$(W8K_SRC))/#' \
+		-e 's#"constraints/$(LP)_func.sdc"#"constraints/$(W8K)_func.sdc"#' $(LPE_DESIGN_JSON) > $(W8K_NEW)/design.json
+	test $$(grep -c '"$(patsubst $(REPO)/%,%,$(W8K_SRC))/' $(W8K_NEW)/design.json) -eq $$(grep -c '"$(patsubst $(REPO)/%,%,$(LPE_SRC))/' $(LPE_DESIGN_JSON))
+	grep -q '"constraints/$(W8K)_func.sdc"' $(W8K_NEW)/design.json
+	for file in $(W8K_NEW)/rtl/*.sv; do \
+		grep -q '"$(patsubst $(REPO)/%,%,$(W8K_SRC))/rtl/'$$(basename $$file)'"' $(W8K_NEW)/design.json || { echo "$$file is not in $@"; exit 1; }; \
+	done
+	mkdir -p $(W8K_SRC)
+	cd $(W8K_SRC) && for file in $$(find rtl model tb -type f 2>/dev/null); do \
+		test -f $(W8K_NEW)/$$file || rm $$file || exit 1; \
+	done
+	cd $(W8K_NEW) && for file in $$(find rtl model tb -type f); do \
+		cmp -s $$file $(W8K_SRC)/$$file || { mkdir -p $(W8K_SRC)/$$(dirname $$file) && cp $$file $(W8K_SRC)/$$file; } || exit 1; \
+	done
+	mv $(W8K_NEW)/design.json $@
+	rm -rf $(W8K_NEW)
+
+# feed points of the derivative before it has views, at the chip's strap pitch and the offsets of 1.1:
+# its abstract is written from the routed layout into a work folder, and the feed points are read from
+# the TopMetal1 straps there, for example make vpe_w8k-power-sources or make vpe_w8k-power-sources-check
+$(BUILD)/power-sources/$(DESIGN).lef: $(release_1p0_results)/6_final.odb
+	mkdir -p $(dir $@)
+	cd $(REPO) && ABSTRACT_DB=$< ABSTRACT_LEF_OUT=$@ $(PNR_EXE) -exit flow/scripts/abstract_lef.tcl > $(dir $@)/abstract_lef.log 2>&1 \
+		|| (tail -20 $(dir $@)/abstract_lef.log; false)
+
 clean:
 	rm -rf $(WORK)
 
@@ -469,6 +535,16 @@ macro-report:
 		cat $(REPORTS)/macro_report_$$corner.txt; \
 	done
 
+# the same at the slow corner on a saved stage before the clock tree, for example
+# make vpe_w8k-macro-report-placed STAGE=3_place
+macro-report-placed:
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_CORNER=slow MACRO_CHECK=setup MACRO_LIBS="$(SLOW_LIB_FILES)" \
+		MACRO_DB=$(RESULTS)/$(STAGE).odb MACRO_SDC=$(RESULTS)/$(STAGE).sdc MACRO_SPEF= \
+		MACRO_REPORT=$(REPORTS)/$(STAGE)_macro_report.txt \
+		$(PNR_EXE) -exit flow/scripts/macro_report.tcl > $(LOGS)/$(STAGE)_macro_report.log 2>&1 \
+		|| (tail -20 $(LOGS)/$(STAGE)_macro_report.log; false)
+	cat $(REPORTS)/$(STAGE)_macro_report.txt
+
 # arrival and slack at the pins listed in POINTS (one a line) of the signed-off layout, from its views:
 # setup at the slow corner and hold at the fast corner, each in a session of its own
 POINTS ?= lp-eco/points.txt
@@ -487,7 +563,7 @@ timing-points:
 
 # layout pictures of a saved stage, for example make picture STAGE=3_place
 STAGE ?= 3_place
-.PHONY: def picture readme-picture path-classes macro-report
+.PHONY: def picture readme-picture path-classes macro-report macro-report-placed
 def: $(RESULTS)/$(STAGE).def
 
 # a DEF newer than its database is kept, so that the final step's 6_final.def, which sign-off reads, stays as written

@@ -13,6 +13,7 @@ SIGNOFF_ECO_FLAGS ?=
 SIGNOFF_GRADE_FLAGS ?=
 SIGNOFF_LP_FLAGS ?=
 SIGNOFF_LPE_FLAGS ?=
+SIGNOFF_W8K_FLAGS ?=
 OWN_CHECKS = rules floorplan-check rules-bad abstract-bad floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad \
 	models-check models-bad sdc-check sdc-bad
 ECO_OWN_CHECKS = $(addprefix eco-,rules floorplan-check scan-sim xcheck models-check sdc-check) power-sources-check power-sources-bad \
@@ -26,12 +27,16 @@ LP_OWN_CHECKS = $(addprefix $(LP)-,rules floorplan-check scan-sim xcheck models-
 LPE_OWN_CHECKS = $(addprefix $(LPE)-,rules placed-check spares-bad scan-sim xcheck models-check sdc-check \
 	power-sources-check abstract-compare abstract-compare-lp)
 
+# the derivative's, in its own outline: the floorplan and scan check on the placed and the routed layout
+W8K_OWN_CHECKS = $(addprefix $(W8K)-,rules floorplan-check placed-check scan-sim xcheck models-check sdc-check \
+	power-sources-check)
+
 # the timing ECO's database, where it wrote one, is the 1.0 layout that sign-off reads
 signoff_layout = $(release_1p0_variant)
 signoff_results = $(release_1p0_results)
 VIEWS_ECO = $(WORK)/views-eco
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-run abstract-compare abstract-compare-bad signoff-eco-run signoff-views signoff-eco-views \
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-w8k signoff-run abstract-compare abstract-compare-bad signoff-eco-run signoff-views signoff-eco-views \
 	own-checks eco-own-checks $(OWN_CHECKS) $(ECO_OWN_CHECKS)
 
 signoff: final
@@ -86,6 +91,16 @@ signoff-1.4:
 	status=0; \
 	$(MAKE) $(LPE)-signoff-run SIGNOFF_FLAGS="$(SIGNOFF_LPE_FLAGS)" || status=1; \
 	$(MAKE) -k $(LPE_OWN_CHECKS) || status=1; \
+	exit $$status
+
+# the derivative vpe_w8k from its own synthesis to its views, then sign-off with its flags and its
+# checks; make signoff leaves it out
+signoff-w8k:
+	$(MAKE) $(W8K)-timing-eco
+	$(MAKE) $(W8K)-signoff-views
+	status=0; \
+	$(MAKE) $(W8K)-signoff-run SIGNOFF_FLAGS="$(SIGNOFF_W8K_FLAGS)" || status=1; \
+	$(MAKE) -k $(W8K_OWN_CHECKS) || status=1; \
 	exit $$status
 
 signoff-run:

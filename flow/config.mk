@@ -30,6 +30,8 @@ export LOAD_ADDITIONAL_FILES = 0
 export DIE_AREA = derived
 # a drop-in layout takes the outline of this abstract in place of one sized from its cells
 export OUTLINE_LEF ?=
+# 1 grows a die sized from its cells until the keep-out's west and south edges lie on whole sites and rows
+export KEEPOUT_ON_GRID ?= 0
 export CORE_AREA = derived
 export CORE_UTILIZATION_TARGET = 0.52
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_pre.tcl
@@ -55,8 +57,11 @@ export CAPTURE_MACROS ?=
 # 1 ends each scan chain on the flop nearest its scan_out pin among all chains, 0 among its own first
 export SCAN_END_ANY_CHAIN ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
-# 1 spreads groups of tied-off spare cells over the rows after the scan chains are stitched
+# 1 spreads groups of tied-off spare cells over the rows after the scan chains are stitched, on a ten
+# by eight grid (regular) or along the rows that the memories leave free in each eighth of the core's
+# height (memories); the floorplan step reports how many spares the points give
 export SPARE_CELLS ?= 0
+export SPARE_GRID ?= regular
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding_hook.tcl
 # setup repair with ideal clocks before legalization: without it the placed design read -4.4 ns,
 # and the repair after the tree alone ended 0.15 ns worse at the final report
@@ -78,6 +83,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # leaves every macro at the registers' arrival
 export MACRO_READ_TARGET ?=
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+# clock gates whose registers sit more than this (ns) before the mean register arrival get delay
+# cells at their clock pin after the tree; empty leaves the tree as built
+export GATE_BALANCE_TOLERANCE ?=
 export HOLD_SLACK_MARGIN = 0.1
 # setup is repaired to 0.3 ns for the same reason, which a path with a long wire needs
 export SETUP_SLACK_MARGIN = 0.3

@@ -15,6 +15,11 @@ if {$::env(MACRO_READ_TARGET) ne ""} {
   source $::env(FLOW_SCRIPTS)/macro_clock.tcl
 }
 
+if {[info exists ::env(GATE_BALANCE_TOLERANCE)] && $::env(GATE_BALANCE_TOLERANCE) ne ""} {
+  set ::env(GATE_BALANCE_REPORT) $::env(REPORTS_DIR)/4_gate_balance.txt
+  source $::env(FLOW_SCRIPTS)/gate_balance.tcl
+}
+
 source_step_script padding
 repair_timing_helper
 detailed_placement

@@ -58,6 +58,28 @@ if {[info exists ::env(OUTLINE_LEF)] && $::env(OUTLINE_LEF) ne ""} {
 # whole sites and rows; the tolerance keeps an outline that is already on the grid
 set core_width [expr {ceil($core_width / $::plan(site_width) - 1e-6) * $::plan(site_width)}]
 set core_height [expr {ceil($core_height / $::plan(row_height) - 1e-6) * $::plan(row_height)}]
+
+# keep-out edges on whole sites and rows. With the keep-out's west edge between two sites, the grid
+# cut the Metal1 rails back from it to an end off the manufacturing grid, which the router counted
+# as 138 violations on a first layout of vpe_w8k
+if {$::env(KEEPOUT_ON_GRID) && $::env(OUTLINE_LEF) eq ""} {
+    proc whole_share {count share} {
+        set part [expr {$count * $share}]
+        expr {abs($part - round($part)) < 1e-6}
+    }
+    set margin_sites [expr {round(2 * $::plan(margin_x) / $::plan(site_width))}]
+    set margin_rows [expr {round(2 * $::plan(margin_y) / $::plan(row_height))}]
+    set sites [expr {round($core_width / $::plan(site_width))}]
+    while {![whole_share [expr {$sites + $margin_sites}] $::plan(keepout_width_share)]} {
+        incr sites
+    }
+    set rows [expr {round($core_height / $::plan(row_height))}]
+    while {![whole_share [expr {$rows + $margin_rows}] $::plan(keepout_height_share)]} {
+        incr rows
+    }
+    set core_width [expr {$sites * $::plan(site_width)}]
+    set core_height [expr {$rows * $::plan(row_height)}]
+}
 set die_width [expr {$core_width + 2 * $::plan(margin_x)}]
 set die_height [expr {$core_height + 2 * $::plan(margin_y)}]
 set free [free_core_area $core_width $core_height]

@@ -100,4 +100,16 @@ set names [ports rst_core_n rst_fabric_n ahb_hsel ahb_htrans* ahb_hwrite ahb_hsi
     ahb_haddr* ahb_hwdata* ahb_hreadyout ahb_hresp ahb_hrdata* ahb_irq scan_en scan_mode scan_in* scan_out*]
 place_edge_pins $names south Metal2 [expr {$south_x + 30.0}] 1.92
 
+# west column
+set column_room [expr {[lindex [planned u_curblk*] 4 1] - [lindex [planned u_pmem*] 4 3]}]
+set ucode_box [lindex [planned u_ucode*] 4]
+utl::info FLW 915 [format "west column: %.2f um between the halos of the current block and the program memory,\
+    %.2f um of it for the microcode memory with its halos" $column_room [expr {[lindex $ucode_box 3] - [lindex $ucode_box 1]}]]
+
+# spare grid, counted before placement so that a shortfall stops the floorplan
+if {$::env(SPARE_CELLS)} {
+    source $::env(FLOW_SCRIPTS)/spare_plan.tcl
+    report_spare_points [spare_points]
+}
+
 source_step_script scan_swap

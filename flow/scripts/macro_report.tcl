@@ -4,8 +4,14 @@ foreach lib $::env(MACRO_LIBS) {
 }
 read_db $::env(MACRO_DB)
 read_sdc $::env(MACRO_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(MACRO_SPEF)
+# a stage before the tree is timed with ideal clocks and the placement's wire estimate
+if {$::env(MACRO_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(MACRO_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set delay [expr {$::env(MACRO_CHECK) eq "setup" ? "max" : "min"}]
 
@@ -62,7 +68,7 @@ foreach cell [get_cells -filter "is_memory"] {
   set inst [[ord::get_db_block] findInst $name]
   set captures [capture_arrival $inst]
   set clock [get_property [get_pins $name/A_CLK] arrival_max_rise]
-  set advance [expr {$captures eq "" ? "-" : [format %.3f [expr {$captures - $clock}]]}]
+  set advance [expr {$captures eq "" || $::env(MACRO_SPEF) eq "" ? "-" : [format %.3f [expr {$captures - $clock}]]}]
   puts $report [format "%-22s %8s %8s %8s %8s %8s" $name [worst -from $cell] \
     [worst -to [get_pins "$name/A_MEN $name/A_WEN $name/A_REN"]] [worst -to [get_pins $name/A_ADDR*]] \
     [worst -to [get_pins "$name/A_DIN* $name/A_BM*"]] $advance]

@@ -365,3 +365,118 @@ whole-block ones that the router's own abstract gives. The rules report reads
 the written abstract and fails on an obstruction or pin on Metal1 to Metal5
 over the keep-out, an outline that covers it, or a Metal5 shape within a
 wire's reach of a reserved track.
+
+Derivative vpe_w8k
+------------------
+
+``vpe_w8k`` is sized from its own netlist by the same scripts, like 1.0 and
+unlike the drop-in layouts. Its four 512 x 32 banks are 191.34 um tall
+instead of 118.78 um, so the local memory keeps its arrangement and grows by
+145.12 um, and the pins keep their edges and order at the new memory places.
+The figures below are those of the first synthesis of the derivative's RTL.
+
+.. list-table:: Sizes of vpe_w8k
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells at synthesis
+     - 33,800 (4,496 registers), of which 32,347 are logic cells
+   * - scan-mapped standard cell area, 478 tie cells included
+     - 565,240 um²
+   * - macro area (nine SRAMs)
+     - 649,147 um²
+   * - die
+     - 1,672.80 x 1,194.48 um (1.998 mm², width / height 1.400)
+   * - core
+     - 1,663.20 x 1,186.92 um
+   * - free area
+     - 1,089,058 um²
+   * - utilization of the free area, as sized
+     - 51.9%
+   * - utilization in the floorplan database
+     - 51.8%
+   * - keep-out
+     - 334.56 x 298.62 um, from (1,338.24, 895.86) um
+
+The plan's estimate of about 1,668 x 1,192 um is met within 0.3%.
+
+The die is widened to a multiple of five sites and its height to a multiple
+of four rows (``KEEPOUT_ON_GRID``), so that the keep-out's west and south
+edges fall on the site and row grid. Sized to whole sites alone, the die was
+1,671.84 um wide and the keep-out's west edge fell 0.19 um east of the last
+site. The grid generator then cut the Metal1 rails back from the keep-out's
+obstruction to an end off the 5 nm manufacturing grid, and the router
+reported 138 violations along that edge. The 0.96 um added costs 0.1 point
+of utilization, and the routed layout has no violation.
+
+.. list-table:: Memory placement of vpe_w8k (core coordinates, lower left corner, um)
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - x
+     - y
+   * - ``u_bank0``
+     - R0
+     - 0
+     - 995.58
+   * - ``u_bank1``
+     - R0
+     - 436.80
+     - 995.58
+   * - ``u_bank2``
+     - MX
+     - 39.84
+     - 664.24
+   * - ``u_bank3``
+     - MX
+     - 476.64
+     - 664.24
+   * - ``u_curblk``
+     - MX
+     - 39.84
+     - 499.88
+   * - ``u_ucode``
+     - MX
+     - 0
+     - 286.22
+   * - ``u_pmem``
+     - MX
+     - 0
+     - 0
+   * - ``u_dmem``
+     - MX
+     - 436.80
+     - 0
+   * - ``u_resbuf_ram``
+     - R0
+     - 1,246.56
+     - 763.30
+
+The west column leaves 278.54 um between the halos of the current block and
+the program memory, against 370.74 um in 1.1. The microcode memory takes
+148.78 um of it with its halos and stays midway, which leaves 64.88 um of rows
+above it for the microsequencer and as much below it for the program memory's
+pin side. The microsequencer's registers spread further east than in 1.3 (to
+about x = 650 um, against 450 um), but its paths lost no slack at placement.
+With the RTL of 1.4 and only the banks changed, its worst path had 0.54 ns of
+slack against 0.07 ns in 1.3, and with the derivative's RTL none of its
+paths is under 0.7 ns. The memories therefore stay where the plan puts them.
+
+The regular spare grid of ``vpe_lp`` gives 48 groups (312 spares) on this
+outline, with 2 groups in the sixth eighth, so a small change of the outline
+can take it under the 300 that the floorplan and scan check needs. The
+derivative's groups are set from the memory places
+(``SPARE_GRID = memories``): in each eighth of the core's height, the row with
+the most length clear of the memories by 20 um and clear of the keep-out gets
+groups about a tenth of the core's width apart along its free stretches. The
+floorplan step reports the count and stops below 300 spares or with an eighth
+left empty. On this outline the rows give 63 groups (378 gates and 32
+flip-flops, 410 spares), with 5, 10, 10, 10, 10, 7, 8 and 3 groups in the
+eighths from the south.
+
+The IR check's feed points are read from the TopMetal1 straps of the routed
+layout (``make vpe_w8k-power-sources``), with the chip's strap pitch, width
+and offsets of 1.1, until the derivative has an abstract of its own: 344
+crossings on 43 ``VDD`` straps and 301 on 43 ``VSS`` straps.

@@ -49,3 +49,6 @@ ci-1.4,17c213b,2026-12-21,early,-,-,-,-,-,53.5,-,-,.ci/run in a clean clone with
 release-1.4,17c213b,2026-12-21,signoff,0.028,0.000,0.131,0,0,53.5,43447,645418,make signoff with --release on the ECO grade vpe_lp and vpe_lp-eco configurations from a clean clone beside the lock; all five PASS with lock and record binding (frozen on 1.1 and 1.4); every project check passed; 134 minutes; see release-1.4.rst
 record-1.4-first,e936ff8,2026-12-21,signoff,0.028,0.000,0.131,0,0,53.5,43447,645418,working tree on e936ff8 with the bench patches; make signoff-1.4 with --record and build/vpe_lp_eco rebuilt from nothing; 28 passed but size equiv and gatesim failed on a missing synthesis netlist; signoff-1.4 now synthesizes first; see vpe_lp-eco.rst
 record-1.4,91b2525,2026-12-21,signoff,0.028,0.000,0.131,0,0,53.5,43447,645418,working tree on 91b2525; lpe-synth then signoff run signoff/vpe_lp-eco.toml --record on the layout and views of record-1.4-first; SIGNOFF PASS 31 passed; 16 rows written to signoff.csv; 26.198 mW; every project check of the layout passed; see release-1.4.rst
+w8k-banks-only,f711daa,2026-12-21,place,0.392,0.000,-,-,-,51.8,-,-,working tree; vpe_w8k flow on the 1.4 RTL with only the four banks swapped to 512 x 32; placement estimate; 410 spares in all eighths; see vpe_w8k-floorplan.rst
+w8k-first,2b68a73,2026-12-21,final,0.390,0.000,0.070,-,138,51.8,41996,636965,working tree; derivative RTL; die 1671.84 x 1194.48; 138 Metal1 rail ends off the manufacturing grid at the keep-out's west edge; see vpe_w8k-floorplan.rst
+w8k-keepout-grid,2b68a73,2026-12-21,final,0.459,0.000,0.075,-,0,51.8,41989,635497,working tree; die widened to 1672.80 so that the keep-out's west edge lies on a site; slack electrical sdc and constrained passed with --only (setup 0.415 hold 0.083); see vpe_w8k-floorplan.rst

@@ -574,13 +574,15 @@ picture: def
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" LAYOUT_DEF=$(RESULTS)/$(STAGE).def \
 		LAYOUT_PNG=$(REPORTS)/$(STAGE).png QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit flow/scripts/picture.tcl > $(LOGS)/$(STAGE)_picture.log 2>&1
 
-# the README's picture of the final layout, committed
+# the README's picture of the final layout, committed; the derivative's is
+# make vpe_w8k-readme-picture README_PICTURE=vpe_w8k_layout
+README_PICTURE ?= vpe_layout
 readme-picture: $(RESULTS)/6_final.def
 	mkdir -p doc/images
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" LAYOUT_DEF=$(RESULTS)/6_final.def \
-		LAYOUT_PNG=$(REPO)/doc/images/vpe_layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+		LAYOUT_PNG=$(REPO)/doc/images/$(README_PICTURE).png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 		$(VIEWER_EXE) -exit flow/scripts/picture.tcl > $(LOGS)/readme_picture.log 2>&1
-	rm -f $(REPO)/doc/images/vpe_layout_grid.png
+	rm -f $(REPO)/doc/images/$(README_PICTURE)_grid.png
 
 include ci.mk
 include signoff.mk

@@ -53,9 +53,13 @@ ci:
 	echo "ci: $$(awk '$$3 == 0' $(CI_LOGS)/times.txt | wc -l) passed, $$(awk '$$3 != 0' $(CI_LOGS)/times.txt | wc -l) failed"; \
 	exit $$status
 
-ci-steps: ci-function ci-function-eco ci-function-grade ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad ci-equiv ci-early \
-	ci-grade-floorplan ci-grade-placed-func ci-grade-placed-shift ci-grade-equiv ci-grade-early \
-	ci-function-lp ci-lp-floorplan ci-lp-placed-func ci-lp-placed-shift ci-lp-equiv ci-lp-early ci-function-lpe
+# The flows of vpe133 and vpe_lp, whose sources no longer change, are left to make signoff, which
+# builds them to GDS; their targets below still run by hand. CI takes two lanes: the function checks
+# of 1.0, 1.1 and 1.4 on the function cores, and the flows of 1.0 and the derivative and then the
+# benches of the grade, vpe_lp and the derivative on the flow cores
+ci-steps: ci-function ci-function-eco ci-function-lpe ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad ci-equiv ci-early \
+	ci-w8k-floorplan ci-w8k-placed-func ci-w8k-placed-shift ci-w8k-equiv ci-w8k-early \
+	ci-function-grade ci-function-lp ci-function-w8k ci-w8k-bridge
 
 # sign-off of the RTL and the testbench; only FAIL and ERROR exit non-zero
 ci-function:
@@ -76,10 +80,10 @@ ci-function-eco: ci-function ci-eco-src
 # model are 1.1's, so coverage and mutants are left to the checks of 1.1
 CI_GRADE_FUNCTION_CHECKS ?= lock,design,bench
 
-ci-function-grade: ci-function-eco
+ci-function-grade: ci-eco-src ci-w8k-early ci-w8k-equiv ci-w8k-floorplan ci-w8k-placed-func ci-w8k-placed-shift ci-placed-bad
 	$(call ci_step,function-grade,$(MAKE) --no-print-directory $(GRADE_DESIGN_JSON) && \
-		taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(GRADE).toml --only $(CI_GRADE_FUNCTION_CHECKS) \
-		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-grade,^SIGNOFF)
+		taskset -c $(CI_FLOW_CPUS) signoff run signoff/$(GRADE).toml --only $(CI_GRADE_FUNCTION_CHECKS) \
+		-j $(CI_FLOW_CORES) --out build/signoff/ci-function-grade,^SIGNOFF)
 
 # synthesis through global placement, with scan swap and stitch
 # the layout flow's makefile writes some files as side effects of others, so it runs one job at a time
@@ -235,14 +239,77 @@ ci-lp-src: ci-eco-src
 	$(call ci_step,lp-src,$(MAKE) --no-print-directory lp-src)
 
 ci-function-lp: ci-function-grade ci-lp-src
-	$(call ci_step,function-lp,taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(LP).toml --only $(CI_LP_FUNCTION_CHECKS) \
-		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-lp,^SIGNOFF)
+	$(call ci_step,function-lp,taskset -c $(CI_FLOW_CPUS) signoff run signoff/$(LP).toml --only $(CI_LP_FUNCTION_CHECKS) \
+		-j $(CI_FLOW_CORES) --out build/signoff/ci-function-lp,^SIGNOFF)
 
-# the bench of release 1.4 on its patched RTL, on the flow's cores, which the flows leave free by then
+# the bench of release 1.4 on its patched RTL, after the function checks of 1.1 on the same cores
 .PHONY: ci-lpe-src ci-function-lpe
 ci-lpe-src: ci-lp-src
 	$(call ci_step,lpe-src,$(MAKE) --no-print-directory lpe-src)
 
-ci-function-lpe: ci-lp-early ci-lpe-src
-	$(call ci_step,function-lpe,taskset -c $(CI_FLOW_CPUS) signoff run signoff/$(LPE).toml --only $(CI_LP_FUNCTION_CHECKS) \
-		-j $(CI_FLOW_CORES) --out build/signoff/ci-function-lpe,^SIGNOFF)
+ci-function-lpe: ci-function-eco ci-lpe-src
+	$(call ci_step,function-lpe,taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(LPE).toml --only $(CI_LP_FUNCTION_CHECKS) \
+		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-lpe,^SIGNOFF)
+
+# the derivative vpe_w8k through placement, after 1.0's on the same cores, with the same checks, and
+# its bench after vpe_lp's on the same cores; its coverage and mutants are left to sign-off, as for
+# the other patched copies
+CI_W8K_BUILD = $(CI_BUILD)/$(W8K)
+CI_W8K_RESULTS = $(CI_W8K_BUILD)/$(DESIGN)/results/$(PLATFORM)/$(DESIGN)/$(W8K)
+CI_W8K_PLACED = $(CI_BUILD)/w8k-placed
+CI_W8K_EQUIV = $(CI_BUILD)/w8k-equiv
+CI_W8K_SDC_FUNC = constraints/$(W8K)_func.sdc
+CI_W8K_SDC_SHIFT = constraints/$(W8K)_shift.sdc
+
+.PHONY: ci-w8k-src ci-function-w8k ci-w8k-place ci-w8k-export ci-w8k-reference ci-w8k-placed-func ci-w8k-placed-shift \
+	ci-w8k-equiv ci-w8k-early ci-w8k-floorplan ci-w8k-bridge
+
+ci-w8k-src: ci-lpe-src
+	$(call ci_step,w8k-src,$(MAKE) --no-print-directory w8k-src)
+
+ci-function-w8k: ci-function-lp ci-w8k-src
+	$(call ci_step,function-w8k,taskset -c $(CI_FLOW_CPUS) signoff run signoff/$(W8K).toml --only $(CI_LP_FUNCTION_CHECKS) \
+		-j $(CI_FLOW_CORES) --out build/signoff/ci-function-w8k,^SIGNOFF)
+
+ci-w8k-place: ci-place ci-w8k-src
+	$(call ci_step,w8k-place,$(MAKE) -j 1 --no-print-directory $(W8K)-place W8K_BUILD=$(CI_W8K_BUILD) LEAVE_OUT= \
+		NUM_CORES=$(CI_FLOW_CORES) CPUS=$(CI_FLOW_CPUS))
+
+ci-w8k-export: ci-w8k-place
+	@mkdir -p $(CI_W8K_PLACED) $(CI_W8K_EQUIV)/in
+	$(call ci_step,w8k-export,PLACED_ODB=$(CI_W8K_RESULTS)/3_place.odb PLACED_DEF=$(CI_W8K_PLACED)/3_place.def \
+		PLACED_NETLIST=$(CI_W8K_PLACED)/3_place.v EQUIV_NETLIST=$(CI_W8K_EQUIV)/in/netlist.v \
+		$(CI_ON_FLOW_CPUS) $(PNR_EXE) -exit tests/ci/placed_export.tcl)
+
+ci-w8k-reference: ci-w8k-src
+	@mkdir -p $(CI_W8K_EQUIV)/in
+	$(call ci_step,w8k-reference,$(call equiv_reference,$(DESIGN),$(SLOW_LIB_FILES),$(CI_SCAN_OUTPUTS),$(CI_W8K_EQUIV)/in/reference.v,\
+		$(addprefix $(W8K_SRC)/,$(RTL_FILES))))
+
+ci-w8k-placed-func: ci-w8k-export
+	$(call ci_step,w8k-placed-func,$(CI_CHECK_ENV) CHECK_DEF=$(CI_W8K_PLACED)/3_place.def CHECK_SDC=$(CI_W8K_SDC_FUNC) \
+		CHECK_LAYOUT=1 $(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/ci/placed_check.tcl,^ok\|^FAIL)
+
+ci-w8k-placed-shift: ci-w8k-export
+	$(call ci_step,w8k-placed-shift,$(CI_CHECK_ENV) CHECK_DEF=$(CI_W8K_PLACED)/3_place.def CHECK_SDC=$(CI_W8K_SDC_SHIFT) \
+		CHECK_LAYOUT=0 $(CI_ON_FLOW_CPUS) openroad -exit -no_init tests/ci/placed_check.tcl,^ok\|^FAIL)
+
+ci-w8k-equiv: ci-w8k-export ci-w8k-reference ci-equiv
+	@$(call equiv_job,$(DESIGN),$(SLOW_LIB_FILES),$(CI_CLOCKS),$(CI_SCAN_HOLD),$(CI_EQUIV_THREADS),$(CI_EQUIV_WALL),$(CI_W8K_EQUIV)/job.yaml)
+	$(call ci_step,w8k-equiv,$(call equiv_check,$(CI_W8K_EQUIV),$(CI_ON_FLOW_CPUS),job.yaml),Verdict)
+
+ci-w8k-early: ci-w8k-export ci-early
+	$(call ci_step,w8k-early,$(CI_ON_FLOW_CPUS) signoff run signoff/$(W8K).toml --early $(CI_W8K_PLACED)/3_place.def \
+		-j $(CI_EARLY_CORES) --out build/signoff/ci-w8k-early,^SIGNOFF)
+
+ci-w8k-floorplan: ci-w8k-place
+	$(call ci_step,w8k-floorplan,$(CI_ON_FLOW_CPUS) $(MAKE) -j 1 --no-print-directory -f tests/checks.mk floorplan-check \
+		REPO=$(REPO) RESULTS=$(CI_W8K_RESULTS) SPARE_CELLS=1 SPARE_GRID=memories KEEPOUT_ON_GRID=1,^ok\|^FAIL\|floorplan check)
+
+# the bridge's unit bench on the bridges of 1.4 and of the derivative, each against its own ID, and
+# the bench told to expect a wrong ID, which must fail
+ci-w8k-bridge: ci-w8k-src ci-function-w8k
+	$(call ci_step,bridge-unit,taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory -f tests/checks.mk \
+		bridge-unit bridge-unit-bad REPO=$(REPO) CASES=$(CI_CASES) && \
+		taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory -f tests/checks.mk bridge-unit REPO=$(REPO) \
+		BRIDGE_SRC=$(patsubst $(REPO)/%,%,$(W8K_SRC))/rtl BRIDGE_ID=0x00020004 BRIDGE_WORK=$(CI_BUILD)/bridge-unit-w8k,BENCH)

@@ -629,6 +629,78 @@ Figures are from the runs in ``runs/vpe_lp-eco.rst``.
      - sign-off electrical and hold checks; the leaf's sinks with their
        slacks before and after in the run record
 
+Review of the derivative
+------------------------
+
+The plan's section on ``vpe_w8k`` (specification, Derivative vpe_w8k) was
+reviewed before its patches were written and gave W1 to W4. Figures are from
+the runs in ``runs/vpe_w8k-floorplan.rst`` and ``runs/vpe_w8k-first-pass.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The power margin was estimated with the write energy (42.3 against
+       33.4 pJ). A search reads the banks, about 2.7 banks a cycle, and a
+       512 x 32 read takes 36.0 pJ against 26.0 pJ. With a full +/-32 search
+       as the sign-off workload every memory's share of accesses rises as
+       well, which gives about 32.9 mW against the 32.0 mW goal.
+     - serious
+     - Power is estimated with read energies on the workload that is signed
+       off (W2's), about 27.5 mW, and measured with the workload's activity
+       at placement.
+     - the power report at placement (22.08 mW with ideal clocks, banks
+       4.60 mW), and the sign-off power check on the routed layout of the
+       record run (27.49 mW, banks 4.62 mW, goal 32.0 mW)
+   * - W2
+     - A full +/-32 search takes about 148,000 cycles a macroblock against
+       47,700, so four elements code 0.89 frames a second of 720p against
+       2.75, and an object moving 40 pixels a second leaves the window
+       between frames. The derivative would lose the fast motion that it is
+       built for.
+     - serious
+     - The firmware keeps 1,089 candidates a macroblock, a +/-16 search
+       centred on a predicted vector of up to +/-16 inside the 80 x 80
+       window. This is the sustained workload. A full +/-32 search is a
+       bench case.
+     - bench run ``workload`` (32 cycles a candidate, four products a cycle,
+       the vector found checked against the bench's own search) and the full
+       +/-32 search of 4,225 candidates in run ``backpressure`` (32 cycles a
+       candidate)
+   * - W3
+     - The bench's firmware builder masks steps to 12 bits, so -727 is
+       written as ``0xD29`` and the transform's -48 as ``0xFD0``, which a
+       13-bit register reads as +3,369 and +4,048. The model runs the same
+       firmware, agrees, and the bench passes with wrong vectors.
+       ``PIX_COUNT`` [9:0] cannot hold a load of the whole window.
+     - moderate
+     - Steps are 13-bit signed values written in full, and the builder masks
+       with ``0x1FFF``. The integration notes say that 1.4 programs must be
+       rebuilt. ``PIX_COUNT`` is 11 bits.
+     - run ``config_busy``: -48 written in full reads back ``0x1FD0``, and
+       ``0xFD0`` reads back unchanged as a positive step, with the pointer
+       walk checked against literal values (a builder masked back to
+       ``0xFFF`` fails it); loads of 1,024 beats in one descriptor in runs
+       ``loops`` and ``ring``
+   * - W4
+     - 1.3's ten by eight spare grid with 20 um clearance from the memories
+       leaves 48 groups (312 spares) at the estimated core, and 46 groups
+       (299) with 1% less cell area, under the 300 that the floorplan and
+       scan check needs.
+     - moderate
+     - The spare groups are set from the memory places along the freest
+       row of each eighth of the core's height, and the floorplan step
+       reports the count and stops below 300 or with an eighth empty.
+     - the floorplan step (63 groups, 410 spares, every eighth populated)
+       and the floorplan and scan check on the placed and routed layouts
+       (410 unused, tied and open, in 8 of 8 bands)
+
 Noted without a change
 ----------------------
 

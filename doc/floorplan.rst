@@ -401,6 +401,13 @@ The figures below are those of the first synthesis of the derivative's RTL.
 
 The plan's estimate of about 1,668 x 1,192 um is met within 0.3%.
 
+The outline is frozen with the RTL at the first full pass: a die of
+1,672.80 x 1,194.48 um (1,998,126 um², width / height 1.400) at 51.8% of the
+free area at the start, with the keep-out from (1,338.24, 895.86) um. It rests
+on the record run of that pass (``runs/vpe_w8k-first-pass.rst``), whose
+sign-off reports a die area of 1.99813e+06 um² and a core area of
+1.97409e+06 um², and is to join the derivative's limits as its area goal.
+
 The die is widened to a multiple of five sites and its height to a multiple
 of four rows (``KEEPOUT_ON_GRID``), so that the keep-out's west and south
 edges fall on the site and row grid. Sized to whole sites alone, the die was

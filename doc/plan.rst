@@ -689,3 +689,16 @@ the banks and seldom writes them, and a 512 x 32 read takes 36.0 pJ against
 placement. The outline is derived at the first synthesis and joins the limits
 as an area goal at the derivative's RTL freeze. The configuration is
 ``signoff/vpe_w8k.toml`` and the build folder ``build/vpe_w8k``.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at the patch ``w8k/rtl.patch`` as committed in
+``2b68a73``. The freeze rests on the record run of the first full pass
+(sources of ``7de30e5``; runs record "First full pass of vpe_w8k"), which
+gave SIGNOFF PASS with setup +0.505 ns and hold +0.086 ns, 27.49 mW on the
+workload and every project check of the layout passed. A later change to the
+RTL needs a reason from a report, a review or a failing test, named in its
+commit. The outline is frozen with it: a die of 1,672.80 x 1,194.48 um
+(1,998,126 um2) at 51.8% of the free area at the start (floorplan document,
+Derivative vpe_w8k).

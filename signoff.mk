@@ -1,8 +1,8 @@
 # make signoff: release 1.0 from the checkout (its layout, the timing ECO where it is needed, the
 # sign-off command and the project's own checks), then release 1.1 as a functional ECO on that
 # layout, then the speed grade vpe133 (release 1.2), the power recovery vpe_lp (release 1.3) and the
-# metal-only change vpe_lp-eco on it (release 1.4), each signed off the same way; every step runs,
-# and the target fails if any did
+# metal-only change vpe_lp-eco on it (release 1.4), each signed off the same way, and the
+# derivative vpe_w8k at its first full pass; every step runs, and the target fails if any did
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/$(DESIGN)-eco
 SIGNOFF_CORES ?= 8
@@ -46,6 +46,7 @@ signoff: final
 	$(MAKE) signoff-1.2 || status=1; \
 	$(MAKE) signoff-1.3 || status=1; \
 	$(MAKE) signoff-1.4 || status=1; \
+	$(MAKE) signoff-w8k || status=1; \
 	exit $$status
 
 signoff-1.0:
@@ -94,7 +95,7 @@ signoff-1.4:
 	exit $$status
 
 # the derivative vpe_w8k from its own synthesis to its views, then sign-off with its flags and its
-# checks; make signoff leaves it out
+# checks
 signoff-w8k:
 	$(MAKE) $(W8K)-timing-eco
 	$(MAKE) $(W8K)-signoff-views

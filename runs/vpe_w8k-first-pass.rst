@@ -166,8 +166,27 @@ endpoint class.
 SRAM reads and inputs
 ---------------------
 
-``make vpe_w8k-macro-report`` on the record run's layout, setup at the slow
-corner and hold at the fast corner, from the layout's own views (ns)::
+At placement (``make vpe_w8k-macro-report-placed STAGE=3_place`` on the
+record run's placed database, slow corner, ideal clocks, placement estimate;
+worst slack of the placed design +0.62 ns) every bank's read had 1.151 to
+1.158 ns, against 0.655 to 1.097 ns on the first layout
+(``runs/vpe_w8k-floorplan.rst``), and every SRAM's input 1.39 ns or more (the
+result buffer's; the banks' 6.2 ns or more)::
+
+    macro                      read   enable  address     data  advance
+    u_bank0.u_macro           1.157    6.231    7.206    7.783        -
+    u_bank1.u_macro           1.158    6.231    7.280    7.380        -
+    u_bank2.u_macro           1.152    6.353    7.215    7.670        -
+    u_bank3.u_macro           1.151    6.272    7.446    7.583        -
+    u_curblk.u_macro          1.981    7.019    8.158    7.985        -
+    u_dmem.u_macro            0.892    6.450    7.304    5.545        -
+    u_pmem.u_macro            0.807    6.069    6.733    6.560        -
+    u_resbuf_ram.u_macro      1.691    1.391    3.355    2.455        -
+    u_ucode.u_macro           1.489    6.049    7.179    6.065        -
+
+On the routed layout, ``make vpe_w8k-macro-report`` on the record run's
+layout, setup at the slow corner and hold at the fast corner, from the
+layout's own views, gives (ns)::
 
     macro                      read   enable  address     data  advance
     u_bank0.u_macro           0.976    5.228    5.886    5.304    0.089
@@ -242,6 +261,33 @@ against the plan's 4.6 mW; the microcode memory 2.518, the current-block
 memory 2.512, the program memory 2.022, the result buffer 0.111 and the data
 memory 0.085 mW. By unit, the coprocessor takes 10.71 mW and the core
 3.16 mW.
+
+Earlier layouts
+---------------
+
+The derivative changed shared flow scripts (die sizing, floorplan, spare
+cells, the tree's post-step, the SRAM report). To see that they leave the
+earlier releases' layouts as they were, ``make vpe_lp-final``, ``make final``
+and ``make vpe133-final`` were run in two clean clones, one at ``17c213b``
+(release 1.4) and one at ``1005486``, side by side at seven threads each
+(the releases were built at eight, so these layouts are not the released
+ones; each pair compares the scripts at one thread count). For all three,
+the floorplan, placed, tree, routed and final databases, the final DEF,
+netlist and SPEF were equal byte for byte. The final GDS files differed only
+in the dates that the GDS writer puts into the library and structure
+headers: with those 24-byte fields zeroed (338 structures, 342 with the
+spares) the files were equal, while the same comparison gave a difference
+for 1.0 against the grade and for a copy with one bit flipped. 1.1 and 1.4
+are ECOs on the 1.0 and 1.3 databases, by scripts that were not changed.
+
+Frozen outline
+--------------
+
+The RTL freeze rests on the record run, and the outline is frozen with it:
+die 1,672.80 x 1,194.48 um, 1,998,126 um² (the sign-off's ``die_area_um2``
+1.99813e+06, core 1.97409e+06 um²), width / height 1.400, 51.8% of the free
+area at the start (floorplan check: ``utilisation at the start 51.8% (target
+52%, free 1089058 um2)``), keep-out from (1,338.24, 895.86) um.
 
 Not run
 -------

@@ -8,7 +8,10 @@ sums of absolute differences and integer transforms. It is one flat block,
 single-port SRAM macros, in three variants that place in the same site:
 118 MHz (release 1.1), 133 MHz (`vpe133`, release 1.2) and 118 MHz with
 gated clocks (`vpe_lp`, release 1.3), the last also with a metal-only change
-(`vpe_lp-eco`, release 1.4). The chip places four copies.
+(`vpe_lp-eco`, release 1.4). The chip places four copies. A derivative,
+`vpe_w8k`, doubles the search window to 8 KiB on four 512 x 32 banks in an
+outline of its own; it has been through its first full pass to sign-off and
+its RTL is frozen, and it is to be released as 1.5.
 
 ![layout](doc/images/vpe_layout.png)
 
@@ -17,7 +20,7 @@ The picture is the layout of release 1.3, `vpe_lp`, from its record run
 rebuilt and matched), drawn by `make readme-picture BUILD=build/vpe_lp
 FLOW_VARIANT=timing_eco`.
 
-**Status.** The design is signed off and released in all its variants.
+**Status.** Releases 1.0 to 1.4 are signed off and released.
 Release 1.4 (`vpe_lp-eco`, the metal-only change on 1.3) is commit `17c213b`,
 release 1.3 (`vpe_lp`) commit `cda57f3`, release 1.2 (`vpe133`) commit
 `341bbc3`, release 1.1 commit `5262b4a` and release 1.0 commit `cf4a3b7`.
@@ -27,14 +30,65 @@ at `17c213b` rebuilt and signed off all five in 134 minutes: release 1.0 with
 `signoff/vpe.toml`, 1.1, the grade, `vpe_lp` and `vpe_lp-eco` with
 `--release`, each SIGNOFF PASS with the lock and record checks binding (and
 the frozen check for 1.1 and 1.4), and the project's own checks passed on
-every layout. Its record is `runs/release-1.4.rst`. `.ci/run` passed in a
-clean clone with an empty HOME at `17c213b`, in 33 steps and 25 minutes on
-three cores. The commits after `17c213b` change documents and records only.
+every layout. Its record is `runs/release-1.4.rst`. The commits after
+`17c213b` add the derivative `vpe_w8k` and change shared flow scripts (die
+sizing, floorplan, spare cells, the tree's post-step, the SRAM report): most
+changes sit behind settings that only the derivative sets, the spare-cell
+placement is shared with `vpe_lp`, and the floorplan step now reports the west
+column of every variant. `make vpe_lp-final`, `make final` and `make vpe133-final`
+in clean clones at `17c213b` and at `1005486`, at seven threads each, gave
+the same databases, DEF, netlist and SPEF byte for byte, and the same GDS
+but for its header dates (`runs/vpe_w8k-first-pass.rst`, Earlier layouts);
+1.1 and 1.4 are ECOs on those databases by unchanged scripts.
+`.ci/run` passed in a clean clone with an empty HOME at `b54c6a5`, in 28
+steps and 28 minutes on 15 cores (1,662 s); the commits after it change
+documents, records and the `make signoff` target only. Since `7de30e5` CI
+leaves the flows of the grade and `vpe_lp` to `make signoff` (Building).
 One item stays open in `signoff/pending` as the project's own row: the locked
 limits plan 64,000 cells where the requirements plan 32,000, which loosens
 the size bar but is met either way. The design is one level, so there is no
 flat timing across a hierarchy to check. `doc/release_notes.rst` says what
 each release contains.
+
+**Status of `vpe_w8k`.** At RTL freeze, not released. `make signoff-w8k
+SIGNOFF_W8K_FLAGS=--record` from an empty build folder, with the sources of
+`7de30e5` (working tree, documents changed only), routed the derivative to
+GDS and gave SIGNOFF PASS with `signoff/vpe_w8k.toml` (29 checks passed;
+`frozen`, `rebuilt`, `levels`, `faults` not applicable, and `record` not
+applicable in the run that writes it), and every project check of its layout
+passed. Its figures were committed in `b54c6a5`; no run has yet compared a
+layout with them. The RTL is frozen at `w8k/rtl.patch` of `2b68a73`, and the
+outline with it: 1,672.80 x 1,194.48 um, 1,998,126 um2, 51.8% at the start
+(specification, Derivative vpe_w8k; floorplan document). Open: its views are
+not committed, no release run was made, the outline is not yet a goal in its
+limits, and the limits-cells row of `signoff/pending` holds for it as for the
+releases. Its record is `runs/vpe_w8k-first-pass.rst`, with the floorplan's
+in `runs/vpe_w8k-floorplan.rst`; the review's findings W1 to W4 and their
+covering runs are in `doc/design_review.rst`.
+
+**What `vpe_w8k` is.** The function of 1.4 with a search window of 8 KiB
+(80 x 80 pixels): 13-bit window addresses, pointer and signed steps written
+in full, a 10-bit pixel address and 11-bit pixel count so that one descriptor
+loads the whole window in 1,024 beats, the result writer's pointers and steps
+one bit wider, and `ID` reading `0x0002_0004` (specification, Derivative
+vpe_w8k; interface specification). Firmware built for 1.4 must be rebuilt,
+since steps are written as 13-bit values (integration notes). The sustained
+workload keeps 1,089 candidates a macroblock, a +/-16 search centred on a
+predicted vector; a full +/-32 search is a bench case. The RTL, model and
+bench changes are the patches in `w8k/`, applied to a copy of the 1.4
+sources; the layout is built anew in `build/vpe_w8k` with 1.3's methods (clock
+gates timed at placement, 410 spare cells set from the memory places, the
+gated branches balanced after the tree) and the read capture registers held
+at their memories' pins.
+
+![vpe_w8k layout](doc/images/vpe_w8k_layout.png)
+
+The picture is the routed layout of the record run of `vpe_w8k`, drawn by
+`make vpe_w8k-readme-picture README_PICTURE=vpe_w8k_layout`: the four banks
+in the north-west with the thin current-block memory below them, the
+microcode memory under it, the program and data memories along the south
+edge, the result buffer on the east edge and the empty keep-out in the
+north-east corner.
 
 **What 1.4 is.** Release 1.3 with a metal-only change, signed off as
 `vpe_lp-eco`: `STATUS` bit 5 flags a doorbell that the host wrote while the
@@ -95,6 +149,52 @@ review of the 1.0 hand-off (`doc/design_review.rst`): the SDC views stand
 alone (H1), and the IR check feeds the grid only where the chip's TopMetal2
 straps cross the block's straps (H2).
 
+## Targets and results of vpe_w8k, first full pass
+
+Figures from the record run of the first full pass (`make signoff-w8k
+SIGNOFF_W8K_FLAGS=--record`, sources of `7de30e5`, build folder rebuilt from
+nothing; figures committed in `b54c6a5`), with the SRAM, counter and power
+figures from `make vpe_w8k-macro-report`, `make vpe_w8k-timing-points` and
+`make vpe_w8k-power-report STAGE=3_place` on that layout
+(`runs/vpe_w8k-first-pass.rst`).
+
+| target | specification | `vpe_w8k` | checked by |
+| --- | --- | --- | --- |
+| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.505 ns (the multiplier's result into the core's write-back); the microsequencer's counters, 1.3's worst path, +1.843 ns or more | sign-off slack, `make vpe_w8k-timing-points` |
+| SRAM reads | within the core period, each bank's read capture at its pins | banks +0.905 to +1.006 ns, program memory +0.782 ns, data memory +0.899 ns; capture registers 22 to 48 um from the bank pins, nothing in front; bank inputs +5.2 ns or more, hold +0.204 ns or more at every SRAM input | `make vpe_w8k-macro-report` |
+| hold | 50 ps uncertainty, slow and fast corners | +0.086 ns (fast); the timing ECO found nothing to fix and added no buffer | sign-off slack |
+| port budgets, gated branches | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns from the mean arrival; port registers' branches balanced to the mean | met; `clk_core` port registers within 70 ps of the mean at the slow corner (74 ps at fast; 1.3: 178 ps, 1.2: 43 ps) | sign-off sdc, slack, clocks |
+| scan shift | 25 MHz | setup +14.3 ns, hold +0.086 ns | sign-off slack |
+| throughput | at most 32 cycles a candidate, at least 4 products a cycle, on the +/-16 workload centred on predicted vectors | 32.00 cycles, 4.00 products; the full +/-32 search 32.00 cycles a candidate; 3.20 products with an unaligned prediction | bench, sign-off goals |
+| size | about 32,000 cells, four lanes | 33,791 cells at synthesis (32,338 logic) against 1.3's 33,832 (32,244); 42,023 standard cells in the layout | sign-off size |
+| outline | derived: 52% of the free area at the start, width 1.4 x height | 1,672.80 x 1,194.48 um, 1,998,126 um2, 51.8% at the start (plan estimate 1,668 x 1,192 um); frozen with the RTL | floorplan check, sign-off |
+| memories | four 512 x 32 banks; west column for the microcode memory and the microsequencer | nine macros placed; the west column is 278.5 um, and both fit where the plan put them | floorplan check, `doc/floorplan.rst` |
+| spare cells | at least 300, in every eighth of the core's height, reported at the floorplan step | 410 in 63 groups, all eight eighths, unused, tied and open | floorplan step, floorplan and scan check |
+| power | at most 32.0 mW on the workload, typical corner (plan estimate about 27.5 mW) | 27.49 mW signed off (tree 5.14, flip-flops 7.32, other cells 3.17, memories 11.86, banks 4.62); 22.08 mW at placement with ideal clocks (banks 4.60) | sign-off power, `make vpe_w8k-power-report` |
+| static IR drop | at most 3% a rail, fed at the chip's TopMetal2 crossings over the new outline | 0.051% (VDD), 0.049% (VSS) at 27.5 mW, 344 and 301 feed points | sign-off ir, IR feed check |
+| scan | eight chains within 10%, clock gating | 560 to 563 flops, shift simulation clean; spares outside the chains | floorplan and scan check, scan simulation |
+| DRC, LVS | no marker | clean (main deck), antenna clean | sign-off drc, lvs, antenna |
+| function | bench, coverage, mutants | 12 runs pass on RTL and netlists; 99.47% lines, 95.40% branches; mutants 26 of 30, control 19 of 20 (1.4's five survivors) | sign-off bench, gatesim, coverage, mutants |
+| equivalence | layout equal to its RTL | passed | sign-off equiv, rtl |
+| views | abstract, Liberty, netlist, SPEF, SDC | built and checked (models within 3.6 ps on 104 arcs, SDC views equal to sign-off within 0.3 ps); not committed | models check, SDC check |
+
+Known weaknesses of `vpe_w8k`: the specification does not say whether an
+operand word that reads no window (`a_rd` 0) steps `AG0`; the RTL, model and
+bench agree on 1.4's behaviour, and no case tells. The IR feed points keep
+1.1's offsets of the chip's straps (57.87 and 145.01 um), not derived again
+for the new outline. The five survivors of 1.4's mutants survive again
+(divider `count[5]`, `cop_ucode_en`, the result buffer's `~write`,
+`loop_a_exit`, `!halt`), each reasoned in 1.3's and 1.4's records, not
+proved. The reset cases are 1.4's checks run on the derivative. In four-state
+runs the simulator reports `pix_ready` unknown before reset, as on the 1.4
+bench. The bridge's unit bench builds only for trees whose bridge has a scan
+enable (1.3 and later). The gated-branch balance step added nothing on this
+layout, and on a rebuilt 1.3 layout the early branch that it was written for
+did not recur, so it has not been seen to fix that case; the derivative's
+counters have +1.843 ns. The flow's own hold repair inserted 981 buffers,
+which were not classed by endpoint. The recorded figures have not yet been
+compared by a second run.
+
 ## Targets and results of releases 1.4, 1.3, 1.2 and 1.1
 
 The 1.4 column comes from the record run of `vpe_lp-eco` (`make
@@ -150,9 +250,9 @@ masks change (Via1 to Metal5); routing only their new branches could have
 held the change to Via1 to Metal3 and was not tried. The bench places a host
 write in the same cycle as a core `DOORBELL` write by an offset calibrated
 from port timing, so that landing is inferred, not observed. The project's own
-unit bench of the bridge (`tests/io/vpe_bridge_tb.sv`) no longer elaborates
-since the bridge gained its microcode ports, expects 1.0's `ID`, and is run by
-no make target.
+unit bench of the bridge (`tests/io/vpe_bridge_tb.sv`) did not elaborate on
+1.4 and expected 1.0's `ID`; it has since been brought up to the current
+bridge and runs from `make -f tests/checks.mk bridge-unit` and in CI on 1.4 and `vpe_w8k`.
 
 Known weaknesses of 1.3: setup slack is +0.031 ns, on the microsequencer's
 loop counter, whose registers sit behind a gate and take the edge early (the
@@ -211,13 +311,15 @@ clock edge.
 | `make views-commit-grade` | copy the grade's rebuilt abstract and timing models into `views/vpe133/` |
 | `make vpe_lp`, `make vpe_lp-STEP` | release 1.3: the patched sources' synthesis, layout with spare cells, forced timing ECO and views in `build/vpe_lp`, or one step of them (for example `make vpe_lp-place`); `make views-commit-lp` copies its abstract and models into `views/vpe_lp/` |
 | `make vpe_lp-eco-metal-eco`, `make vpe_lp-eco-STEP` | release 1.4: the metal-only change on a copy of the signed-off 1.3 database in `build/vpe_lp_eco` (after `make vpe_lp` and `make lpe-synth`), or a step with its settings (for example `make vpe_lp-eco-signoff-views`); `make views-commit-lpe` copies its abstract and models into `views/vpe_lp-eco/`; `make lpe-trial` maps the trial of the late term in `build/vpe_lp_trial` |
+| `make vpe_w8k`, `make vpe_w8k-STEP`, `make signoff-w8k` | the derivative: `w8k/` applied to a copy of the 1.4 sources, its synthesis, layout with spare cells, timing ECO where the routed layout fails hold, and views in `build/vpe_w8k`, or one step with its settings (for example `make vpe_w8k-place`, `make vpe_w8k-macro-report`, `make vpe_w8k-power-report STAGE=3_place`); `make signoff-w8k` signs it off with its project checks (`SIGNOFF_W8K_FLAGS` passes `--record`) |
+| `make -f tests/checks.mk bridge-unit`, `... bridge-unit-bad` | the bridge's unit bench on a source tree (`BRIDGE_SRC`, 1.4's by default) with the `ID` of that design (`BRIDGE_ID`), and its bad case, which expects 1.0's `ID` on 1.4 and must fail |
 | `make vpe_lp-eco-timing-points POINTS=...`, `make vpe_lp-eco-mask-diff`, `make vpe_lp-eco-eco-picture` | arrival and slack at the listed pins at both corners (prefix `vpe_lp-` for 1.3), the GDS layers that differ from 1.3, and the picture of the change |
 | `make power-report STAGE=...` | power by group, unit and clock gate of a saved stage, from the bench's workload simulated on its netlist (prefix `vpe_lp-` for 1.3); `make power-breakdown` gives the same tables for a sign-off power table |
 | `make lp-branch-delays` | the expected delay below a clock gate by region, measured on the routed 1.1 layout, which `vpe_lp` times its gates' enables with at placement |
 | `make path-classes`, `make macro-report` | failing or near-critical paths of a saved stage by class, and each SRAM's read and input slacks and clock advance (prefix `vpe133-` for the grade) |
 | `make power-sources` | the IR check's feed points at the chip's strap crossings, from the 1.1 abstract |
-| `make signoff` | all of the above from a clean checkout, the sign-off runs of 1.0, 1.1, the grade, `vpe_lp` and `vpe_lp-eco`, and the project's own checks on every layout; `make signoff-1.3` and `make signoff-1.4` run those of `vpe_lp` and `vpe_lp-eco` alone (`SIGNOFF_LP_FLAGS` and `SIGNOFF_LPE_FLAGS` pass `--record` or `--release`) |
-| `make ci` | the test command: the function checks of 1.0 and 1.1 and the benches of the grade and of `vpe_lp`, the flows of 1.0, the grade and `vpe_lp` through placement with their checks, equivalence of the placed netlists, the early sign-offs and the floorplan and scan checks (spare cells included), and the bench of release 1.4 on its RTL; coverage and mutants of the `vpe_lp` and `vpe_lp-eco` RTL, and every check of the 1.4 layout, are left to sign-off |
+| `make signoff` | all of the above from a clean checkout, the sign-off runs of 1.0, 1.1, the grade, `vpe_lp`, `vpe_lp-eco` and `vpe_w8k`, and the project's own checks on every layout (not yet run as a whole with `vpe_w8k` in it); `make signoff-1.3` and `make signoff-1.4` run those of `vpe_lp` and `vpe_lp-eco` alone (`SIGNOFF_LP_FLAGS` and `SIGNOFF_LPE_FLAGS` pass `--record` or `--release`) |
+| `make ci` | the test command: the function checks of 1.0, 1.1 and 1.4 (1.4's bench on its RTL), the benches of the grade, `vpe_lp` and `vpe_w8k` on their RTL, the flows of 1.0 and `vpe_w8k` through placement with the checks on unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, equivalence of the placed netlists with their RTL, the early sign-offs and the floorplan and scan checks (spare cells included), and the bridge's unit bench on 1.4 and `vpe_w8k`. It leaves out the flows of the grade and `vpe_lp`, whose sources no longer change (`make signoff` builds them to GDS), coverage and mutants of every RTL after 1.1, and every check of a routed layout |
 
 The test command is `make ci`, which `.ci/run` calls. The build folder is
 `build/`. The project needs the installed `signoff`
@@ -231,7 +333,7 @@ kit (`$PDK_ROOT`) are used where they are installed.
 
 | document | content |
 | --- | --- |
-| `doc/plan.rst` | the specification: units, memories, pipeline, floorplan, clocks, scan, the speed grade, the power recovery and the metal-only change |
+| `doc/plan.rst` | the specification: units, memories, pipeline, floorplan, clocks, scan, the speed grade, the power recovery, the metal-only change and the derivative `vpe_w8k` with its RTL freeze |
 | `doc/interface.rst` | ports, resets, registers, microword, arbitration: what the testbench checks |
 | `doc/floorplan.rst` | derivation of the die, channels, halos, reserved tracks, grid and abstract |
 | `doc/integration.rst` | notes for the chip: views, pins, clocks, budgets, power, keep-out, resets, test |
@@ -240,7 +342,8 @@ kit (`$PDK_ROOT`) are used where they are installed.
 | `runs/` | the table of runs and a record of each run that decided something |
 | `eco/` | the RTL, model and testbench changes of release 1.1 as patches, and the registers that the change reaches |
 | `lp/` | the clock-gating patches of release 1.3 (`vpe_lp`), one per unit, applied after `eco/` |
+| `w8k/` | the derivative `vpe_w8k`: its model, RTL and bench patches, applied after `lp-eco/` |
 | `lp-eco/` | release 1.4: the RTL, model and testbench patches applied after `lp/`, the spare connections of the metal-only change (`connections.txt`), the pins it times and the trial of its late term (`trial/`) |
-| `signoff/` | the sign-off configurations of 1.0, 1.1, the grade, `vpe_lp` (`vpe_lp.toml`) and `vpe_lp-eco` (`vpe_lp-eco.toml`, with its frozen table against 1.3), the locked limits, the generated frozen table of 1.1 and IR feed points, and the list of open items |
+| `signoff/` | the sign-off configurations of 1.0, 1.1, the grade, `vpe_lp` (`vpe_lp.toml`), `vpe_lp-eco` (`vpe_lp-eco.toml`, with its frozen table against 1.3) and `vpe_w8k` (`vpe_w8k.toml`, with its IR feed points `vpe_w8k.power.toml`), the locked limits, the generated frozen table of 1.1 and IR feed points, and the list of open items |
 | `views/` | the committed abstract and timing models of 1.0, of 1.1 in `views/1.1/`, of the grade in `views/vpe133/`, of `vpe_lp` in `views/vpe_lp/` and of `vpe_lp-eco` in `views/vpe_lp-eco/`, generated by `make views`, `make vpe133`, `make vpe_lp` and `make signoff-1.4` |
-| `constraints/` | the constraints of each mode, `vpe_*.sdc` for 1.0 and 1.1, `vpe133_*.sdc` for the grade and `vpe_lp_*.sdc` for `vpe_lp` and `vpe_lp-eco` |
+| `constraints/` | the constraints of each mode, `vpe_*.sdc` for 1.0 and 1.1, `vpe133_*.sdc` for the grade, `vpe_lp_*.sdc` for `vpe_lp` and `vpe_lp-eco`, and `vpe_w8k_*.sdc` for the derivative |

@@ -189,6 +189,12 @@ open, in every eighth of the core's height. The overrun register is the only
 flip-flop outside the scan chains, so a stuck-at fault in it is found by the
 function tests only.
 
+``vpe_w8k`` carries the same groups, placed from its memory places along the
+freest row of each eighth of the core's height rather than on the ten by eight
+grid: 63 groups, 378 gates and 32 flip-flops, 410 spares in all, every one
+unused, tied and open in the layout of its first full pass, in all eight
+eighths.
+
 Constraints
 -----------
 

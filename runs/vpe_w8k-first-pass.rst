@@ -230,9 +230,55 @@ Two runs outside the record looked at the step itself:
   27 ps after the tree and added nothing. Timed on that run's own extraction,
   its gated branches lay within 85 ps of the mean and the worst fetch
   counter endpoint had +0.685 ns. The early branch of 1.3's release layout
-  did not recur, so the step has not been seen to remove the early branch
-  that it was written for; on the derivative that path is not near the
-  limit.
+  did not recur at three threads; at eight threads it did (next section),
+  and the step is not what it needs.
+
+1.3's path read again
+~~~~~~~~~~~~~~~~~~~~~
+
+To find what the early edge was, 1.3's layout was rebuilt from ``17c213b``
+at eight threads in a clone (``make vpe_lp-timing-eco``); its timing ECO
+read setup +0.032 ns at the slow corner before its change, as in 1.3's
+records. Timed by hand on that routed database with its sign-off extraction
+(slow corner, the flow's SDC, propagated clocks; an ad hoc script of the
+timer's ``report_checks``, not committed), the worst path into the fetch
+counters is::
+
+    Startpoint: u_cop.u_useq.word_q[20]$_DFF_P_
+    Endpoint: u_cop.u_useq.fetch_left[0][4]$_DFFE_PP0P_
+    fanout  cap (pF)  delay    time
+         2    0.101   0.783   4.193 ^ u_cop.u_useq.word_q[20]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+         5    0.168   1.038   5.231 ^ load_slew3141/X (sg13g2_buf_1)
+         4    0.065   1.094   6.325 v _56505_/Y (sg13g2_a22oi_1)
+         3    0.276   1.568   7.892 ^ _56506_/Y (sg13g2_inv_1)
+         2    0.192   1.695   9.588 ^ _58220_/Y (sg13g2_nor2b_2)
+         ...                 10.859   data arrival time
+                             10.891   data required time
+                              0.032   slack (MET)
+
+The launching register's clock arrives at 3.410 ns and the counter's at
+2.963 ns (the 0.45 ns of 1.3's records), but by the balance step's own
+measure the fetch gate's registers sit only 63 to 80 ps before the mean
+arrival of 3.356 ns. The rest of the 0.45 ns is the 5% derate, late on the
+launch and early on the capture, over the 2.8 ns of tree below
+``clkbuf_6_0_0_clk_core`` that the two registers do not share (reconvergence
+pessimism gives back 0.057 ns). The path takes 7.45 ns from the launching clock pin,
+5.4 ns of it in four stages of size 1 and 2 that drive 0.17 to 0.28 pF of
+long wire from the microword's decode. The cause is those long, weakly
+driven nets, which the flow's repair left at +0.032 ns because it repairs
+only to its margin; the gate's early edge adds about 0.08 ns to them.
+
+On the derivative's record layout, timed the same way with its own sign-off
+extraction, the worst path from ``word_q`` into the counters takes 5.26 ns
+from the launching clock pin, with no net over 0.085 pF and no stage over 0.67 ns (+2.371 ns),
+and the worst counter endpoint is +1.843 ns from ``u_useq.held_valid[0]``.
+The registers of the fetch and issue gates there lie within 42 ps of the
+mean arrival.
+Nothing in the derivative's flow was set for this cause: its layout gave the
+microsequencer's decode short nets, for reasons not traced, and no step
+keeps weak drivers off long nets beyond the repair's margin. The balance
+step, with its 100 ps tolerance, would not have acted on 1.3's layout
+either, whose fetch gates were at most 80 ps early.
 
 Power
 -----

@@ -160,7 +160,7 @@ figures from `make vpe_w8k-macro-report`, `make vpe_w8k-timing-points` and
 
 | target | specification | `vpe_w8k` | checked by |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.505 ns (the multiplier's result into the core's write-back); the microsequencer's counters, 1.3's worst path, +1.843 ns or more | sign-off slack, `make vpe_w8k-timing-points` |
+| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.505 ns (the multiplier's result into the core's write-back); the microsequencer's counters, 1.3's worst path, +1.843 ns or more, their decode nets at most 0.085 pF | sign-off slack, `make vpe_w8k-timing-points` |
 | SRAM reads | within the core period, each bank's read capture at its pins | banks +0.905 to +1.006 ns, program memory +0.782 ns, data memory +0.899 ns; capture registers 22 to 48 um from the bank pins, nothing in front; bank inputs +5.2 ns or more, hold +0.204 ns or more at every SRAM input | `make vpe_w8k-macro-report` |
 | hold | 50 ps uncertainty, slow and fast corners | +0.086 ns (fast); the timing ECO found nothing to fix and added no buffer | sign-off slack |
 | port budgets, gated branches | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns from the mean arrival; port registers' branches balanced to the mean | met; `clk_core` port registers within 70 ps of the mean at the slow corner (74 ps at fast; 1.3: 178 ps, 1.2: 43 ps) | sign-off sdc, slack, clocks |
@@ -188,10 +188,15 @@ for the new outline. The five survivors of 1.4's mutants survive again
 proved. The reset cases are 1.4's checks run on the derivative. In four-state
 runs the simulator reports `pix_ready` unknown before reset, as on the 1.4
 bench. The bridge's unit bench builds only for trees whose bridge has a scan
-enable (1.3 and later). The gated-branch balance step added nothing on this
-layout, and on a rebuilt 1.3 layout the early branch that it was written for
-did not recur, so it has not been seen to fix that case; the derivative's
-counters have +1.843 ns. The flow's own hold repair inserted 981 buffers,
+enable (1.3 and later). 1.3's worst path was not fixed by a change made for it:
+read again on 1.3's layout rebuilt at eight threads, its cause is four
+size-1 and size-2 cells driving 0.17 to 0.28 pF of long wire from the
+microword's decode, with the gate's branch only 80 ps early and the rest of
+the 0.45 ns clock difference being on-chip variation over the tree that the
+two registers do not share. The derivative's layout gives those nets at most
+0.085 pF and its counters +1.843 ns, but no flow step keeps weak drivers off
+long nets beyond the repair's margin, and the gated-branch balance step
+(100 ps tolerance) added nothing here and would not have acted on 1.3. The flow's own hold repair inserted 981 buffers,
 which were not classed by endpoint. The recorded figures have not yet been
 compared by a second run.
 
@@ -256,7 +261,9 @@ bridge and runs from `make -f tests/checks.mk bridge-unit` and in CI on 1.4 and 
 
 Known weaknesses of 1.3: setup slack is +0.031 ns, on the microsequencer's
 loop counter, whose registers sit behind a gate and take the edge early (the
-next endpoint has +0.158 ns). The result registers also sit behind a gate, so
+next endpoint has +0.158 ns); read again later on a rebuilt 1.3 layout, the
+gate's branch is only 80 ps early, and long decode nets driven by size-1 and
+size-2 cells are the cause (`runs/vpe_w8k-first-pass.rst`). The result registers also sit behind a gate, so
 the port registers lie up to 178 ps from the mean clock arrival. The timing
 ECO, which always runs on `vpe_lp`, adds 922 hold buffers, none of them on a
 result output: they pad scan, SRAM and input paths that the flow's own

@@ -139,12 +139,9 @@ Routing
 Global routing of the record run left 360 gcell edges over the router's
 adjusted capacity by 469 tracks after its repairs, every one with free
 tracks, and 0.2% of the die above 100% of what detailed routing can fill; the
-tightest gcell was at the west edge beside the microcode memory (135%)::
-
-    [INFO GRT-9011] Tightest area (0.0, 288.0) (28.8, 316.8) um: 135% of what detailed routing can fill; 0.2% of the die is above 100%.
-    [INFO GRT-9010] 360 gcell edges exceed the adjusted capacity by 469 tracks; all have free tracks.
-
-1.3's netlist taken through the same flow (the run in the section on the
+tightest gcell, at 135%, was at the west edge beside the microcode memory,
+from (0.0, 288.0) to (28.8, 316.8) um (the router's lines are among the log
+excerpts of the tools README). 1.3's netlist taken through the same flow (the run in the section on the
 microsequencer's counters below) left 672 edges over by 1,286 tracks, with
 0.9% of the die above 100%. Detailed routing of the derivative ended with no
 violation, and sign-off's DRC (main deck), antenna and routing checks passed.

@@ -73,11 +73,9 @@ Keep-out edge between sites
 ---------------------------
 
 The first layout of the derivative's RTL was sized to whole sites only
-(1,671.84 um wide). It routed with 138 violations, all on Metal1 along the
-keep-out's west edge::
-
-    Violations left: 138 Off Grid on Metal1.
-      11 at ( 1337.25 941.00 ) - ( 1337.25 959.90 ): an obstruction takes the tracks
+(1,671.84 um wide). It routed with 138 violations, all off-grid shapes on Metal1 along the
+keep-out's west edge at x = 1,337.25 um (the router's lines are among the log
+excerpts of the tools README).
 
 The keep-out's west edge fell at 1,337.472 um, 0.192 um east of the last
 site, and the grid generator cut each Metal1 rail back to 1,337.252 um, off

@@ -53,4 +53,5 @@ w8k-banks-only,f711daa,2026-12-21,place,0.392,0.000,-,-,-,51.8,-,-,working tree;
 w8k-first,2b68a73,2026-12-21,final,0.390,0.000,0.070,-,138,51.8,41996,636965,working tree; derivative RTL; die 1671.84 x 1194.48; 138 Metal1 rail ends off the manufacturing grid at the keep-out's west edge; see vpe_w8k-floorplan.rst
 w8k-keepout-grid,2b68a73,2026-12-21,final,0.459,0.000,0.075,-,0,51.8,41989,635497,working tree; die widened to 1672.80 so that the keep-out's west edge lies on a site; slack electrical sdc and constrained passed with --only (setup 0.415 hold 0.083); see vpe_w8k-floorplan.rst
 w8k-signoff-first,019df40,2026-12-21,signoff,0.415,0.000,0.083,-,0,51.8,41989,635497,working tree; make signoff-w8k on the first layout of the derivative's RTL; 29 passed and record ERROR (no recorded figures yet); 26.957 mW; bank reads +0.506 to +0.974 with buffers ahead of banks 1 and 3; see vpe_w8k-first-pass.rst
-w8k-record,7de30e5,2026-12-21,signoff,0.505,0.000,0.086,0,0,51.8,42023,637072,working tree with documents changed only; make signoff-w8k with --record from an empty build folder; capture registers held at the memory pins; SIGNOFF PASS 29 passed; 17 rows written to signoff.csv (b54c6a5); 27.491 mW; every project check passed; see vpe_w8k-first-pass.rst
+w8k-record,7de30e5,2026-12-21,signoff,0.505,0.000,0.086,-,0,51.8,42023,637072,working tree with documents changed only; make signoff-w8k with --record from an empty build folder; capture registers held at the memory pins; SIGNOFF PASS 29 passed; 17 rows written to signoff.csv (b54c6a5); 27.491 mW; every project check passed; see vpe_w8k-first-pass.rst
+w8k-check,8dbe2de,2026-12-21,signoff,0.505,0.000,0.086,-,0,51.8,42023,637072,clean clone; make signoff-w8k without --record from an empty build folder at twelve threads; same layout as w8k-record (final DEF equal); SIGNOFF PASS 30 passed with record binding 19 of 19; every project check passed; 3780 s; see vpe_w8k-first-pass.rst

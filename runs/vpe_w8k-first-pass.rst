@@ -32,6 +32,11 @@ second run.
      - SIGNOFF PASS, 29 passed; figures written to ``runs/signoff.csv`` and
        committed in ``b54c6a5``
 
+   * - check
+     - ``8dbe2de``, a clean clone
+     - rebuilt from an empty build folder at the record run's thread count
+     - SIGNOFF PASS, 30 passed; ``record`` binding, 19 of 19 items
+
 A first try of the record run was cut off when its machine stopped, before
 the sign-off command had reported; the record run above started again from
 an empty build folder.
@@ -65,8 +70,7 @@ Record run
 The record run gave SIGNOFF PASS with 29 checks passed; ``frozen``,
 ``rebuilt``, ``levels`` and ``faults`` are not applicable to this
 configuration, and ``record`` is not applicable in a run that writes the
-record. No run has yet compared a layout with these recorded figures.
-Excerpt of the sign-off log::
+record. Excerpt of the sign-off log::
 
     PASS  slack        39 of 39 items passed, 130 s
     PASS  equiv        6 of 6 items passed, 1157 s
@@ -145,6 +149,19 @@ excerpts of the tools README). 1.3's netlist taken through the same flow (the ru
 microsequencer's counters below) left 672 edges over by 1,286 tracks, with
 0.9% of the die above 100%. Detailed routing of the derivative ended with no
 violation, and sign-off's DRC (main deck), antenna and routing checks passed.
+
+Check run
+---------
+
+``make signoff-w8k`` without ``--record`` in a clean clone at ``8dbe2de``,
+with an empty build folder and the record run's settings (twelve threads,
+``SIGNOFF_CORES=12``), took 3,780 s and exited 0. The sign-off gave::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vpe_w8k: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and every project check of the layout passed again. Its final DEF equals the
+record run's byte for byte, and its GDS equals it but for the header dates.
 
 Hold buffers
 ------------
@@ -335,7 +352,6 @@ area at the start (floorplan check: ``utilisation at the start 51.8% (target
 Not run
 -------
 
-No views were committed and no release run was made; a run that compares a
-layout with the recorded figures has not been made. The flow's hold buffers
+No views were committed and no release run was made. The flow's hold buffers
 were not classed by endpoint. DRC is the kit's main deck; density was not
 checked.

@@ -56,8 +56,11 @@ SIGNOFF_W8K_FLAGS=--record` from an empty build folder, with the sources of
 GDS and gave SIGNOFF PASS with `signoff/vpe_w8k.toml` (29 checks passed;
 `frozen`, `rebuilt`, `levels`, `faults` not applicable, and `record` not
 applicable in the run that writes it), and every project check of its layout
-passed. Its figures were committed in `b54c6a5`; no run has yet compared a
-layout with them. The RTL is frozen at `w8k/rtl.patch` of `2b68a73`, and the
+passed. Its figures were committed in `b54c6a5`. `make signoff-w8k` in a
+clean clone at `8dbe2de`, from an empty build folder at the same thread
+count, rebuilt the same layout (final DEF equal byte for byte) and gave
+SIGNOFF PASS with 30 checks, the record check binding on all 19 recorded
+figures, and every project check passed, in 63 minutes. The RTL is frozen at `w8k/rtl.patch` of `2b68a73`, and the
 outline with it: 1,672.80 x 1,194.48 um, 1,998,126 um2, 51.8% at the start
 (specification, Derivative vpe_w8k; floorplan document). Open: its views are
 not committed, no release run was made, the outline is not yet a goal in its
@@ -197,8 +200,7 @@ two registers do not share. The derivative's layout gives those nets at most
 0.085 pF and its counters +1.843 ns, but no flow step keeps weak drivers off
 long nets beyond the repair's margin, and the gated-branch balance step
 (100 ps tolerance) added nothing here and would not have acted on 1.3. The flow's own hold repair inserted 981 buffers,
-which were not classed by endpoint. The recorded figures have not yet been
-compared by a second run.
+which were not classed by endpoint.
 
 ## Targets and results of releases 1.4, 1.3, 1.2 and 1.1
 

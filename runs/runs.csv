@@ -55,6 +55,6 @@ w8k-keepout-grid,2b68a73,2026-12-21,final,0.459,0.000,0.075,-,0,51.8,41989,63549
 w8k-signoff-first,019df40,2026-12-21,signoff,0.415,0.000,0.083,-,0,51.8,41989,635497,working tree; make signoff-w8k on the first layout of the derivative's RTL; 29 passed and record ERROR (no recorded figures yet); 26.957 mW; bank reads +0.506 to +0.974 with buffers ahead of banks 1 and 3; see vpe_w8k-first-pass.rst
 w8k-record,7de30e5,2026-12-21,signoff,0.505,0.000,0.086,-,0,51.8,42023,637072,working tree with documents changed only; make signoff-w8k with --record from an empty build folder; capture registers held at the memory pins; SIGNOFF PASS 29 passed; 17 rows written to signoff.csv (b54c6a5); 27.491 mW; every project check passed; see vpe_w8k-first-pass.rst
 w8k-check,8dbe2de,2026-12-21,signoff,0.505,0.000,0.086,-,0,51.8,42023,637072,clean clone; make signoff-w8k without --record from an empty build folder at twelve threads; same layout as w8k-record (final DEF equal); SIGNOFF PASS 30 passed with record binding 19 of 19; every project check passed; 3780 s; see vpe_w8k-first-pass.rst
-w8k-balance-10ps,8dbe2de,2026-12-21,cts,-,-,-,-,-,51.8,-,-,working tree; the record run's placed database taken through the tree with a 10 ps balance tolerance at three threads; one sg13g2_buf_1 before each of 15 gates moved their branches to 45 to 97 ps late; see vpe_w8k-first-pass.rst
-lp-balance-3t,8dbe2de,2026-12-21,final,0.32,0.000,-,-,-,53.5,-,-,working tree; vpe_lp with the balance step at three threads; gates within 27 ps after the tree and nothing added; worst fetch counter +0.685 on the flow's extraction; see vpe_w8k-first-pass.rst
+w8k-balance-10ps,7de30e5,2026-12-21,cts,-,-,-,-,-,51.8,-,-,working tree; the record run's placed database taken through the tree with a 10 ps balance tolerance at three threads; one sg13g2_buf_1 before each of 15 gates moved their branches to 45 to 97 ps late; see vpe_w8k-first-pass.rst
+lp-balance-3t,7de30e5,2026-12-21,final,0.32,0.000,-,-,-,53.5,-,-,working tree; vpe_lp with the balance step at three threads; gates within 27 ps after the tree and nothing added; worst fetch counter +0.685 on the flow's extraction; see vpe_w8k-first-pass.rst
 lp-reread-8t,17c213b,2026-12-21,eco final,0.032,0.000,0.004,-,-,53.5,-,-,clean clone; make vpe_lp-timing-eco at eight threads; timing ECO read setup 0.032 and fast hold 0.004 before its change as in 1.3; the fetch counter path read with the sign-off extraction; see vpe_w8k-first-pass.rst

@@ -41,8 +41,8 @@ the same databases, DEF, netlist and SPEF byte for byte, and the same GDS
 but for its header dates (`runs/vpe_w8k-first-pass.rst`, Earlier layouts);
 1.1 and 1.4 are ECOs on those databases by unchanged scripts.
 `.ci/run` passed in a clean clone with an empty HOME at `b54c6a5`, in 28
-steps and 28 minutes on 15 cores (1,662 s); the commits after it change
-documents, records and the `make signoff` target only. Since `7de30e5` CI
+steps and 28 minutes on 15 cores (1,662 s), and again at `af90d84` in
+1,776 s; the commits after it change the runs table and this README only. Since `7de30e5` CI
 leaves the flows of the grade and `vpe_lp` to `make signoff` (Building).
 One item stays open in `signoff/pending` as the project's own row: the locked
 limits plan 64,000 cells where the requirements plan 32,000, which loosens

@@ -455,7 +455,10 @@ lp-branch-delays-check:
 # The gate branch delays are those of 1.3. Against the branches that the routed 1.3 layout built below
 # its 76 gates of up to 64 registers, that table allows at least the built branch at 65 gates, where
 # a table measured on that layout allows it at 41, with the same spread (0.11 ns rms); a branch longer
-# than allowed takes enable slack that placement does not see
+# than allowed takes enable slack that placement does not see. The flow's wire estimates take the
+# sign-off's capacitance at each corner (1.12 and 0.88 times the nominal), since on 1.3's layout the
+# microsequencer's worst path had +0.632 ns at the slow corner with the nominal capacitance and
+# +0.032 ns with the sign-off's, and the flow had repaired it against the nominal
 W8K = vpe_w8k
 W8K_BUILD ?= $(BUILD)/$(W8K)
 W8K_SRC := $(W8K_BUILD)/src
@@ -466,8 +469,9 @@ W8K_SETTINGS = BUILD=$(W8K_BUILD) FLOW_VARIANT=$(W8K) RTL_DIR=$(W8K_SRC)/rtl DES
 	POWER_SOURCES=signoff/$(W8K).power.toml POWER_ABSTRACT=$(W8K_BUILD)/power-sources/$(DESIGN).lef \
 	POWER_SOURCES_GOAL=$(W8K)-power-sources \
 	KEEPOUT_ON_GRID=1 SPARE_CELLS=1 SPARE_GRID=memories GATE_BRANCH_DELAYS=$(REPO)/$(LP_BRANCH_DELAYS) \
-	GATE_BALANCE_TOLERANCE=0.1 CAPTURE_MACROS="u_bank* u_pmem.* u_dmem.*"
-.PHONY: $(W8K) $(W8K)-% w8k-src
+	GATE_BALANCE_TOLERANCE=0.1 CAPTURE_MACROS="u_bank* u_pmem.* u_dmem.*" \
+	LAYER_PARASITICS_FILE=$(REPO)/flow/scripts/layer_rc.tcl LAYER_RC_SCALES="slow 1.12 fast 0.88"
+.PHONY: $(W8K) $(W8K)-% w8k-src hold-classes
 $(W8K): $(W8K)-views
 
 $(W8K)-%: $(W8K_DESIGN_JSON)
@@ -512,6 +516,22 @@ $(BUILD)/power-sources/$(DESIGN).lef: $(release_1p0_results)/6_final.odb
 
 clean:
 	rm -rf $(WORK)
+
+# the flow's hold buffers (the repair names them holdN) on the final layout, by the class of the worst
+# hold path through each, and every hold endpoint by class, at the fast corner with the sign-off's
+# extraction, one session for each mode; for example make vpe_w8k-hold-classes
+HOLD_CLASSES = $(REPORTS)/hold_classes
+hold-classes: $(PARASITICS).log
+	mkdir -p $(HOLD_CLASSES)
+	for mode in func shift; do \
+		if [ $$mode = func ]; then sdc=$(SDC_FUNC); else sdc=$(SDC_SHIFT); fi; \
+		HOLD_LIBS="$(FAST_LIB_FILES)" HOLD_DB=$(RESULTS)/6_final.odb HOLD_SPEF=$(FAST_SPEF) HOLD_SDC=$$sdc \
+			HOLD_REPORT=$(HOLD_CLASSES)/$${mode}_fast.txt HOLD_ADDED_PATTERN='hold[0-9]+' \
+			taskset -c $(CPUS) $(PNR_EXE) -threads $(NUM_CORES) -exit flow/scripts/hold_classes.tcl > $(LOGS)/hold_classes_$$mode.log 2>&1 \
+			|| { tail -20 $(LOGS)/hold_classes_$$mode.log; exit 1; }; \
+		grep -q '^total ' $(HOLD_CLASSES)/$${mode}_fast.txt || { echo "no total in $(HOLD_CLASSES)/$${mode}_fast.txt"; exit 1; }; \
+		cat $(HOLD_CLASSES)/$${mode}_fast.txt; \
+	done
 
 # failing setup endpoints of a saved stage by path class, for example make vpe133-path-classes STAGE=6_final;
 # CLASS_SLACK_MAX=0.2 lists those under 0.2 ns instead

@@ -75,6 +75,11 @@ export GATE_BRANCH_DELAYS ?=
 # and the extra capacitance then cost one such path 0.55 ns at sign-off
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
+# a file of the flow's wire parasitics in place of the platform's; flow/scripts/layer_rc.tcl keeps the
+# platform's values and scales each corner's capacitance as LAYER_RC_SCALES gives, for example
+# "slow 1.12 fast 0.88" as the sign-off extracts; empty leaves the platform's values at every corner
+export LAYER_PARASITICS_FILE ?=
+export LAYER_RC_SCALES ?=
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl

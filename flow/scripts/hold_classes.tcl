@@ -110,15 +110,27 @@ foreach row [lsort -real -index 2 $rows] {
   puts $report [format "%-28s %9d %9.4f %s  %s" [lindex $row 0] [lindex $row 1] [lindex $row 2] [join $counts] [lindex $row 3]]
 }
 
-# cells that the earlier database lacks, by the class of the worst hold path through each
+# cells that the earlier database lacks, by the class of the worst hold path through each; with
+# HOLD_ADDED_PATTERN in place of a list, the cells whose names match it (the flow's hold buffers)
 set block [ord::get_db_block]
-if {[info exists ::env(HOLD_BASE_LIST)] && $::env(HOLD_BASE_LIST) ne ""} {
-  set file [open $::env(HOLD_BASE_LIST)]
+set by_pattern [expr {[info exists ::env(HOLD_ADDED_PATTERN)] && $::env(HOLD_ADDED_PATTERN) ne ""}]
+if {$by_pattern || ([info exists ::env(HOLD_BASE_LIST)] && $::env(HOLD_BASE_LIST) ne "")} {
   set earlier [dict create]
-  foreach name [split [read -nonewline $file] \n] {
-    dict set earlier $name 1
+  if {$by_pattern} {
+    foreach inst [$block getInsts] {
+      if {![regexp "^(?:$::env(HOLD_ADDED_PATTERN))\$" [$inst getName]]} {
+        dict set earlier [$inst getName] 1
+      }
+    }
+    set base_name "whose names match $::env(HOLD_ADDED_PATTERN)"
+  } else {
+    set file [open $::env(HOLD_BASE_LIST)]
+    foreach name [split [read -nonewline $file] \n] {
+      dict set earlier $name 1
+    }
+    close $file
+    set base_name "not in [file tail $::env(HOLD_BASE_LIST)]"
   }
-  close $file
   set dbu [$block getDbUnitsPerMicron]
   set added [dict create]
   set cells_file [open $::env(HOLD_REPORT).added w]
@@ -160,7 +172,7 @@ if {[info exists ::env(HOLD_BASE_LIST)] && $::env(HOLD_BASE_LIST) ne ""} {
   close $cells_file
   set count 0
   set total 0.0
-  puts $report "\n# cells not in [file tail $::env(HOLD_BASE_LIST)], fill cells aside, by the class of the worst hold path through each"
+  puts $report "\n# cells $base_name, fill cells aside, by the class of the worst hold path through each"
   puts $report [format "%-28s %9s %11s" class cells area_um2]
   set rows [lmap key [dict keys $added] {list $key {*}[dict get $added $key]}]
   foreach row [lsort -integer -decreasing -index 1 $rows] {

@@ -8,6 +8,11 @@ read_sdc $::env(MACRO_SDC)
 if {$::env(MACRO_SPEF) ne ""} {
   set_propagated_clock [all_clocks]
   read_spef $::env(MACRO_SPEF)
+} elseif {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  # the flow variant's own wire parasitics, at this session's one corner
+  set ::env(LAYER_RC_CORNER) $corner
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

@@ -14,7 +14,12 @@ read_sdc $::env(SHIFT_SDC)
 set_input_delay -clock clk_fabric -min -0.4 [get_ports {scan_in[0]}]
 set_input_delay -clock clk_core -min -0.4 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+# the flow's own wire parasitics, where a flow variant names a file of them
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 proc worst_hold {} {

@@ -469,7 +469,7 @@ W8K_SETTINGS = BUILD=$(W8K_BUILD) FLOW_VARIANT=$(W8K) RTL_DIR=$(W8K_SRC)/rtl DES
 	POWER_SOURCES=signoff/$(W8K).power.toml POWER_ABSTRACT=$(W8K_BUILD)/power-sources/$(DESIGN).lef \
 	POWER_SOURCES_GOAL=$(W8K)-power-sources \
 	KEEPOUT_ON_GRID=1 SPARE_CELLS=1 SPARE_GRID=memories GATE_BRANCH_DELAYS=$(REPO)/$(LP_BRANCH_DELAYS) \
-	GATE_BALANCE_TOLERANCE=0.1 CAPTURE_MACROS="u_bank* u_pmem.* u_dmem.*" \
+	GATE_BALANCE_TOLERANCE=0.1 CAPTURE_MACROS="u_bank* u_pmem.* u_dmem.*" CAPTURE_HOLD_AFTER_TREE=1 \
 	LAYER_PARASITICS_FILE=$(REPO)/flow/scripts/layer_rc.tcl LAYER_RC_SCALES="slow 1.12 fast 0.88"
 .PHONY: $(W8K) $(W8K)-% w8k-src hold-classes
 $(W8K): $(W8K)-views

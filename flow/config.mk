@@ -54,6 +54,8 @@ export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre.tcl
 # memories whose read capture registers are placed at their output pins; empty leaves all to the placer
 export CAPTURE_MACROS ?=
+# 1 holds those capture registers where they stand through the repair after the clock tree
+export CAPTURE_HOLD_AFTER_TREE ?= 0
 # 1 ends each scan chain on the flop nearest its scan_out pin among all chains, 0 among its own first
 export SCAN_END_ANY_CHAIN ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl

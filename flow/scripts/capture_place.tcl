@@ -106,3 +106,36 @@ proc release_captures {} {
   }
   utl::info FLW 991 "$count capture registers freed for legalization"
 }
+
+# held again, where they stand, through the repair after the clock tree (CAPTURE_HOLD_AFTER_TREE),
+# and freed by name afterwards, since the repair's buffers can take a register out of the trace
+proc hold_captures {} {
+  set ::held_captures {}
+  foreach entry [capture_registers] {
+    foreach capture [lindex $entry 1] {
+      foreach register [lindex $capture 1] {
+        if {[$register getPlacementStatus] eq "PLACED"} {
+          $register setPlacementStatus FIRM
+          lappend ::held_captures [$register getName]
+        }
+      }
+    }
+  }
+  utl::info FLW 976 "[llength $::held_captures] capture registers held where they stand"
+}
+
+proc release_held_captures {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $::held_captures {
+    set register [$block findInst $name]
+    if {$register eq "NULL"} {
+      utl::error FLW 977 "held capture register $name is gone"
+    }
+    if {[$register getPlacementStatus] eq "FIRM"} {
+      $register setPlacementStatus PLACED
+      incr count
+    }
+  }
+  utl::info FLW 978 "$count of [llength $::held_captures] held capture registers freed"
+}

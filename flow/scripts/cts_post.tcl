@@ -21,8 +21,19 @@ if {[info exists ::env(GATE_BALANCE_TOLERANCE)] && $::env(GATE_BALANCE_TOLERANCE
 }
 
 source_step_script padding
+# the read capture registers stay where placement left them, at their memories' pins, through the
+# repair after the tree: without that, the derivative's repair moved one 227 um from its bank's pins
+# and from the leaf that the tree had built for it, whose clock slew then missed the limit
+set hold_captures [expr {$::env(CAPTURE_HOLD_AFTER_TREE) eq "1" && $::env(CAPTURE_MACROS) ne ""}]
+if {$hold_captures} {
+  source $::env(FLOW_SCRIPTS)/capture_place.tcl
+  hold_captures
+}
 repair_timing_helper
 detailed_placement
+if {$hold_captures} {
+  release_held_captures
+}
 check_placement -verbose
 
 if {$::env(GATE_BRANCH_DELAYS) ne ""} {

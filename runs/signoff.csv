@@ -83,16 +83,16 @@ vpe_w8k,bench_candidate_cycles,32
 vpe_w8k,bench_full_search_candidate_cycles,32
 vpe_w8k,bench_products_per_cycle,4
 vpe_w8k,bench_unaligned_products_per_cycle,3.2
-vpe_w8k,cell_area_um2,637072
+vpe_w8k,cell_area_um2,648615
 vpe_w8k,core_area_um2,1.97409e+06
 vpe_w8k,die_area_um2,1.99813e+06
 vpe_w8k,excepted_endpoints,4874
 vpe_w8k,exceptions,23
-vpe_w8k,hold_slack_ns,0.085596
+vpe_w8k,hold_slack_ns,0.090458
 vpe_w8k,max_delays_ns,66.881
 vpe_w8k,period_ns,8.474
-vpe_w8k,power_mw,27.4909
-vpe_w8k,setup_slack_ns,0.505289
+vpe_w8k,power_mw,27.6027
+vpe_w8k,setup_slack_ns,0.66659
 vpe_w8k,synth_cells,33791
 vpe_w8k,timed_endpoints,22166
-vpe_w8k,wire_length_um,2.44776e+06
+vpe_w8k,wire_length_um,2.47215e+06

@@ -634,7 +634,8 @@ Review of the derivative
 
 The plan's section on ``vpe_w8k`` (specification, Derivative vpe_w8k) was
 reviewed before its patches were written and gave W1 to W4. Figures are from
-the runs in ``runs/vpe_w8k-floorplan.rst`` and ``runs/vpe_w8k-first-pass.rst``.
+the runs in ``runs/vpe_w8k-floorplan.rst``, ``runs/vpe_w8k-first-pass.rst``
+and ``runs/vpe_w8k-wire-estimates.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +658,10 @@ the runs in ``runs/vpe_w8k-floorplan.rst`` and ``runs/vpe_w8k-first-pass.rst``.
        at placement.
      - the power report at placement (22.08 mW with ideal clocks, banks
        4.60 mW), and the sign-off power check on the routed layout of the
-       record run (27.49 mW, banks 4.62 mW, goal 32.0 mW)
+       first full pass's record run (27.49 mW, banks 4.62 mW, goal
+       32.0 mW); on the record run at ``7817c3b``, whose flow estimates
+       wires with the sign-off's capacitance, 22.13 mW at placement and
+       27.60 mW signed off (banks 4.61 mW)
    * - W2
      - A full +/-32 search takes about 148,000 cycles a macroblock against
        47,700, so four elements code 0.89 frames a second of 720p against

@@ -436,11 +436,12 @@ lie up to 178 ps from the mean, because the result output's registers sit
 behind a gate and take the edge early; the timing models and SDC views carry
 this.
 
-In ``vpe_w8k`` the record run of its first full pass (sources of ``7de30e5``)
-gave mean arrivals of 2.839 ns (slow) and 1.200 ns (fast) on ``clk_core``,
-with its 211 port registers within 70 ps (slow) and 74 ps (fast), and
-0.739 ns and 0.321 ns on ``clk_fabric``, within 18 ps and 25 ps. Its views
-come with its release.
+In ``vpe_w8k`` the record run at ``7817c3b`` gave mean arrivals of 2.665 ns
+(slow) and 1.134 ns (fast) on ``clk_core``, with its 211 port registers
+within 57 ps (slow) and 40 ps (fast), and 0.647 ns and 0.273 ns on
+``clk_fabric``, within 11 ps and 10 ps (the first full pass's record run at
+``7de30e5``: 2.839 ns and 1.200 ns, within 70 ps and 74 ps). Its views come
+with its release.
 
 In ``shift`` both clocks run at 25 MHz from one tester edge. The chip may
 deliver them to the two pins up to 5 ns apart, either way. The lockup latch

@@ -674,7 +674,13 @@ floorplan check needs, and the floorplan step reports the spare count before
 placement. The port registers' gated branches are balanced to the mean
 arrival, the timing ECO runs only where the routed layout fails the
 sign-off's hold, and the loop counter of the microsequencer, 1.3's worst setup
-path, is fixed at its cause.
+path, is fixed at its cause. On 1.3's layout that path, whose decode nets are
+long and weakly driven, has +0.632 ns at the slow corner with the nominal wire
+capacitance and +0.032 ns with the sign-off's, which extracts the slow corner
+with 1.12 times the nominal and the fast corner with 0.88 times; the flow had
+repaired it against the nominal. The derivative's flow therefore estimates
+each corner's wires with the sign-off's capacitance, so that its repairs see
+the delays that the sign-off times.
 
 Targets
 ~~~~~~~
@@ -697,7 +703,11 @@ The derivative's RTL is frozen at the patch ``w8k/rtl.patch`` as committed in
 ``2b68a73``. The freeze rests on the record run of the first full pass
 (sources of ``7de30e5``; runs record "First full pass of vpe_w8k"), which
 gave SIGNOFF PASS with setup +0.505 ns and hold +0.086 ns, 27.49 mW on the
-workload and every project check of the layout passed. A later change to the
+workload and every project check of the layout passed. The record run at
+``7817c3b``, with the same RTL and outline and the flow's wire estimates at
+the sign-off's capacitance, gave SIGNOFF PASS with setup +0.667 ns, hold
++0.090 ns and 27.60 mW (runs record "Wire estimates at the sign-off's
+capacitance"). A later change to the
 RTL needs a reason from a report, a review or a failing test, named in its
 commit. The outline is frozen with it: a die of 1,672.80 x 1,194.48 um
 (1,998,126 um2) at 51.8% of the free area at the start (floorplan document,

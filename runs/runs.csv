@@ -31,7 +31,7 @@ release-1.2,341bbc3,2026-12-20,signoff,0.066,0.000,0.076,0,0,52.1,40228,613222,m
 vpe133-signoff-first,a3896b4,2026-12-20,signoff,0.091,0.000,0.067,-,-,52.1,-,-,first sign-off of the grade on the vpe133-captures layout; power failed (workload at 8.474 ns) and sdc failed (scan_out without a minimum output delay); stopped in drc; slacks as the timing ECO read them; fixed in 42e7c02; see vpe133-layout.rst
 ci-grade-first,9e16e4c,2026-12-20,early,-,-,-,-,-,52.1,-,-,first CI run with the grade; its early sign-off failed constrained (scan_out setup budget with hold cut) and sdc (no port budget for scan_out); fixed in 67b9de2; see release-1.2.rst
 vpe_lp-bare,a7bbe0c,2026-12-20,final,0.420,0.000,-,-,-,51.7,-,-,vpe_lp flow with spare cells and gate enable timing on the unpatched 1.1 sources; a sign-off trial stopped on tie nets named like their cells; see vpe_lp-layout.rst
-vpe_lp-fabric,3a1c598,2026-12-20,place,-0.07,-0.21,-,-,-,-,-,-,patches 20 to 29 (result output, pixel input, bridge, bus slave); 27.62 mW at placement by the power report against 29.97 for 1.0; see vpe_lp-layout.rst
+vpe_lp-fabric,3a1c598,2026-12-20,place,-0.07,-0.21,-,-,-,-,-,-,"patches 20 to 29 (result output, pixel input, bridge, bus slave); 27.62 mW at placement by the power report against 29.97 for 1.0; see vpe_lp-layout.rst"
 vpe_lp-coprocessor,3a1c598,2026-12-20,final,0.35,0.000,-,-,-,-,-,-,and patches 30 to 33; 25.18 mW placed and 33.18 routed; a sign-off trial stopped on arrays read as memories; see vpe_lp-layout.rst
 vpe_lp-lanes,3a1c598,2026-12-20,final,-0.09,-0.18,-,-,-,-,-,-,and patches 34 and 40 to 49; 23.95 mW placed and 30.34 routed; see vpe_lp-layout.rst
 vpe_lp-all,8d0380e,2026-12-20,final,0.32,0.000,-,-,-,53.5,-,-,the full series with the core (10 to 19); 20.76 mW placed and 25.82 routed; 85 gates; see vpe_lp-layout.rst
@@ -58,3 +58,9 @@ w8k-check,8dbe2de,2026-12-21,signoff,0.505,0.000,0.086,-,0,51.8,42023,637072,cle
 w8k-balance-10ps,7de30e5,2026-12-21,cts,-,-,-,-,-,51.8,-,-,working tree; the record run's placed database taken through the tree with a 10 ps balance tolerance at three threads; one sg13g2_buf_1 before each of 15 gates moved their branches to 45 to 97 ps late; see vpe_w8k-first-pass.rst
 lp-balance-3t,7de30e5,2026-12-21,final,0.32,0.000,-,-,-,53.5,-,-,working tree; vpe_lp with the balance step at three threads; gates within 27 ps after the tree and nothing added; worst fetch counter +0.685 on the flow's extraction; see vpe_w8k-first-pass.rst
 lp-reread-8t,17c213b,2026-12-21,eco final,0.032,0.000,0.004,-,-,53.5,-,-,clean clone; make vpe_lp-timing-eco at eight threads; timing ECO read setup 0.032 and fast hold 0.004 before its change as in 1.3; the fetch counter path read with the sign-off extraction; see vpe_w8k-first-pass.rst
+lp-nominal-cap,eca0d90,2026-12-21,final (timed),0.032,0.000,0.004,-,-,53.5,42534,-,working tree; 1.3 rebuilt by make vpe_lp-timing-eco at eight threads; timed at the slow corner with the sign-off's typical SPEF (nominal capacitance) the fetch counter path has +0.632 against +0.032 with its slow SPEF (1.12 times); hold is the timing ECO's fast reading; see vpe_w8k-wire-estimates.rst
+lp-rc-8t,a24afd3,2026-12-21,signoff slack,0.351,0.000,0.075,-,-,53.5,43117,-,working tree with the content of a24afd3; 1.3's netlist with its settings and layer_rc.tcl at eight threads; signoff run --only slack passed; the fetch counter path +0.537; an experiment not a release; see vpe_w8k-wire-estimates.rst
+w8k-signoff-rc,a24afd3,2026-12-21,signoff,0.575,0.000,0.086,-,0,51.8,42795,649650,working tree; make signoff-w8k with --record from an empty build folder at twelve threads; SIGNOFF FAIL 28 passed; clocks failed: clock slew 196 ps at the typical corner (limit 150) on a leaf whose capture register the repair after the tree moved 227 um; 27.661 mW; see vpe_w8k-wire-estimates.rst
+w8k-quick-hold,7817c3b,2026-12-21,signoff slack clocks electrical,0.667,0.000,0.090,-,-,51.8,-,-,the tree of 7817c3b before its commit; stages 4 to 6 built again with the capture registers held through the repair after the tree; the three groups passed; see vpe_w8k-wire-estimates.rst
+w8k-record-rc,7817c3b,2026-12-21,signoff,0.667,0.000,0.090,0,0,51.8,43135,648615,working tree with documents changed only; make signoff-w8k with --record from an empty build folder at twelve threads; SIGNOFF PASS 29 passed; figures written to signoff.csv (7c18f5c); 27.603 mW; every project check passed; see vpe_w8k-wire-estimates.rst
+earlier-layouts-3t,a24afd3,2026-12-21,final,-,-,-,-,-,-,-,-,clean clones at eca0d90 and a24afd3; make vpe_lp-final final vpe133-final at three threads; databases DEF netlist SPEF equal and GDS equal but for header dates; see vpe_w8k-wire-estimates.rst

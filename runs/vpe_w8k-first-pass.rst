@@ -41,6 +41,13 @@ A first try of the record run was cut off when its machine stopped, before
 the sign-off command had reported; the record run above started again from
 an empty build folder.
 
+The derivative's figures now come from a later record run at ``7817c3b``,
+after the flow took the sign-off's capacitance into its wire estimates (the
+cause of 1.3's worst path) and held the capture registers through the repair
+after the tree; that run, the one that failed before it and their diagnosis
+are in ``runs/vpe_w8k-wire-estimates.rst``. This record describes the
+layouts of the first full pass as they were.
+
 First run
 ---------
 
@@ -174,8 +181,9 @@ The timing ECO read the routed layout before changing it::
 so it added no hold buffer, and sign-off read the routed layout itself. The
 flow's own hold repair, at the sign-off's margins plus its own, inserted 981
 buffers on its way: 3 at detailed placement, 663 after the tree, 51 in the
-shift mode's repair and 264 after global routing. These were not counted by
-endpoint class.
+shift mode's repair and 264 after global routing. They were not counted by
+endpoint class in this run; ``make vpe_w8k-hold-classes``, written later,
+counts those of the later record run (``runs/vpe_w8k-wire-estimates.rst``).
 
 SRAM reads and inputs
 ---------------------
@@ -288,11 +296,12 @@ from the launching clock pin, with no net over 0.085 pF and no stage over 0.67 n
 and the worst counter endpoint is +1.843 ns from ``u_useq.held_valid[0]``.
 The registers of the fetch and issue gates there lie within 42 ps of the
 mean arrival.
-Nothing in the derivative's flow was set for this cause: its layout gave the
-microsequencer's decode short nets, for reasons not traced, and no step
-keeps weak drivers off long nets beyond the repair's margin. The balance
-step, with its 100 ps tolerance, would not have acted on 1.3's layout
-either, whose fetch gates were at most 80 ps early.
+Nothing in the derivative's flow of this pass was set for this cause, and
+the balance step, with its 100 ps tolerance, would not have acted on 1.3's
+layout either, whose fetch gates were at most 80 ps early. Why the flow's
+repair left those nets slow, and the fix, are in
+``runs/vpe_w8k-wire-estimates.rst``: the flow estimated them with the nominal
+capacitance, and the sign-off's slow corner has 1.12 times that.
 
 Power
 -----
@@ -343,7 +352,8 @@ are ECOs on the 1.0 and 1.3 databases, by scripts that were not changed.
 Frozen outline
 --------------
 
-The RTL freeze rests on the record run, and the outline is frozen with it:
+The RTL freeze rests on the record run, and the outline is frozen with it
+(the later record run at ``7817c3b`` has the same RTL, netlist and outline):
 die 1,672.80 x 1,194.48 um, 1,998,126 um² (the sign-off's ``die_area_um2``
 1.99813e+06, core 1.97409e+06 um²), width / height 1.400, 51.8% of the free
 area at the start (floorplan check: ``utilisation at the start 51.8% (target
@@ -353,5 +363,5 @@ Not run
 -------
 
 No views were committed and no release run was made. The flow's hold buffers
-were not classed by endpoint. DRC is the kit's main deck; density was not
-checked.
+of these runs were not classed by endpoint. DRC is the kit's main deck;
+density was not checked.

@@ -52,21 +52,28 @@ each release contains.
 
 **Status of `vpe_w8k`.** At RTL freeze, not released. `make signoff-w8k
 SIGNOFF_W8K_FLAGS=--record` from an empty build folder, with the sources of
-`7de30e5` (working tree, documents changed only), routed the derivative to
-GDS and gave SIGNOFF PASS with `signoff/vpe_w8k.toml` (29 checks passed;
-`frozen`, `rebuilt`, `levels`, `faults` not applicable, and `record` not
-applicable in the run that writes it), and every project check of its layout
-passed. Its figures were committed in `b54c6a5`. `make signoff-w8k` in a
-clean clone at `8dbe2de`, from an empty build folder at the same thread
-count, rebuilt the same layout (final DEF equal byte for byte) and gave
-SIGNOFF PASS with 30 checks, the record check binding on all 19 recorded
-figures, and every project check passed, in 63 minutes. The RTL is frozen at `w8k/rtl.patch` of `2b68a73`, and the
+`7817c3b` (working tree, documents changed only) at twelve threads, routed
+the derivative to GDS and gave SIGNOFF PASS with `signoff/vpe_w8k.toml` (29
+checks passed; `frozen`, `rebuilt`, `levels`, `faults` not applicable, and
+`record` not applicable in the run that writes it), and every project check
+of its layout passed. Its figures were committed in `7c18f5c`; the figures
+below come from that run. That layout comes from the flow with two changes
+since the first full pass: the flow's wire estimates take the sign-off's
+capacitance at each corner (1.12 times the nominal at the slow corner, 0.88
+at the fast), the cause of 1.3's worst path, and the read capture registers
+are held through the repair after the tree, since without that the full run
+at `a24afd3` failed the clock slew limit at one moved register
+(`runs/vpe_w8k-wire-estimates.rst`). The first full pass's record run at
+`7de30e5` (figures then in `b54c6a5`) and its check run in a clean clone at
+`8dbe2de` (the same layout, SIGNOFF PASS with the record binding on all 19
+figures) are in `runs/vpe_w8k-first-pass.rst`. The RTL is frozen at `w8k/rtl.patch` of `2b68a73`, and the
 outline with it: 1,672.80 x 1,194.48 um, 1,998,126 um2, 51.8% at the start
 (specification, Derivative vpe_w8k; floorplan document). Open: its views are
 not committed, no release run was made, the outline is not yet a goal in its
 limits, and the limits-cells row of `signoff/pending` holds for it as for the
-releases. Its record is `runs/vpe_w8k-first-pass.rst`, with the floorplan's
-in `runs/vpe_w8k-floorplan.rst`; the review's findings W1 to W4 and their
+releases. Its records are `runs/vpe_w8k-first-pass.rst` and
+`runs/vpe_w8k-wire-estimates.rst`, with the floorplan's in
+`runs/vpe_w8k-floorplan.rst`; the review's findings W1 to W4 and their
 covering runs are in `doc/design_review.rst`.
 
 **What `vpe_w8k` is.** The function of 1.4 with a search window of 8 KiB
@@ -81,12 +88,14 @@ predicted vector; a full +/-32 search is a bench case. The RTL, model and
 bench changes are the patches in `w8k/`, applied to a copy of the 1.4
 sources; the layout is built anew in `build/vpe_w8k` with 1.3's methods (clock
 gates timed at placement, 410 spare cells set from the memory places, the
-gated branches balanced after the tree) and the read capture registers held
-at their memories' pins.
+gated branches balanced after the tree), the read capture registers held at
+their memories' pins through placement and again through the repair after
+the tree, and wire estimates with the sign-off's capacitance at each
+corner.
 
 ![vpe_w8k layout](doc/images/vpe_w8k_layout.png)
 
-The picture is the routed layout of the record run of `vpe_w8k`, drawn by
+The picture is the routed layout of the record run of `vpe_w8k` at `7817c3b`, drawn by
 `make vpe_w8k-readme-picture README_PICTURE=vpe_w8k_layout`: the four banks
 in the north-west with the thin current-block memory below them, the
 microcode memory under it, the program and data memories along the south
@@ -154,32 +163,33 @@ straps cross the block's straps (H2).
 
 ## Targets and results of vpe_w8k, first full pass
 
-Figures from the record run of the first full pass (`make signoff-w8k
-SIGNOFF_W8K_FLAGS=--record`, sources of `7de30e5`, build folder rebuilt from
-nothing; figures committed in `b54c6a5`), with the SRAM, counter and power
-figures from `make vpe_w8k-macro-report`, `make vpe_w8k-timing-points` and
-`make vpe_w8k-power-report STAGE=3_place` on that layout
-(`runs/vpe_w8k-first-pass.rst`).
+Figures from the record run at `7817c3b` (`make signoff-w8k
+SIGNOFF_W8K_FLAGS=--record`, build folder rebuilt from nothing, twelve
+threads; figures committed in `7c18f5c`), with the SRAM, counter, hold-buffer
+and power figures from `make vpe_w8k-macro-report`, `make
+vpe_w8k-timing-points`, `make vpe_w8k-hold-classes` and `make
+vpe_w8k-power-report STAGE=3_place` on that layout
+(`runs/vpe_w8k-wire-estimates.rst`).
 
 | target | specification | `vpe_w8k` | checked by |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.505 ns (the multiplier's result into the core's write-back); the microsequencer's counters, 1.3's worst path, +1.843 ns or more, their decode nets at most 0.085 pF | sign-off slack, `make vpe_w8k-timing-points` |
-| SRAM reads | within the core period, each bank's read capture at its pins | banks +0.905 to +1.006 ns, program memory +0.782 ns, data memory +0.899 ns; capture registers 22 to 48 um from the bank pins, nothing in front; bank inputs +5.2 ns or more, hold +0.204 ns or more at every SRAM input | `make vpe_w8k-macro-report` |
-| hold | 50 ps uncertainty, slow and fast corners | +0.086 ns (fast); the timing ECO found nothing to fix and added no buffer | sign-off slack |
-| port budgets, gated branches | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns from the mean arrival; port registers' branches balanced to the mean | met; `clk_core` port registers within 70 ps of the mean at the slow corner (74 ps at fast; 1.3: 178 ps, 1.2: 43 ps) | sign-off sdc, slack, clocks |
-| scan shift | 25 MHz | setup +14.3 ns, hold +0.086 ns | sign-off slack |
+| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.667 ns (the program memory's read into the bridge's capture); the microsequencer's counters, 1.3's worst path, +1.971 ns or more; the flow estimates wires with the sign-off's capacitance, which on 1.3's netlist took that path from +0.032 to +0.537 ns | sign-off slack, `make vpe_w8k-timing-points` |
+| SRAM reads | within the core period, each bank's read capture at its pins | banks +0.986 to +1.047 ns, program memory +0.663 ns, data memory +0.895 ns; every bank output drives one capture register and nothing else, 22 to 58 um from its pin; bank inputs +4.5 ns or more, hold +0.124 ns or more at every SRAM input | `make vpe_w8k-macro-report` |
+| hold | 50 ps uncertainty, slow and fast corners | +0.090 ns (fast); the timing ECO found nothing to fix and added no buffer; the flow's 943 hold buffers by class: 672 at SRAM inputs, 143 at scan and chain inputs, 125 at the pixel and result ports, 3 between registers | sign-off slack, `make vpe_w8k-hold-classes` |
+| port budgets, gated branches | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns from the mean arrival; port registers' branches balanced to the mean | met; `clk_core` port registers within 57 ps of the mean at the slow corner (40 ps at fast; 1.3: 178 ps, 1.2: 43 ps) | sign-off sdc, slack, clocks |
+| scan shift | 25 MHz | setup +14.3 ns, hold +0.090 ns | sign-off slack |
 | throughput | at most 32 cycles a candidate, at least 4 products a cycle, on the +/-16 workload centred on predicted vectors | 32.00 cycles, 4.00 products; the full +/-32 search 32.00 cycles a candidate; 3.20 products with an unaligned prediction | bench, sign-off goals |
-| size | about 32,000 cells, four lanes | 33,791 cells at synthesis (32,338 logic) against 1.3's 33,832 (32,244); 42,023 standard cells in the layout | sign-off size |
+| size | about 32,000 cells, four lanes | 33,791 cells at synthesis (32,338 logic) against 1.3's 33,832 (32,244); 43,135 standard cells in the layout (42,023 in the first full pass) | sign-off size |
 | outline | derived: 52% of the free area at the start, width 1.4 x height | 1,672.80 x 1,194.48 um, 1,998,126 um2, 51.8% at the start (plan estimate 1,668 x 1,192 um); frozen with the RTL | floorplan check, sign-off |
 | memories | four 512 x 32 banks; west column for the microcode memory and the microsequencer | nine macros placed; the west column is 278.5 um, and both fit where the plan put them | floorplan check, `doc/floorplan.rst` |
 | spare cells | at least 300, in every eighth of the core's height, reported at the floorplan step | 410 in 63 groups, all eight eighths, unused, tied and open | floorplan step, floorplan and scan check |
-| power | at most 32.0 mW on the workload, typical corner (plan estimate about 27.5 mW) | 27.49 mW signed off (tree 5.14, flip-flops 7.32, other cells 3.17, memories 11.86, banks 4.62); 22.08 mW at placement with ideal clocks (banks 4.60) | sign-off power, `make vpe_w8k-power-report` |
-| static IR drop | at most 3% a rail, fed at the chip's TopMetal2 crossings over the new outline | 0.051% (VDD), 0.049% (VSS) at 27.5 mW, 344 and 301 feed points | sign-off ir, IR feed check |
+| power | at most 32.0 mW on the workload, typical corner (plan estimate about 27.5 mW) | 27.60 mW signed off (tree 5.21, flip-flops 7.29, other cells 3.25, memories 11.86, banks 4.61); 22.13 mW at placement with ideal clocks (banks 4.60) | sign-off power, `make vpe_w8k-power-report` |
+| static IR drop | at most 3% a rail, fed at the chip's TopMetal2 crossings over the new outline | 0.058% (VDD), 0.052% (VSS) at 27.6 mW, 344 and 301 feed points | sign-off ir, IR feed check |
 | scan | eight chains within 10%, clock gating | 560 to 563 flops, shift simulation clean; spares outside the chains | floorplan and scan check, scan simulation |
 | DRC, LVS | no marker | clean (main deck), antenna clean | sign-off drc, lvs, antenna |
 | function | bench, coverage, mutants | 12 runs pass on RTL and netlists; 99.47% lines, 95.40% branches; mutants 26 of 30, control 19 of 20 (1.4's five survivors) | sign-off bench, gatesim, coverage, mutants |
 | equivalence | layout equal to its RTL | passed | sign-off equiv, rtl |
-| views | abstract, Liberty, netlist, SPEF, SDC | built and checked (models within 3.6 ps on 104 arcs, SDC views equal to sign-off within 0.3 ps); not committed | models check, SDC check |
+| views | abstract, Liberty, netlist, SPEF, SDC | built and checked (models within 2.5 ps on 104 arcs, SDC views equal to sign-off within 0.001 ps); not committed | models check, SDC check |
 
 Known weaknesses of `vpe_w8k`: the specification does not say whether an
 operand word that reads no window (`a_rd` 0) steps `AG0`; the RTL, model and
@@ -191,16 +201,19 @@ for the new outline. The five survivors of 1.4's mutants survive again
 proved. The reset cases are 1.4's checks run on the derivative. In four-state
 runs the simulator reports `pix_ready` unknown before reset, as on the 1.4
 bench. The bridge's unit bench builds only for trees whose bridge has a scan
-enable (1.3 and later). 1.3's worst path was not fixed by a change made for it:
-read again on 1.3's layout rebuilt at eight threads, its cause is four
-size-1 and size-2 cells driving 0.17 to 0.28 pF of long wire from the
-microword's decode, with the gate's branch only 80 ps early and the rest of
-the 0.45 ns clock difference being on-chip variation over the tree that the
-two registers do not share. The derivative's layout gives those nets at most
-0.085 pF and its counters +1.843 ns, but no flow step keeps weak drivers off
-long nets beyond the repair's margin, and the gated-branch balance step
-(100 ps tolerance) added nothing here and would not have acted on 1.3. The flow's own hold repair inserted 981 buffers,
-which were not classed by endpoint.
+enable (1.3 and later). 1.3's worst path is fixed at its cause in the
+derivative's flow, which now estimates wires with the sign-off's capacitance;
+on 1.3's layout that path had +0.632 ns with the nominal capacitance and
++0.032 ns with the sign-off's, and on 1.3's netlist laid out with the fix it
+had +0.537 ns. The same change makes the flow's setup repairs insert about
+2,650 more buffers than in the first full pass and take out about 1,440 more,
+for 1,112 more cells in the layout (setup +0.667 ns against the flow's
+0.3 ns margin, which was set to cover the capacitance that it now models);
+a smaller margin was not tried. Why the repair after global routing starts
+0.89 ns below the end of the repair after the tree was not traced. Of the
+flow's 943 hold buffers, 672 pad SRAM inputs, which the flow repairs with
+0.15 ns of hold uncertainty against the flops' 0.05; whether fewer would do
+was not tried.
 
 ## Targets and results of releases 1.4, 1.3, 1.2 and 1.1
 
@@ -264,8 +277,12 @@ bridge and runs from `make -f tests/checks.mk bridge-unit` and in CI on 1.4 and 
 Known weaknesses of 1.3: setup slack is +0.031 ns, on the microsequencer's
 loop counter, whose registers sit behind a gate and take the edge early (the
 next endpoint has +0.158 ns); read again later on a rebuilt 1.3 layout, the
-gate's branch is only 80 ps early, and long decode nets driven by size-1 and
-size-2 cells are the cause (`runs/vpe_w8k-first-pass.rst`). The result registers also sit behind a gate, so
+gate's branch is only 80 ps early, and the cause is long decode nets driven
+by size-1 and size-2 cells, which the flow repaired against the nominal
+capacitance where the sign-off's slow corner has 1.12 times it: with the
+nominal capacitance the path has +0.632 ns (`runs/vpe_w8k-first-pass.rst`,
+`runs/vpe_w8k-wire-estimates.rst`). 1.3 keeps its flow; the derivative's
+flow takes the fix. The result registers also sit behind a gate, so
 the port registers lie up to 178 ps from the mean clock arrival. The timing
 ECO, which always runs on `vpe_lp`, adds 922 hold buffers, none of them on a
 result output: they pad scan, SRAM and input paths that the flow's own
@@ -320,7 +337,7 @@ clock edge.
 | `make views-commit-grade` | copy the grade's rebuilt abstract and timing models into `views/vpe133/` |
 | `make vpe_lp`, `make vpe_lp-STEP` | release 1.3: the patched sources' synthesis, layout with spare cells, forced timing ECO and views in `build/vpe_lp`, or one step of them (for example `make vpe_lp-place`); `make views-commit-lp` copies its abstract and models into `views/vpe_lp/` |
 | `make vpe_lp-eco-metal-eco`, `make vpe_lp-eco-STEP` | release 1.4: the metal-only change on a copy of the signed-off 1.3 database in `build/vpe_lp_eco` (after `make vpe_lp` and `make lpe-synth`), or a step with its settings (for example `make vpe_lp-eco-signoff-views`); `make views-commit-lpe` copies its abstract and models into `views/vpe_lp-eco/`; `make lpe-trial` maps the trial of the late term in `build/vpe_lp_trial` |
-| `make vpe_w8k`, `make vpe_w8k-STEP`, `make signoff-w8k` | the derivative: `w8k/` applied to a copy of the 1.4 sources, its synthesis, layout with spare cells, timing ECO where the routed layout fails hold, and views in `build/vpe_w8k`, or one step with its settings (for example `make vpe_w8k-place`, `make vpe_w8k-macro-report`, `make vpe_w8k-power-report STAGE=3_place`); `make signoff-w8k` signs it off with its project checks (`SIGNOFF_W8K_FLAGS` passes `--record`) |
+| `make vpe_w8k`, `make vpe_w8k-STEP`, `make signoff-w8k` | the derivative: `w8k/` applied to a copy of the 1.4 sources, its synthesis, layout with spare cells, timing ECO where the routed layout fails hold, and views in `build/vpe_w8k`, or one step with its settings (for example `make vpe_w8k-place`, `make vpe_w8k-macro-report`, `make vpe_w8k-power-report STAGE=3_place`, `make vpe_w8k-hold-classes` for the flow's hold buffers by endpoint class); `make signoff-w8k` signs it off with its project checks (`SIGNOFF_W8K_FLAGS` passes `--record`) |
 | `make -f tests/checks.mk bridge-unit`, `... bridge-unit-bad` | the bridge's unit bench on a source tree (`BRIDGE_SRC`, 1.4's by default) with the `ID` of that design (`BRIDGE_ID`), and its bad case, which expects 1.0's `ID` on 1.4 and must fail |
 | `make vpe_lp-eco-timing-points POINTS=...`, `make vpe_lp-eco-mask-diff`, `make vpe_lp-eco-eco-picture` | arrival and slack at the listed pins at both corners (prefix `vpe_lp-` for 1.3), the GDS layers that differ from 1.3, and the picture of the change |
 | `make power-report STAGE=...` | power by group, unit and clock gate of a saved stage, from the bench's workload simulated on its netlist (prefix `vpe_lp-` for 1.3); `make power-breakdown` gives the same tables for a sign-off power table |

@@ -36,8 +36,9 @@ figures now come from.
      - SIGNOFF FAIL: 28 passed, ``clocks`` failed (clock slew at the
        typical corner)
    * - quick
-     - the tree of ``7817c3b`` (committed after the run); the second run's
-       build folder with stages 4 to 6 removed, then ``signoff run
+     - the tree of ``7817c3b`` (committed after the run): a build folder
+       made from nothing with a first form of the hold, its stages 4 to 6
+       made again with the form committed, then ``signoff run
        signoff/vpe_w8k.toml --only slack,clocks,electrical``
      - the capture registers held through the repair after the tree
      - PARTIAL: the three groups passed, setup +0.667 ns, hold +0.090 ns
@@ -135,18 +136,19 @@ stood at (742, 654) um, 227 um away, with 0.08 pF of wire on the leaf.
 Its place in each saved stage showed when it moved: at (742, 881) um in
 ``3_place.odb``, next to its bank's pins, and at (742, 654) um from
 ``4_cts.odb`` on. Between placement and the tree's database 631 cells moved
-more than 50 um (52 in the run with the nominal capacitance, nearly all
-clock gates, which the tree builder moves), and of the flip-flops only this
-one moved more than 23 um: the repair after the tree had moved it along its
-late path after the tree had built its leaf.
+more than 50 um (52 in the first record run's flow, the largest of them
+clock gates), and of the flip-flops only this one moved more than 23 um.
+The legalization in that step reports no displacement, so the move came
+from the repair after the tree, after the tree had built the register's
+leaf.
 
 ``7817c3b`` holds the read capture registers where they stand through that
 repair and its legalization, and frees them by name afterwards
 (``CAPTURE_HOLD_AFTER_TREE=1`` in the derivative's settings;
 ``capture_place.tcl``, ``cts_post.tcl``). The first try freed them by the
 same trace that had found them, and three that the repair had put behind new
-buffers stayed held into the final database; freeing them by name frees all
-319. On the layout so built no flip-flop moved more than 20 um from placement
+buffers stayed held in the tree step's database; freeing them by name frees
+all 319. On the layout so built no flip-flop moved more than 20 um from placement
 to the final database, and the clocks, slack and electrical checks passed
 (the "quick" row).
 

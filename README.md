@@ -39,10 +39,16 @@ column of every variant. `make vpe_lp-final`, `make final` and `make vpe133-fina
 in clean clones at `17c213b` and at `1005486`, at seven threads each, gave
 the same databases, DEF, netlist and SPEF byte for byte, and the same GDS
 but for its header dates (`runs/vpe_w8k-first-pass.rst`, Earlier layouts);
-1.1 and 1.4 are ECOs on those databases by unchanged scripts.
-`.ci/run` passed in a clean clone with an empty HOME at `b54c6a5`, in 28
-steps and 28 minutes on 15 cores (1,662 s), and again at `af90d84` in
-1,776 s; the commits after it change the runs table and this README only. Since `7de30e5` CI
+1.1 and 1.4 are ECOs on those databases by unchanged scripts. The same three
+flows in clean clones at `eca0d90` and `a24afd3` (the wire-estimate script and
+the changed shift hold, SRAM report and hold class scripts), at three threads
+each, again gave equal databases, DEF, netlist and SPEF and GDS equal but
+for header dates (`runs/vpe_w8k-wire-estimates.rst`); `7817c3b` adds a
+setting that only the derivative sets.
+`.ci/run` passed in a clean clone with an empty HOME at `87dbb80`, in 28
+steps and 22 minutes on 15 cores (1,333 s), as it had at `b54c6a5` (1,662 s)
+and `af90d84` (1,776 s); the commits after `87dbb80` change records and
+documents only. Since `7de30e5` CI
 leaves the flows of the grade and `vpe_lp` to `make signoff` (Building).
 One item stays open in `signoff/pending` as the project's own row: the locked
 limits plan 64,000 cells where the requirements plan 32,000, which loosens

@@ -356,8 +356,11 @@ library and structure headers were zeroed (338 structures, 342 with the
 spares); the same comparison found a copy with one bit flipped different.
 ``7817c3b`` adds a setting that only the derivative sets and procedures that
 only it calls; the earlier variants export ``CAPTURE_HOLD_AFTER_TREE=0`` and
-an empty ``LAYER_PARASITICS_FILE``, which the flow reads as unset. Those
-flows were not run again at ``7817c3b``.
+an empty ``LAYER_PARASITICS_FILE``, which the flow reads as unset. The same
+three flows in a clean clone at ``7817c3b``, on three threads, gave files
+equal to those at ``a24afd3`` by the same comparison; the grade's flow, which
+places its memories' capture registers at their pins, freed its 192 in
+placement and held none after the tree.
 
 Not run
 -------

@@ -43,8 +43,8 @@ but for its header dates (`runs/vpe_w8k-first-pass.rst`, Earlier layouts);
 flows in clean clones at `eca0d90` and `a24afd3` (the wire-estimate script and
 the changed shift hold, SRAM report and hold class scripts), at three threads
 each, again gave equal databases, DEF, netlist and SPEF and GDS equal but
-for header dates (`runs/vpe_w8k-wire-estimates.rst`); `7817c3b` adds a
-setting that only the derivative sets.
+for header dates (`runs/vpe_w8k-wire-estimates.rst`), and so did they at
+`7817c3b`, which adds a setting that only the derivative sets.
 `.ci/run` passed in a clean clone with an empty HOME at `87dbb80`, in 28
 steps and 22 minutes on 15 cores (1,333 s), as it had at `b54c6a5` (1,662 s)
 and `af90d84` (1,776 s); the commits after `87dbb80` change records and

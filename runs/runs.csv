@@ -65,3 +65,4 @@ w8k-quick-hold,7817c3b,2026-12-21,signoff slack clocks electrical,0.667,0.000,0.
 w8k-record-rc,7817c3b,2026-12-21,signoff,0.667,0.000,0.090,0,0,51.8,43135,648615,working tree with documents changed only; make signoff-w8k with --record from an empty build folder at twelve threads; SIGNOFF PASS 29 passed; figures written to signoff.csv (7c18f5c); 27.603 mW; every project check passed; see vpe_w8k-wire-estimates.rst
 earlier-layouts-3t,a24afd3,2026-12-21,final,-,-,-,-,-,-,-,-,clean clones at eca0d90 and a24afd3; make vpe_lp-final final vpe133-final at three threads; databases DEF netlist SPEF equal and GDS equal but for header dates; see vpe_w8k-wire-estimates.rst
 earlier-layouts-7817c3b,7817c3b,2026-12-21,final,-,-,-,-,-,-,-,-,clean clone at 7817c3b; make vpe133-final vpe_lp-final final at three threads; databases DEF netlist SPEF equal to those at a24afd3 and GDS equal but for header dates; see vpe_w8k-wire-estimates.rst
+w8k-check-rc,4736bda,2026-12-21,signoff,0.667,0.000,0.090,0,0,51.8,43135,648615,clean clone outside the project's folder; make signoff-w8k without --record from an empty build folder at twelve threads; same layout as w8k-record-rc (final DEF equal); SIGNOFF PASS 29 passed with record binding 19 of 19 (lock not applicable there); every project check passed; 2755 s; see vpe_w8k-wire-estimates.rst

@@ -48,6 +48,12 @@ figures now come from.
        threads
      - the same settings from nothing
      - see "Record run" below
+   * - check
+     - ``4736bda``, a clean clone outside the project's folder; ``make
+       signoff-w8k`` without ``--record`` from an empty build folder, twelve
+       threads
+     - the same layout (final DEF equal byte for byte)
+     - SIGNOFF PASS, 29 passed; ``record`` binding, 19 of 19 items
 
 An experiment before these, in a build folder outside ``build/``, read the
 sign-off extraction of the layout in ``build/vpe_w8k`` instead of its own,
@@ -231,6 +237,21 @@ and of its report::
      - 283 edges over by 380 tracks, tightest 135% at the same west-edge
        gcell, 0.2% of the die over 100%; detailed routing ended with no
        violation
+
+A check run, ``make signoff-w8k`` without ``--record`` in a clean clone at
+``4736bda`` (documents changed only since ``7817c3b``, and the record of
+``7c18f5c``) from an empty build folder at the same twelve threads, took
+2,755 s and exited 0. Its final DEF equals the record run's byte for byte and
+its GDS equals it but for the header dates. The sign-off gave::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vpe_w8k: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` is not applicable there because the clone stood where the locked
+files are not beside it. Every project check of the layout passed again
+(rules report, floorplan and scan check three times, scan shift simulation,
+four-state reset check, models check on 104 arcs, SDC view check on 8
+slacks, IR feed check).
 
 Synthesis is unchanged (33,791 cells, 32,338 logic), and the floorplan and
 global placement databases equal the first record run's byte for byte: the

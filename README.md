@@ -69,7 +69,11 @@ capacitance at each corner (1.12 times the nominal at the slow corner, 0.88
 at the fast), the cause of 1.3's worst path, and the read capture registers
 are held through the repair after the tree, since without that the full run
 at `a24afd3` failed the clock slew limit at one moved register
-(`runs/vpe_w8k-wire-estimates.rst`). The first full pass's record run at
+(`runs/vpe_w8k-wire-estimates.rst`). `make signoff-w8k` in a clean clone at
+`4736bda`, from an empty build folder at the same thread count, rebuilt the
+same layout (final DEF equal byte for byte) and gave SIGNOFF PASS with the
+record check binding on all 19 recorded figures, and every project check
+passed, in 46 minutes. The first full pass's record run at
 `7de30e5` (figures then in `b54c6a5`) and its check run in a clean clone at
 `8dbe2de` (the same layout, SIGNOFF PASS with the record binding on all 19
 figures) are in `runs/vpe_w8k-first-pass.rst`. The RTL is frozen at `w8k/rtl.patch` of `2b68a73`, and the

@@ -44,7 +44,7 @@ PNR_FLOW = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 	SPARE_CELLS=$(SPARE_CELLS) GATE_BRANCH_DELAYS=$(GATE_BRANCH_DELAYS) GATE_BALANCE_TOLERANCE=$(GATE_BALANCE_TOLERANCE)
 FLOW = $(PNR_FLOW) FLOW_VARIANT=$(FLOW_VARIANT) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts groute route final views view-files views-commit views-commit-eco views-commit-grade views-commit-lp views-commit-lpe pin-table clean
+.PHONY: all synth floorplan place cts groute route final views view-files views-commit views-commit-eco views-commit-grade views-commit-lp views-commit-lpe views-commit-lpf pin-table clean
 all: views
 
 synth: $(RESULTS)/1_2_yosys.v
@@ -192,6 +192,10 @@ views-commit-lp:
 views-commit-lpe:
 	mkdir -p views/$(LPE)
 	cp $(LPE_BUILD)/$(DESIGN)/views/$(DESIGN).lef $(LPE_BUILD)/$(DESIGN)/views/$(DESIGN)_*_*.lib views/$(LPE)/
+
+views-commit-lpf:
+	mkdir -p views/$(LPF)
+	cp $(LPF_BUILD)/$(DESIGN)/views/$(DESIGN).lef $(LPF_BUILD)/$(DESIGN)/views/$(DESIGN)_*_*.lib views/$(LPF)/
 
 views-commit-eco:
 	mkdir -p views/1.1
@@ -448,7 +452,59 @@ lp-branch-delays-check:
 	$(call lp_branch_delays,$(FECO_WORK)/branch_delays.tcl)
 	diff $(LP_BRANCH_DELAYS) $(FECO_WORK)/branch_delays.tcl
 
-# derivative vpe_w8k (release 1.5): the sources of release 1.4 with the patch series in w8k/, which
+# vpe_lp-fix: the sources of release 1.4 with the patches in lp-fix/, which mend the result ring's
+# least margin, the clear of the doorbell overrun bit and the bridge's reset crossings, and set ID
+# revision 3, laid out anew with the flow of vpe_lp in the outline of the 1.1 abstract, with spare
+# cells, in a build folder of its own; make vpe_lp-fix-STEP runs a step of it. Its wire estimates
+# take the sign-off's capacitance at each corner, as the derivative's do, and the timing ECO writes a
+# database only where the routed layout fails
+LPF = vpe_lp-fix
+LPF_VARIANT = vpe_lp_fix
+LPF_BUILD ?= $(BUILD)/vpe_lp_fix
+LPF_SRC := $(LPF_BUILD)/src
+LPF_PATCHES ?= $(sort $(wildcard lp-fix/*.patch))
+LPF_DESIGN_JSON = $(LPF_SRC)/design.json
+LPF_SETTINGS = BUILD=$(LPF_BUILD) FLOW_VARIANT=$(LPF_VARIANT) RTL_DIR=$(LPF_SRC)/rtl DESIGN_JSON=$(LPF_DESIGN_JSON) \
+	POWER_ABSTRACT=$(LPF_BUILD)/$(DESIGN)/views/$(DESIGN).lef \
+	SDC_FUNC=constraints/$(LP)_func.sdc SDC_SHIFT=constraints/$(LP)_shift.sdc \
+	OUTLINE_LEF=views/1.1/$(DESIGN).lef SIGNOFF_CONFIG=signoff/$(LPF).toml \
+	SPARE_CELLS=1 GATE_BRANCH_DELAYS=$(REPO)/$(LP_BRANCH_DELAYS) \
+	LAYER_PARASITICS_FILE=$(REPO)/flow/scripts/layer_rc.tcl LAYER_RC_SCALES="slow 1.12 fast 0.88"
+.PHONY: $(LPF) $(LPF)-% lpf-src
+$(LPF): $(LPF)-views
+
+$(LPF)-%: $(LPF_DESIGN_JSON)
+	$(MAKE) --no-print-directory $* $(LPF_SETTINGS)
+
+# A patched copy is made aside, and only files whose content changed replace those of the copy in
+# use, so that a new bench patch does not date the RTL and start synthesis and layout again.
+# $(1) is the new copy, $(2) the copy in use
+define replace_changed
+	mkdir -p $(2)
+	cd $(2) && for file in $$(find rtl model tb -type f 2>/dev/null); do \
+		test -f $(1)/$$file || rm $$file || exit 1; \
+	done
+	cd $(1) && for file in $$(find rtl model tb -type f); do \
+		cmp -s $$file $(2)/$$file || { mkdir -p $(2)/$$(dirname $$file) && cp $$file $(2)/$$file; } || exit 1; \
+	done
+	mv $(1)/design.json $(2)/design.json
+	rm -rf $(1)
+endef
+
+# the 1.4 copy with the mends applied, and a design description whose paths point into it
+LPF_NEW = $(LPF_SRC).new
+lpf-src: $(LPF_DESIGN_JSON)
+$(LPF_DESIGN_JSON): $(LPE_DESIGN_JSON) $(LPF_PATCHES)
+	test -n "$(LPF_PATCHES)"
+	rm -rf $(LPF_NEW)
+	mkdir -p $(LPF_NEW)
+	cp -r $(LPE_SRC)/rtl $(LPE_SRC)/model $(LPE_SRC)/tb $(LPF_NEW)/
+	for patch in $(LPF_PATCHES); do patch -s -p1 -d $(LPF_NEW) < $$patch || exit 1; done
+	sed -e 's#"$(patsubst $(REPO)/%,%,$(LPE_SRC))/#"$(patsubst $(REPO)/%,%,$(LPF_SRC))/#' $(LPE_DESIGN_JSON) > $(LPF_NEW)/design.json
+	test $$(grep -c '"$(patsubst $(REPO)/%,%,$(LPF_SRC))/' $(LPF_NEW)/design.json) -eq $$(grep -c '"$(patsubst $(REPO)/%,%,$(LPE_SRC))/' $(LPE_DESIGN_JSON))
+	$(call replace_changed,$(LPF_NEW),$(LPF_SRC))
+
+# derivative vpe_w8k (release 1.5): the sources of vpe_lp-fix with the patch series in w8k/, which
 # doubles the search window on four 512 x 32 banks, laid out anew with spare cells in an outline sized
 # from its own netlist, in a build folder of its own; make vpe_w8k-STEP runs a step of it, for example
 # make vpe_w8k-place. The timing ECO writes a database only where the routed layout fails.
@@ -477,34 +533,24 @@ $(W8K): $(W8K)-views
 $(W8K)-%: $(W8K_DESIGN_JSON)
 	$(MAKE) --no-print-directory $* $(W8K_SETTINGS)
 
-# the 1.4 copy with the derivative's patches applied, and a design description whose paths point into
-# it; every RTL file of the copy must be in the description, since a patch may add one. The copy is
-# made aside and only files whose content changed are replaced, so that a new bench patch does not
-# date the RTL and start synthesis and layout again
+# the vpe_lp-fix copy with the derivative's patches applied, and a design description whose paths
+# point into it; every RTL file of the copy must be in the description, since a patch may add one
 W8K_NEW = $(W8K_SRC).new
 w8k-src: $(W8K_DESIGN_JSON)
-$(W8K_DESIGN_JSON): $(LPE_DESIGN_JSON) $(W8K_PATCHES)
+$(W8K_DESIGN_JSON): $(LPF_DESIGN_JSON) $(W8K_PATCHES)
 	test -n "$(W8K_PATCHES)"
 	rm -rf $(W8K_NEW)
 	mkdir -p $(W8K_NEW)
-	cp -r $(LPE_SRC)/rtl $(LPE_SRC)/model $(LPE_SRC)/tb $(W8K_NEW)/
+	cp -r $(LPF_SRC)/rtl $(LPF_SRC)/model $(LPF_SRC)/tb $(W8K_NEW)/
 	for patch in $(W8K_PATCHES); do patch -s -p1 -d $(W8K_NEW) < $$patch || exit 1; done
-	sed -e 's#"$(patsubst $(REPO)/%,%,$(LPE_SRC))/#"$(patsubst $(REPO)/%,%,$(W8K_SRC))/#' \
-		-e 's#"constraints/$(LP)_func.sdc"#"constraints/$(W8K)_func.sdc"#' $(LPE_DESIGN_JSON) > $(W8K_NEW)/design.json
-	test $$(grep -c '"$(patsubst $(REPO)/%,%,$(W8K_SRC))/' $(W8K_NEW)/design.json) -eq $$(grep -c '"$(patsubst $(REPO)/%,%,$(LPE_SRC))/' $(LPE_DESIGN_JSON))
+	sed -e 's#"$(patsubst $(REPO)/%,%,$(LPF_SRC))/#"$(patsubst $(REPO)/%,%,$(W8K_SRC))/#' \
+		-e 's#"constraints/$(LP)_func.sdc"#"constraints/$(W8K)_func.sdc"#' $(LPF_DESIGN_JSON) > $(W8K_NEW)/design.json
+	test $$(grep -c '"$(patsubst $(REPO)/%,%,$(W8K_SRC))/' $(W8K_NEW)/design.json) -eq $$(grep -c '"$(patsubst $(REPO)/%,%,$(LPF_SRC))/' $(LPF_DESIGN_JSON))
 	grep -q '"constraints/$(W8K)_func.sdc"' $(W8K_NEW)/design.json
 	for file in $(W8K_NEW)/rtl/*.sv; do \
 		grep -q '"$(patsubst $(REPO)/%,%,$(W8K_SRC))/rtl/'$$(basename $$file)'"' $(W8K_NEW)/design.json || { echo "$$file is not in $@"; exit 1; }; \
 	done
-	mkdir -p $(W8K_SRC)
-	cd $(W8K_SRC) && for file in $$(find rtl model tb -type f 2>/dev/null); do \
-		test -f $(W8K_NEW)/$$file || rm $$file || exit 1; \
-	done
-	cd $(W8K_NEW) && for file in $$(find rtl model tb -type f); do \
-		cmp -s $$file $(W8K_SRC)/$$file || { mkdir -p $(W8K_SRC)/$$(dirname $$file) && cp $$file $(W8K_SRC)/$$file; } || exit 1; \
-	done
-	mv $(W8K_NEW)/design.json $@
-	rm -rf $(W8K_NEW)
+	$(call replace_changed,$(W8K_NEW),$(W8K_SRC))
 
 # feed points of the derivative before it has views, at the chip's strap pitch and the offsets of 1.1:
 # its abstract is written from the routed layout into a work folder, and the feed points are read from

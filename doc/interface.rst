@@ -115,6 +115,13 @@ first ``clk_fabric`` edge at which it is high. It must stay asserted across
 at least one rising edge of ``clk_fabric``. No SRAM pin depends on a
 fabric-domain register with a reset.
 
+Neither reset clears a register of the other domain. The fabric logic sees
+the core domain's reset state, and the core-side bridge sees ``rst_fabric_n``,
+through a two-stage synchronizer on its own clock, so each side sees the
+other's reset assert and release two to three of its own clock edges late.
+The least core reset, three ``clk_core`` cycles, is longer than a
+``clk_fabric`` cycle, so the fabric logic sees every core reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -133,8 +140,11 @@ fabric-domain register with a reset.
        logic sees the core domain in reset. That view is a two-stage
        synchronized copy, so transfers that start up to three ``clk_fabric``
        cycles after the core domain leaves reset can still get ERROR. A
-       transfer pending when the core domain enters reset is answered with ERROR. A
-       write answered with ERROR may or may not have taken effect.
+       transfer still pending when the fabric logic sees the core domain in
+       reset is answered with ERROR. This includes a transfer that starts in
+       the up to three ``clk_fabric`` cycles after the core domain enters
+       reset, before the fabric logic sees it. A write answered with ERROR
+       may or may not have taken effect.
    * - fabric reset
      - ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and ``ahb_irq`` is low
        while ``rst_fabric_n`` is low. The core domain keeps running, the
@@ -188,10 +198,10 @@ both high.
      - bit 0 reads the pending interrupt request; writing 1 to bit 0 clears it
    * - ``0x180C``
      - ``ID``
-     - reads ``0x0001_0204`` (version 1 in bits 23 to 16, revision 2 in
+     - reads ``0x0001_0304`` (version 1 in bits 23 to 16, revision 3 in
        bits 15 to 8, four lanes in bits 7 to 0); writes are ignored.
-       Releases 1.1 to 1.3 read ``0x0001_0104`` and release 1.0 reads
-       ``0x0001_0004``. The derivative ``vpe_w8k`` reads ``0x0002_0004``
+       Release 1.4 reads ``0x0001_0204``, releases 1.1 to 1.3 read
+       ``0x0001_0104`` and release 1.0 reads ``0x0001_0004``. The derivative ``vpe_w8k`` reads ``0x0002_0004``
        (version 2 for the 8 KiB window, revision 0, four lanes)
    * - any other address
      - none
@@ -291,11 +301,12 @@ except where stated.
    * - ``0x10``
      - ``RING_MARGIN``
      - RW: [8:0], reset 16
-     - ring-room condition: ``RES_COUNT`` + ``RING_MARGIN`` <= 256
+     - ring-room condition: ``RES_COUNT`` + ``RING_MARGIN`` < 256, as
+       described under the microsequencer
    * - ``0x14``
      - ``DOORBELL``
-     - R: [31:0] value from AHB. W: clears the doorbell flag, and with bit
-       5 set also the overrun bit
+     - R: [31:0] value from AHB. W: with bit 5 clear, clears the doorbell
+       flag; with bit 5 set, clears the overrun bit and leaves the flag
      -
    * - ``0x18``
      - ``IRQ``
@@ -386,22 +397,24 @@ Doorbell
 
 An AHB write to ``DOORBELL`` stores its value and sets the doorbell flag
 (``STATUS`` bit 3) at the core edge at which the write is taken into the core
-domain. A core write to ``DOORBELL`` clears the flag. When both are taken at
-the same core edge the AHB write wins: the new value is stored and the flag
-stays set.
+domain. A core write to ``DOORBELL`` with bit 5 of the data clear takes the
+doorbell: it clears the flag and leaves bit 5 unchanged. When an AHB write and
+such a core write are taken at the same core edge the AHB write wins: the new
+value is stored and the flag stays set.
 
 ``STATUS`` bit 5, the doorbell overrun bit, is set at a core edge at which an
 AHB ``DOORBELL`` write is taken while the doorbell flag is set, unless the core
-writes ``DOORBELL`` at the same edge. In that case the value is not lost, since
-the core has not yet cleared the flag for it, and bit 5 is not set. The bit is
-cleared by a core write to ``DOORBELL`` with bit 5 of the data set, and by a
-core reset. A core write to ``DOORBELL`` with bit 5 of the data clear clears
-the flag and leaves bit 5 unchanged, so that firmware which clears the flag
-between reading the value and a later host write still sees the overrun. A
-core write blocks the set, so a set and a clear never meet.
+takes the doorbell at the same edge. In that case the value is not lost, since
+the core has read it before taking it, and bit 5 is not set. A core write to
+``DOORBELL`` with bit 5 of the data set clears bit 5 and leaves the flag as it
+is, so that clearing bit 5 never drops a doorbell that the core has not taken.
+If such a write meets a set at the same core edge, the set wins, because the
+value that the set reports has been overwritten. A core reset clears bit 5.
 
-Release 1.4 adds bit 5. Release 1.3 and earlier read ``STATUS`` bit 5 as 0 and
-ignore bit 5 of a core ``DOORBELL`` write.
+Release 1.4 clears the flag at every core ``DOORBELL`` write, whatever bit 5,
+and there a core write keeps bit 5 from being set at the same edge. Release 1.3
+and earlier read ``STATUS`` bit 5 as 0 and ignore bit 5 of a core
+``DOORBELL`` write.
 
 Coprocessor
 -----------
@@ -703,9 +716,14 @@ the highest-numbered loop that left its last iteration, where that loop
 enables them, and otherwise the word's own.
 
 The wait field holds the word before issue until its condition is true: ring
-room means ``RES_COUNT + RING_MARGIN <= 256``; drain means that every earlier
+room means ``RES_COUNT + RING_MARGIN < 256``, where ``RES_COUNT`` counts a
+release of the cycle before as not yet made; drain means that every earlier
 word has left S9 and every write-back is done. ``RING_MARGIN`` must cover the
-result words still in the pipeline, which is at most 9. A jump word is
+result words still in the pipeline, which is at most 9. With it the
+comparison is strict because the word that issues in the cycle is not yet
+counted, and the ring then never holds more than 256 words that are not
+released. Release 1.4 and earlier test ``RES_COUNT + RING_MARGIN <= 256``, so
+there the margin must be at least 10. A jump word is
 followed by two cycles in which no word issues. HALT stops fetching; the run ends once the pipeline has drained.
 
 Throughput follows from this: a 16 x 16 candidate of 16 rows of two
@@ -826,10 +844,11 @@ Order between requesters
      - core set and AHB clear in the same core cycle
      - the set wins
    * - ``DOORBELL`` flag
-     - AHB write and core clear in the same core cycle
+     - AHB write and core ``DOORBELL`` write with bit 5 clear in the same
+       core cycle
      - the AHB write wins
    * - ``STATUS`` bit 5
      - AHB ``DOORBELL`` write while the flag is set, and core ``DOORBELL``
        write, in the same core cycle
-     - the core write wins: bit 5 is not set, and it is cleared if the core
-       write has bit 5 set
+     - with bit 5 of the core write clear, bit 5 is not set; with it set,
+       the AHB write wins and bit 5 is set

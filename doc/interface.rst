@@ -224,7 +224,8 @@ Run control
 
 ``RUN`` resets to 0. While it is 0, the core is held at its reset vector with
 an empty pipeline, and the microsequencer cannot be started. Writing ``RUN`` =
-1 starts the core at program address 0. Writing ``RUN`` = 0 stops the core
+1 starts the core at program address 0. Writing ``RUN`` = 1 while ``RUN`` is 1
+changes nothing. Writing ``RUN`` = 0 stops the core
 between instructions; it does not stop a coprocessor run already started. No
 port moves before ``RUN`` is first set: ``pix_ready`` and ``res_valid`` stay
 low, and ``ahb_irq`` stays low.
@@ -236,8 +237,9 @@ The core executes RV32I and the M extension in machine mode. FENCE, ECALL,
 EBREAK and the CSR instructions execute as no-operations; other encodings are
 undefined. There are no interrupts or exceptions. Misaligned loads and stores
 ignore the low address bits. Instructions are fetched from the program memory,
-with instruction address bits 10 to 2 selecting the word; the program counter
-wraps within 2 KiB.
+with instruction address bits 10 to 2 selecting the word. The program counter
+holds 11 bits and wraps within 2 KiB. AUIPC adds to that address, and a link
+is that address plus 4 without the wrap (a JAL at ``0x7FC`` links ``0x800``).
 
 Instructions complete in program order. An instruction that reads the
 destination register of a load or a multiply immediately ahead of it waits
@@ -260,10 +262,13 @@ instructions, and ``rs1`` of LUI, AUIPC and JAL.
      - byte, halfword and word
    * - ``0x0003_0000`` to ``0x0003_00FF``
      - control registers
-     - word only
+     - word only. Byte and halfword accesses are not to be used
    * - ``0x0000_0000`` to ``0x0000_FFFF``
      - none
      - loads return 0, stores are ignored
+   * - any other address
+     - none
+     - not to be used
 
 Control registers
 -----------------
@@ -293,11 +298,12 @@ except where stated.
    * - ``0x08``
      - ``RES_COUNT``
      - R: [8:0]
-     - result-ring words written and not yet released
+     - result-ring words written and not yet released. The count stops at 0
+       and at 511, whatever updates meet in a cycle
    * - ``0x0C``
      - ``RES_RELEASE``
      - W: [8:0]
-     - subtracts the value from ``RES_COUNT``, which stops at 0
+     - subtracts the value from ``RES_COUNT``
    * - ``0x10``
      - ``RING_MARGIN``
      - RW: [8:0], reset 16
@@ -315,7 +321,8 @@ except where stated.
    * - ``0x20``
      - ``AG0_PTR``
      - RW: [11:0], in ``vpe_w8k`` [12:0]
-     - search-window byte address; a write loads the pointer
+     - search-window byte address. A write loads the pointer, and a read
+       returns the pointer as the run has stepped it
    * - ``0x24`` to ``0x30``
      - ``AG0_STEP0`` to ``AG0_STEP3``
      - RW: [11:0], in ``vpe_w8k`` [12:0]
@@ -324,7 +331,8 @@ except where stated.
    * - ``0x34``
      - ``AG1_PTR``
      - RW: [6:0]
-     - current-block address in 32-bit units
+     - current-block address in 32-bit units. A read returns the pointer as
+       the run has stepped it
    * - ``0x38`` to ``0x44``
      - ``AG1_STEP0`` to ``AG1_STEP3``
      - RW: [6:0]
@@ -334,11 +342,13 @@ except where stated.
      - RW: [11:0], [11:0], [11:0] (each [12:0] in ``vpe_w8k``), CFG [0]
        destination (0 result buffer, 1 banks), [2:1] packing (0 word, 1
        halfword, 2 byte)
-     - result writer set 0
+     - result writer set 0. A read of ``WR0_PTR`` returns the pointer as the
+       run has stepped it
    * - ``0x58``, ``0x5C``, ``0x60``, ``0x64``
      - ``WR1_PTR``, ``WR1_STEP0``, ``WR1_STEP1``, ``WR1_CFG``
      - as set 0
-     - result writer set 1
+     - result writer set 1. A read of ``WR1_PTR`` returns the pointer as the
+       run has stepped it
    * - ``0x68``
      - ``PIX_ADDR``
      - RW: [8:0] 64-bit word address ([9:0] in ``vpe_w8k``), [15]
@@ -351,12 +361,13 @@ except where stated.
    * - ``0x70``
      - ``OUT_ADDR``
      - RW: [7:0]
-     - first result-buffer word of the next record
+     - first result-buffer word of the next record. A record leaves it
+       unchanged
    * - ``0x74``
      - ``OUT_CTRL``
      - W: [8:0] data words (even), [15:12] record kind, [16] release, [31]
        go. R: [0] busy
-     - go = 1 while idle starts a record
+     - go = 1 while idle starts a record; ignored while busy
    * - ``0x78``
      - ``OUT_MB``
      - RW: [15:0]
@@ -605,7 +616,8 @@ kind of a microword is set by bits 47 and 46.
      - A operand mode
    * - 42:40
      - ``a_step``
-     - [2] step AG0 after the access, [1:0] step register
+     - [2] step AG0 after the access, also when ``a_rd`` is 0. [1:0] step
+       register
    * - 39
      - ``b_rd``
      - read the current block at ``AG1_PTR``
@@ -614,7 +626,7 @@ kind of a microword is set by bits 47 and 46.
      - B operand mode
    * - 36:34
      - ``b_step``
-     - [2] step AG1, [1:0] step register
+     - [2] step AG1, also when ``b_rd`` is 0. [1:0] step register
    * - 33:32
      - ``alu``
      - lane operation
@@ -723,8 +735,13 @@ result words still in the pipeline, which is at most 9. With it the
 comparison is strict because the word that issues in the cycle is not yet
 counted, and the ring then never holds more than 256 words that are not
 released. Release 1.4 and earlier test ``RES_COUNT + RING_MARGIN <= 256``, so
-there the margin must be at least 10. A jump word is
-followed by two cycles in which no word issues. HALT stops fetching; the run ends once the pipeline has drained.
+there the margin must be at least 10.
+
+A word held by a drain (an OP word with wait 3, or a CTRL drain word) issues
+at the earliest 11 cycles after the last earlier word. LOOP, CTRL no-operation
+and kind 3 words take one issue cycle each. A jump word is followed by two
+cycles in which no word issues. HALT stops fetching; the run ends once the
+pipeline has drained.
 
 Throughput follows from this: a 16 x 16 candidate of 16 rows of two
 eight-pixel reads issues 32 words with no gap, and a forward 4 x 4 transform
@@ -750,6 +767,11 @@ result is lost, and the rate falls below four products a cycle (3.2 in bench
 run ``unaligned``, with every prediction row three bytes past alignment). Such a
 prediction is fetched again by the DMA into an aligned place, as in the
 workload, or copied there by the coprocessor before the transform.
+
+Writer packing 3, LOOP ``k`` = 3, CTRL op codes 4 to 7, odd ``OUT_CTRL`` word
+counts and counts above 256, a ``PIX_ADDR`` write while ``STATUS`` bit 1 is
+set, a microprogram that runs past word 255, and a LOOP or CTRL word at an
+active loop's end address are not to be used.
 
 Test mode
 ---------
@@ -789,8 +811,9 @@ beat and ``n/2`` data beats:
 
 ``res_first`` is high on the header beat and low on every data beat.
 ``res_last`` is high on the last beat of the record (the header when ``n`` is
-0). The streamer reads two words per beat, so a record leaves at most one beat
-every two cycles.
+0). The streamer reads two words per beat, so a record leaves one beat
+every two cycles on average. A beat that ``res_ready`` held back can be
+followed by the next in the following cycle.
 
 A core reset can end a record without ``res_last``. The entropy coder starts
 a new record at every beat with ``res_first`` and discards a record that is

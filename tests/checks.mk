@@ -1,4 +1,4 @@
-# the project's own layout checks and the bridge's unit bench: make -f tests/checks.mk rules floorplan-check rules-bad abstract-bad floorplan-bad models-check models-bad sdc-check sdc-bad abstract-compare abstract-compare-bad bridge-unit bridge-unit-bad
+# the project's own layout checks and the bridge's unit bench: make -f tests/checks.mk rules floorplan-check rules-bad abstract-bad floorplan-bad models-check models-bad sdc-check sdc-bad abstract-compare abstract-compare-bad bridge-unit bridge-unit-bad reset-domains reset-domains-bad
 REPO ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(REPO)/tools/tools.mk
 include $(REPO)/tools/unit_sim.mk
@@ -15,7 +15,7 @@ RUN = cd $(REPO) &&
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 
 .PHONY: rules rules-bad abstract-bad floorplan-check placed-check spares-bad floorplan-bad models-check models-bad sdc-check sdc-bad abstract-compare abstract-compare-bad \
-	bridge-unit bridge-unit-bad
+	bridge-unit bridge-unit-bad reset-domains reset-domains-bad
 
 rules:
 	$(RUN) RULES_DB=$(ROUTED_DB) ABSTRACT_LEF=$(ABSTRACT_LEF) RULES_REPORT=$(REPORTS)/rules_report.txt $(PNR) flow/scripts/rules_report.tcl
@@ -185,3 +185,30 @@ bridge-unit-bad:
 	grep -q "ID: read [0-9a-f]\{8\} expected $(BRIDGE_BAD_ID)" $(CASES)/bridge_unit_bad/run.log
 	grep -q "ID byte read: read [0-9a-f]\{8\} expected $(BRIDGE_BAD_ID)" $(CASES)/bridge_unit_bad/run.log
 	grep -q "^BENCH FAIL" $(CASES)/bridge_unit_bad/run.log
+
+# reset-domain crossings of a synthesized netlist, by default release 1.0's, for example
+# make -f tests/checks.mk reset-domains NETLIST=build/vpe_lp_eco/synth/1_2_yosys.v
+NETLIST ?= $(RESULTS)/1_2_yosys.v
+RESET_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) tclsh $(REPO)/tests/reset_domains.tcl
+
+reset-domains:
+	$(RUN) $(RESET_CHECK) $(NETLIST)
+
+# the faults are planted into a mended netlist, which must pass first
+GOOD_NETLIST ?= $(REPO)/build/vpe_lp_fix/vpe/results/$(PLATFORM)/vpe/vpe_lp_fix/1_2_yosys.v
+
+reset-domains-bad:
+	mkdir -p $(CASES)
+	$(RUN) $(RESET_CHECK) $(GOOD_NETLIST) > $(CASES)/reset_domains_good.txt || { tail -5 $(CASES)/reset_domains_good.txt; exit 1; }
+	$(RUN) tclsh tests/cases/reset_domains_bad.tcl $(GOOD_NETLIST) $(CASES)
+	$(RUN) ! $(RESET_CHECK) $(CASES)/reset_domains_bad.v > $(CASES)/reset_domains_bad.txt
+	grep -q "^FAIL core reset reaches clk_fabric register u_bridge\.u_acknowledge\.stage1[^ ]* pin RESET_B (clear)$$" $(CASES)/reset_domains_bad.txt
+	grep -q "^FAIL fabric reset reaches clk_core register u_bridge\.armed[^ ]* pin D (data), not a synchronizer's first stage" $(CASES)/reset_domains_bad.txt
+	grep -q "^FAIL fabric reset reaches clk_core register u_bridge\.u_request\.stage1[^ ]* pin D (data), not a synchronizer's first stage: .*drives 2 pins" $(CASES)/reset_domains_bad.txt
+	grep -q "^FAIL clock of register u_bridge\.hold_write[^ ]* reaches no clock port" $(CASES)/reset_domains_bad.txt
+	! grep -q "u_bridge\.fabric_up" $(CASES)/reset_domains_bad.txt
+	grep -q "^reset domains: FAIL, 3 violations, 1 error$$" $(CASES)/reset_domains_bad.txt
+	$(RUN) ! $(RESET_CHECK) $(CASES)/reset_domains_unknown_cell.v > $(CASES)/reset_domains_unknown_cell.txt
+	grep -q "^FAIL cell sg13g2_dfrbpq_9 (for example u_bridge\.armed[^ ]*) is in no liberty file$$" $(CASES)/reset_domains_unknown_cell.txt
+	$(RUN) ! $(RESET_CHECK) $(CASES)/reset_domains_garbled.v > $(CASES)/reset_domains_garbled.txt
+	grep -q "^FAIL .*reset_domains_garbled.v line [0-9]*: cannot read '-'$$" $(CASES)/reset_domains_garbled.txt

@@ -57,9 +57,9 @@ ci:
 # builds them to GDS; their targets below still run by hand. CI takes two lanes: the function checks
 # of 1.0, 1.1 and 1.4 on the function cores, and the flows of 1.0 and the derivative and then the
 # benches of the grade, vpe_lp and the derivative on the flow cores
-ci-steps: ci-function ci-function-eco ci-function-lpe ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad ci-equiv ci-early \
-	ci-w8k-floorplan ci-w8k-placed-func ci-w8k-placed-shift ci-w8k-equiv ci-w8k-early \
-	ci-function-grade ci-function-lp ci-function-w8k ci-w8k-bridge
+ci-steps: ci-function ci-function-eco ci-function-lpe ci-function-lpf ci-floorplan ci-placed-func ci-placed-shift ci-placed-bad \
+	ci-equiv ci-early ci-w8k-floorplan ci-w8k-placed-func ci-w8k-placed-shift ci-w8k-equiv ci-w8k-early \
+	ci-function-grade ci-function-lp ci-function-w8k ci-w8k-bridge ci-reset-domains
 
 # sign-off of the RTL and the testbench; only FAIL and ERROR exit non-zero
 ci-function:
@@ -251,6 +251,33 @@ ci-function-lpe: ci-function-eco ci-lpe-src
 	$(call ci_step,function-lpe,taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(LPE).toml --only $(CI_LP_FUNCTION_CHECKS) \
 		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-lpe,^SIGNOFF)
 
+# release 1.4 with its faults mended: its bench after 1.4's on the function cores, and its synthesis
+# after the derivative's placement on the flow cores, for the reset-domain check
+CI_LPF_BUILD = $(CI_BUILD)/vpe_lp_fix
+CI_LPF_NETLIST = $(CI_LPF_BUILD)/$(DESIGN)/results/$(PLATFORM)/$(DESIGN)/$(LPF_VARIANT)/1_2_yosys.v
+
+.PHONY: ci-lpf-src ci-function-lpf ci-lpf-synth ci-reset-domains
+ci-lpf-src: ci-lpe-src
+	$(call ci_step,lpf-src,$(MAKE) --no-print-directory lpf-src)
+
+ci-function-lpf: ci-function-lpe ci-lpf-src
+	$(call ci_step,function-lpf,taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$(LPF).toml --only $(CI_LP_FUNCTION_CHECKS) \
+		-j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-lpf,^SIGNOFF)
+
+ci-lpf-synth: ci-lpf-src ci-w8k-place
+	$(call ci_step,lpf-synth,$(MAKE) -j 1 --no-print-directory $(LPF)-synth LPF_BUILD=$(CI_LPF_BUILD) \
+		NUM_CORES=$(CI_FLOW_CORES) CPUS=$(CI_FLOW_CPUS))
+
+# each domain sees the other's reset only through its own synchronizers, on the synthesized netlists
+# of the mended 1.4 and of the derivative, and the check's planted faults are each refused
+ci-reset-domains: ci-lpf-synth ci-w8k-place
+	$(call ci_step,reset-domains,$(CI_ON_FLOW_CPUS) $(MAKE) --no-print-directory -f tests/checks.mk \
+		reset-domains NETLIST=$(CI_LPF_NETLIST) REPO=$(REPO) && \
+		$(CI_ON_FLOW_CPUS) $(MAKE) --no-print-directory -f tests/checks.mk \
+		reset-domains NETLIST=$(CI_W8K_RESULTS)/1_2_yosys.v REPO=$(REPO) && \
+		$(CI_ON_FLOW_CPUS) $(MAKE) --no-print-directory -f tests/checks.mk \
+		reset-domains-bad GOOD_NETLIST=$(CI_LPF_NETLIST) CASES=$(CI_CASES) REPO=$(REPO),^reset domains\|^FAIL)
+
 # the derivative vpe_w8k through placement, after 1.0's on the same cores, with the same checks, and
 # its bench after vpe_lp's on the same cores; its coverage and mutants are left to sign-off, as for
 # the other patched copies
@@ -264,7 +291,7 @@ CI_W8K_SDC_SHIFT = constraints/$(W8K)_shift.sdc
 .PHONY: ci-w8k-src ci-function-w8k ci-w8k-place ci-w8k-export ci-w8k-reference ci-w8k-placed-func ci-w8k-placed-shift \
 	ci-w8k-equiv ci-w8k-early ci-w8k-floorplan ci-w8k-bridge
 
-ci-w8k-src: ci-lpe-src
+ci-w8k-src: ci-lpf-src
 	$(call ci_step,w8k-src,$(MAKE) --no-print-directory w8k-src)
 
 ci-function-w8k: ci-function-lp ci-w8k-src
@@ -306,10 +333,12 @@ ci-w8k-floorplan: ci-w8k-place
 	$(call ci_step,w8k-floorplan,$(CI_ON_FLOW_CPUS) $(MAKE) -j 1 --no-print-directory -f tests/checks.mk floorplan-check \
 		REPO=$(REPO) RESULTS=$(CI_W8K_RESULTS) SPARE_CELLS=1 SPARE_GRID=memories KEEPOUT_ON_GRID=1,^ok\|^FAIL\|floorplan check)
 
-# the bridge's unit bench on the bridges of 1.4 and of the derivative, each against its own ID, and
-# the bench told to expect a wrong ID, which must fail
+# the bridge's unit bench on the bridges of 1.4, of the mended 1.4 and of the derivative, each against
+# its own ID, and the bench told to expect a wrong ID, which must fail
 ci-w8k-bridge: ci-w8k-src ci-function-w8k
 	$(call ci_step,bridge-unit,taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory -f tests/checks.mk \
 		bridge-unit bridge-unit-bad REPO=$(REPO) CASES=$(CI_CASES) && \
+		taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory -f tests/checks.mk bridge-unit REPO=$(REPO) \
+		BRIDGE_SRC=$(patsubst $(REPO)/%,%,$(LPF_SRC))/rtl BRIDGE_ID=0x00010304 BRIDGE_WORK=$(CI_BUILD)/bridge-unit-lpf && \
 		taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory -f tests/checks.mk bridge-unit REPO=$(REPO) \
 		BRIDGE_SRC=$(patsubst $(REPO)/%,%,$(W8K_SRC))/rtl BRIDGE_ID=0x00020004 BRIDGE_WORK=$(CI_BUILD)/bridge-unit-w8k,BENCH)

@@ -1,8 +1,9 @@
 # make signoff: release 1.0 from the checkout (its layout, the timing ECO where it is needed, the
 # sign-off command and the project's own checks), then release 1.1 as a functional ECO on that
 # layout, then the speed grade vpe133 (release 1.2), the power recovery vpe_lp (release 1.3) and the
-# metal-only change vpe_lp-eco on it (release 1.4), each signed off the same way, and the
-# derivative vpe_w8k at its first full pass; every step runs, and the target fails if any did
+# metal-only change vpe_lp-eco on it (release 1.4), each signed off the same way, then release 1.4
+# with its faults mended, vpe_lp-fix, and the derivative vpe_w8k; every step runs, and the target
+# fails if any did
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/$(DESIGN)-eco
 SIGNOFF_CORES ?= 8
@@ -13,6 +14,7 @@ SIGNOFF_ECO_FLAGS ?=
 SIGNOFF_GRADE_FLAGS ?=
 SIGNOFF_LP_FLAGS ?=
 SIGNOFF_LPE_FLAGS ?=
+SIGNOFF_LPF_FLAGS ?=
 SIGNOFF_W8K_FLAGS ?=
 OWN_CHECKS = rules floorplan-check rules-bad abstract-bad floorplan-bad scan-sim scan-sim-bad xcheck xcheck-bad \
 	models-check models-bad sdc-check sdc-bad
@@ -27,17 +29,21 @@ LP_OWN_CHECKS = $(addprefix $(LP)-,rules floorplan-check scan-sim xcheck models-
 LPE_OWN_CHECKS = $(addprefix $(LPE)-,rules placed-check spares-bad scan-sim xcheck models-check sdc-check \
 	power-sources-check abstract-compare abstract-compare-lp)
 
+# the mended 1.4's, in the outline of 1.1, whose abstract it keeps
+LPF_OWN_CHECKS = $(addprefix $(LPF)-,rules floorplan-check scan-sim xcheck models-check sdc-check power-sources-check \
+	abstract-compare reset-domains reset-domains-bad)
+
 # the derivative's, in its own outline: the floorplan and scan check on the placed and the routed layout
 W8K_OWN_CHECKS = $(addprefix $(W8K)-,rules floorplan-check placed-check scan-sim xcheck models-check sdc-check \
-	power-sources-check)
+	power-sources-check reset-domains)
 
 # the timing ECO's database, where it wrote one, is the 1.0 layout that sign-off reads
 signoff_layout = $(release_1p0_variant)
 signoff_results = $(release_1p0_results)
 VIEWS_ECO = $(WORK)/views-eco
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-w8k signoff-run abstract-compare abstract-compare-bad signoff-eco-run signoff-views signoff-eco-views \
-	own-checks eco-own-checks $(OWN_CHECKS) $(ECO_OWN_CHECKS)
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-lpf signoff-w8k signoff-run abstract-compare abstract-compare-bad signoff-eco-run signoff-views signoff-eco-views \
+	own-checks eco-own-checks $(OWN_CHECKS) $(ECO_OWN_CHECKS) reset-domains reset-domains-bad
 
 signoff: final
 	status=0; \
@@ -46,6 +52,7 @@ signoff: final
 	$(MAKE) signoff-1.2 || status=1; \
 	$(MAKE) signoff-1.3 || status=1; \
 	$(MAKE) signoff-1.4 || status=1; \
+	$(MAKE) signoff-lpf || status=1; \
 	$(MAKE) signoff-w8k || status=1; \
 	exit $$status
 
@@ -92,6 +99,16 @@ signoff-1.4:
 	status=0; \
 	$(MAKE) $(LPE)-signoff-run SIGNOFF_FLAGS="$(SIGNOFF_LPE_FLAGS)" || status=1; \
 	$(MAKE) -k $(LPE_OWN_CHECKS) || status=1; \
+	exit $$status
+
+# release 1.4 with its faults mended, from its own synthesis to its views, then sign-off with its
+# flags and its checks
+signoff-lpf:
+	$(MAKE) $(LPF)-timing-eco
+	$(MAKE) $(LPF)-signoff-views
+	status=0; \
+	$(MAKE) $(LPF)-signoff-run SIGNOFF_FLAGS="$(SIGNOFF_LPF_FLAGS)" || status=1; \
+	$(MAKE) -k $(LPF_OWN_CHECKS) || status=1; \
 	exit $$status
 
 # the derivative vpe_w8k from its own synthesis to its views, then sign-off with its flags and its
@@ -147,6 +164,14 @@ scan-sim-bad:
 
 xcheck:
 	$(MAKE) -C tests/xcheck DESIGN_JSON=$(DESIGN_JSON) OUT=$(BUILD)/xcheck run
+
+# each domain sees the other's reset only through its own synchronizers, on the synthesized netlist;
+# the bad case plants faults into a copy of it
+reset-domains:
+	$(MAKE) -f tests/checks.mk NETLIST=$(RESULTS)/1_2_yosys.v $@
+
+reset-domains-bad:
+	$(MAKE) -f tests/checks.mk GOOD_NETLIST=$(RESULTS)/1_2_yosys.v CASES=$(BUILD)/cases $@
 
 xcheck-bad:
 	$(MAKE) -C tests/xcheck bad

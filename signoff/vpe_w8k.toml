@@ -2,7 +2,7 @@ include = ["signoff/vpe_w8k.limits.toml", "signoff/vpe_w8k.power.toml"]
 name = "vpe_w8k"
 design = "build/vpe_w8k/src/design.json"
 
-# the derivative: the sources of release 1.4 with the 8 KB window patches, synthesized and laid out
+# the derivative: the sources of vpe_lp-fix with the 8 KB window patches, synthesized and laid out
 # anew in an outline sized from its own netlist, with spare cells; the layout is the flow's own or a
 # timing ECO's of it
 [vars]
@@ -53,7 +53,8 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ are handled alike, as are IDLE and BUSY, so only htrans[1] is read"
 
-# resets
+# resets. Neither reset clears a register of the other domain, and each side takes the other's
+# reset state through a two-stage synchronizer on its own clock
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
@@ -61,20 +62,16 @@ to = ["u_reset_sync.stage1"]
 reason = "core reset port, asynchronous; the two-stage reset synchronizer takes both its edges, so the core domain enters and leaves reset on a clock edge"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_reset_sync.stage2"]
-reason = "the synchronized core reset clears the fabric side's handshake synchronizers, which hold 0 while it is released"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_fabric_n"]
-to = ["u_bridge.u_request.stage1", "u_bridge.u_request.stage2", "u_bridge.u_fabric_ready.stage1", "u_bridge.u_fabric_ready.stage2"]
-reason = "the fabric reset clears the core side's synchronizers of the request and of the fabric's reset state"
+scheme = "synchroniser"
+from = ["u_reset_sync.stage2", "u_bridge.fabric_up"]
+to = ["u_bridge.u_core_ready.stage1", "u_bridge.u_fabric_ready.stage1"]
+reason = "the core domain's reset state into the fabric side's synchronizer and the fabric's reset state into the core side's, so that each domain sees the other's reset assert and release only through its own two stages"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_fabric_n"]
-reason = "bus reset, released synchronously to clk_fabric by the fabric and used without a synchronizer; its recovery and removal are timed against clk_fabric"
+to = ["u_ahb.hrdata", "u_ahb.hreadyout", "u_ahb.hresp", "u_ahb.state", "u_bridge.request", "u_bridge.fabric_up", "u_bridge.u_irq.stage1", "u_bridge.u_irq.stage2"]
+reason = "bus reset of the fabric-domain registers, released synchronously to clk_fabric by the fabric and used without a synchronizer; its recovery and removal are timed against clk_fabric"
 
 # handshake
 [[crossing]]

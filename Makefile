@@ -507,7 +507,8 @@ $(LPF_DESIGN_JSON): $(LPE_DESIGN_JSON) $(LPF_PATCHES)
 # derivative vpe_w8k (release 1.5): the sources of vpe_lp-fix with the patch series in w8k/, which
 # doubles the search window on four 512 x 32 banks, laid out anew with spare cells in an outline sized
 # from its own netlist, in a build folder of its own; make vpe_w8k-STEP runs a step of it, for example
-# make vpe_w8k-place. The timing ECO writes a database only where the routed layout fails.
+# make vpe_w8k-place. The outline is the one frozen with the RTL, 1,672.80 x 1,194.48 um, which the
+# limits hold as a goal. The timing ECO writes a database only where the routed layout fails.
 # The gate branch delays are those of 1.3. Against the branches that the routed 1.3 layout built below
 # its 76 gates of up to 64 registers, that table allows at least the built branch at 65 gates, where
 # a table measured on that layout allows it at 41, with the same spread (0.11 ns rms); a branch longer
@@ -524,7 +525,8 @@ W8K_SETTINGS = BUILD=$(W8K_BUILD) FLOW_VARIANT=$(W8K) RTL_DIR=$(W8K_SRC)/rtl DES
 	SDC_FUNC=constraints/$(W8K)_func.sdc SDC_SHIFT=constraints/$(W8K)_shift.sdc SIGNOFF_CONFIG=signoff/$(W8K).toml \
 	POWER_SOURCES=signoff/$(W8K).power.toml POWER_ABSTRACT=$(W8K_BUILD)/power-sources/$(DESIGN).lef \
 	POWER_SOURCES_GOAL=$(W8K)-power-sources \
-	KEEPOUT_ON_GRID=1 SPARE_CELLS=1 SPARE_GRID=memories GATE_BRANCH_DELAYS=$(REPO)/$(LP_BRANCH_DELAYS) \
+	KEEPOUT_ON_GRID=1 DIE_OUTLINE="1672.80 1194.48" SPARE_CELLS=1 SPARE_GRID=memories \
+	GATE_BRANCH_DELAYS=$(REPO)/$(LP_BRANCH_DELAYS) \
 	GATE_BALANCE_TOLERANCE=0.1 CAPTURE_MACROS="u_bank* u_pmem.* u_dmem.*" CAPTURE_HOLD_AFTER_TREE=1 \
 	LAYER_PARASITICS_FILE=$(REPO)/flow/scripts/layer_rc.tcl LAYER_RC_SCALES="slow 1.12 fast 0.88"
 .PHONY: $(W8K) $(W8K)-% w8k-src hold-classes

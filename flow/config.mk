@@ -32,6 +32,8 @@ export DIE_AREA = derived
 export OUTLINE_LEF ?=
 # 1 grows a die sized from its cells until the keep-out's west and south edges lie on whole sites and rows
 export KEEPOUT_ON_GRID ?= 0
+# a frozen outline, width and height in um, in place of one sized from the cells
+export DIE_OUTLINE ?=
 export CORE_AREA = derived
 export CORE_UTILIZATION_TARGET = 0.52
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_pre.tcl

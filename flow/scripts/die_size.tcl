@@ -55,6 +55,20 @@ if {[info exists ::env(OUTLINE_LEF)] && $::env(OUTLINE_LEF) ne ""} {
     set core_height [expr {$die_height - 2 * $::plan(margin_y)}]
 }
 
+# an outline frozen with the RTL is kept when the netlist changes, since a die sized anew could grow
+# by a step of the keep-out's grid
+if {[info exists ::env(DIE_OUTLINE)] && $::env(DIE_OUTLINE) ne ""} {
+    if {[llength $::env(DIE_OUTLINE)] != 2 || ![string is double -strict [lindex $::env(DIE_OUTLINE) 0]]
+        || ![string is double -strict [lindex $::env(DIE_OUTLINE) 1]]} {
+        utl::error FLW 925 "DIE_OUTLINE is '$::env(DIE_OUTLINE)', not a width and a height"
+    }
+    lassign $::env(DIE_OUTLINE) die_width die_height
+    utl::info FLW 926 [format "frozen outline %.2f x %.2f um, in place of a die %.2f um high" \
+        $die_width $die_height [expr {$core_height + 2 * $::plan(margin_y)}]]
+    set core_width [expr {$die_width - 2 * $::plan(margin_x)}]
+    set core_height [expr {$die_height - 2 * $::plan(margin_y)}]
+}
+
 # whole sites and rows; the tolerance keeps an outline that is already on the grid
 set core_width [expr {ceil($core_width / $::plan(site_width) - 1e-6) * $::plan(site_width)}]
 set core_height [expr {ceil($core_height / $::plan(row_height) - 1e-6) * $::plan(row_height)}]
@@ -62,7 +76,7 @@ set core_height [expr {ceil($core_height / $::plan(row_height) - 1e-6) * $::plan
 # keep-out edges on whole sites and rows. With the keep-out's west edge between two sites, the grid
 # cut the Metal1 rails back from it to an end off the manufacturing grid, which the router counted
 # as 138 violations on a first layout of vpe_w8k
-if {$::env(KEEPOUT_ON_GRID) && $::env(OUTLINE_LEF) eq ""} {
+if {$::env(KEEPOUT_ON_GRID) && $::env(OUTLINE_LEF) eq "" && $::env(DIE_OUTLINE) eq ""} {
     proc whole_share {count share} {
         set part [expr {$count * $share}]
         expr {abs($part - round($part)) < 1e-6}

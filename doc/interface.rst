@@ -116,11 +116,13 @@ at least one rising edge of ``clk_fabric``. No SRAM pin depends on a
 fabric-domain register with a reset.
 
 Neither reset clears a register of the other domain. The fabric logic sees
-the core domain's reset state, and the core-side bridge sees ``rst_fabric_n``,
-through a two-stage synchronizer on its own clock, so each side sees the
-other's reset assert and release two to three of its own clock edges late.
-The least core reset, three ``clk_core`` cycles, is longer than a
-``clk_fabric`` cycle, so the fabric logic sees every core reset.
+the core domain's reset state, and the core-side bridge the fabric's, through
+a two-stage synchronizer on its own clock, so each side sees the other's reset
+assert and release two to three of its own clock edges late. After its reset
+each side comes up only once the other side has seen it in reset, through a
+second synchronizer back, so that no transfer is answered by both sides. The
+least core reset, three ``clk_core`` cycles, is longer than a ``clk_fabric``
+cycle, so the fabric logic sees every core reset.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +140,10 @@ The least core reset, three ``clk_core`` cycles, is longer than a
    * - core reset, AHB side
      - Every new transfer is answered with an ERROR response while the fabric
        logic sees the core domain in reset. That view is a two-stage
-       synchronized copy, so transfers that start up to three ``clk_fabric``
-       cycles after the core domain leaves reset can still get ERROR. A
+       synchronized copy, and the core side comes up only once it has been
+       seen in reset, so transfers that start up to seven ``clk_fabric``
+       cycles after the core domain leaves reset can still get ERROR (up to
+       four after a core reset of eight ``clk_core`` cycles or more). A
        transfer still pending when the fabric logic sees the core domain in
        reset is answered with ERROR. This includes a transfer that starts in
        the up to three ``clk_fabric`` cycles after the core domain enters
@@ -152,7 +156,9 @@ The least core reset, three ``clk_core`` cycles, is longer than a
        stays pending in the core domain, so ``ahb_irq`` rises again after the
        reset ends. A transfer pending when the fabric reset arrives is dropped;
        a write may or may not have taken effect. A transfer in the first
-       cycle after the reset ends is accepted.
+       cycle after the reset ends is accepted. It crosses into the core domain
+       once the core side has seen the fabric reset, and completes within the
+       40-cycle bound.
 
 AHB-Lite slave
 --------------

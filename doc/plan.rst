@@ -67,9 +67,20 @@ Each domain's reset resets only its own logic. The AHB bridge crosses between
 the domains with a four-phase level handshake. Address, write data and read
 data wait in holding registers without reset, loaded only when a transfer is
 launched or answered, so a reset on one side cannot change them under a
-pending transfer. Each side's request or acknowledge is also cleared by a
-synchronized copy of the other domain's reset. The outcome of every reset at
-every phase is given in the interface specification.
+pending transfer. No register is cleared by the other domain's reset. Each
+side sees the other's reset state only through a two-stage synchronizer on its
+own clock, and the handshake synchronizers have no reset, so each keeps
+following the other side through a reset of either domain. Because that view
+lags by two to three cycles, longer than the least core reset, each side
+comes up after its reset only once the other side's view of it, returned
+through a second synchronizer, has been seen low: the core side then never
+serves a request that the fabric has answered with ERROR, and the fabric never
+takes a late answer to a transfer that its reset dropped as the answer to a
+new one. The outcome of every reset at every phase is given in the
+interface specification. Releases 1.4 and earlier clear the fabric side's
+synchronizers with the core reset and the core side's with the bus reset, so
+that a reset falls at the other domain's registers at any phase of its clock
+(see Mended release 1.4 vpe_lp-fix).
 
 The core reset reaches the core domain only through its synchronizer, so it
 acts on a ``clk_core`` edge. A clear that acted at once would move the SRAMs'
@@ -565,6 +576,45 @@ through the spares of the ``STATUS`` term, against an RTL with only that term
 through the frozen, equivalence, routing and antenna checks, and it set the
 mapping of that term (``runs/vpe_lp-eco.rst``).
 
+Mended release 1.4 vpe_lp-fix
+-----------------------------
+
+``vpe_lp-fix`` is release 1.4 with three function faults mended and ``ID``
+revision 3 (``0x0001_0304``), so that firmware can tell its doorbell rule
+from 1.4's. The faults are in 1.4, and the first and third in every earlier
+release too:
+
+- Ring room compared ``RES_COUNT`` and ``RING_MARGIN`` with 256 without the
+  word that issues in that cycle, so ten words could pass uncounted and a
+  margin of 9, the least that the specification allowed, let the ring
+  overflow by one word. The comparison is now strict.
+- Every core ``DOORBELL`` write cleared the doorbell flag, so firmware could
+  not clear the overrun bit without also dropping a doorbell that it had not
+  read. A write with bit 5 set now clears bit 5 alone, and a host write that
+  meets it while the flag is set sets the bit.
+- The bridge's handshake synchronizers were cleared by the other domain's
+  reset, which therefore reached logic that was not in reset as data at any
+  phase of its clock. Split captures could then hold ``ahb_hreadyout`` low
+  until a bus reset. Each side now takes the other's reset state as data
+  through its own synchronizer (``u_core_ready``, ``u_fabric_ready``), no
+  synchronizer has a reset, and each side comes up after its reset only once
+  the other has seen it in reset (``core_up``, ``fabric_up``).
+
+The rules now in force are in the interface specification (Resets, Doorbell,
+Microsequencer). The sources are those of 1.4 with the patches in ``lp-fix/``
+(RTL, model and bench) applied after ``lp-eco/``. A metal-only change could
+not carry the ring comparison, whose 10-bit sum synthesis has merged into its
+gates, so the design is synthesized and laid out anew with the flow of
+``vpe_lp`` in the outline and pins of the 1.1 abstract, with spare cells. Its
+wire estimates take the sign-off's capacitance at each corner, as those of the
+derivative do, since 1.3's worst path came from the flow's nominal
+capacitance, and the timing ECO runs only where the routed layout fails. The
+limits are those of ``vpe_lp``, power goal included, so the mended design is a
+drop-in for 1.3 and 1.4. Its own check of the netlist
+(``make vpe_lp-fix-reset-domains``) traces each domain's reset and fails
+where it reaches a clear, set or data pin of the other domain's registers
+other than a synchronizer's first stage.
+
 Derivative vpe_w8k
 ------------------
 
@@ -582,8 +632,8 @@ out anew in an outline of its own and is released as 1.5. Chips that keep the
 Function
 ~~~~~~~~
 
-The function is that of release 1.4 with these changes and no other (see the
-interface specification, Local memory, Result writer and Pixel input):
+The function is that of ``vpe_lp-fix`` with these changes and no other (see
+the interface specification, Local memory, Result writer and Pixel input):
 
 - The window byte address is 13 bits. Word ``p[12:2]`` sits in bank
   ``p[3:2]`` at row ``p[12:4]``, and a read returns the bytes ``p`` to ``p+7``
@@ -601,9 +651,9 @@ Steps are written as full 13-bit signed values. A program for 1.4 that masks
 a step to 12 bits must be rebuilt, since the derivative reads such a step as
 a positive one.
 
-The sources are those of 1.4 with the patch series in ``w8k/`` (RTL, model
-and bench) applied after ``lp-eco/``, so that every earlier release builds and
-signs off as before. The bench's new cases are reads across 4 KiB and at the
+The sources are those of ``vpe_lp-fix`` with the patch series in ``w8k/``
+(RTL, model and bench) applied after ``lp-fix/``, so that every earlier
+release builds and signs off as before. The bench's new cases are reads across 4 KiB and at the
 8 KiB wrap (4092, 8188, 8190), unaligned reads across banks and rows, pixel
 writes and result-writer writes into rows 256 to 511 of every bank, a load of
 the whole window in 1,024 beats, pointer and step wrap at 8192 with a step of
@@ -685,22 +735,25 @@ the delays that the sign-off times.
 Targets
 ~~~~~~~
 
-The limits of ``vpe_lp`` without the outline goal of 1.1: 118 MHz, the port
-budgets, shift, IR drop, routing layers, the cell ceiling, the throughput
-goals and power of at most 32.0 mW on the sign-off workload. A search reads
+The limits of ``vpe_lp`` with the derivative's own outline goal in place of
+1.1's: 118 MHz, the port budgets, shift, IR drop, routing layers, the planned
+32,000 cells, the throughput goals, power of at most 32.0 mW on the sign-off
+workload, and a die area of 1,978,000 to 2,018,000 um2, within 1% of the
+frozen outline. A search reads
 the banks and seldom writes them, and a 512 x 32 read takes 36.0 pJ against
 26.0 pJ for the 256 x 32 (typical). On the workload of 1.4's shape the banks'
 3.3 mW become about 4.6 mW and the block about 27.5 mW, which leaves about
 4.5 mW of margin. Power is measured with the workload's activity at the first
-placement. The outline is derived at the first synthesis and joins the limits
-as an area goal at the derivative's RTL freeze. The configuration is
+placement. The outline was derived at the first synthesis and joined the
+limits as that area goal after the RTL freeze. The configuration is
 ``signoff/vpe_w8k.toml`` and the build folder ``build/vpe_w8k``.
 
 RTL freeze
 ~~~~~~~~~~
 
-The derivative's RTL is frozen at the patch ``w8k/rtl.patch`` as committed in
-``2b68a73``. The freeze rests on the record run of the first full pass
+The derivative's RTL was frozen at the patch ``w8k/rtl.patch`` as committed in
+``2b68a73``, and now takes the mends of ``vpe_lp-fix`` through its base; the
+patch itself differs only in the ``ID`` line that it replaces. The freeze rests on the record run of the first full pass
 (sources of ``7de30e5``; runs record "First full pass of vpe_w8k"), which
 gave SIGNOFF PASS with setup +0.505 ns and hold +0.086 ns, 27.49 mW on the
 workload and every project check of the layout passed. The record run at

@@ -1,8 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 32,000 cells; ceiling at twice that
-cells = 64000
+# planned 32,000 cells, as the requirements give them
+cells = 32000
 
 [limits]
 ir_drop_pct = 3

@@ -1,8 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 32,000 cells; ceiling at twice that
-cells = 64000
+# planned 32,000 cells, as the requirements give them
+cells = 32000
 
 [limits]
 ir_drop_pct = 3
@@ -70,6 +70,12 @@ max = 32
 [[goal]]
 figure = "bench_products_per_cycle"
 min = 4
+
+# outline at the frozen RTL: width 1.4 x height, 52% starting utilization of the free area
+[[goal]]
+figure = "die_area_um2"
+min = 1978000
+max = 2018000
 
 # power on the workload at 8.474 ns, typical corner: the budget of vpe_lp kept
 [[goal]]

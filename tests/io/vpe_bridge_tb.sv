@@ -318,7 +318,7 @@ module vpe_bridge_tb;
     end
 
     // the word after a reset, then a fresh write to it
-    task automatic check_after_reset(input string side, input int phase, input logic [15:0] addr,
+    task automatic check_after_reset(input string side, input int phase, input bit completed, input logic [15:0] addr,
                                      input logic [31:0] old_value, input logic [31:0] new_value);
         logic [31:0] rdata;
         logic [31:0] value;
@@ -328,7 +328,7 @@ module vpe_bridge_tb;
             $error("after %s reset at phase %0d: status %0d read %h", side, phase, status, rdata);
             errors++;
         end
-        if (phase >= LAST_PHASE && rdata !== new_value) begin
+        if (completed && rdata !== new_value) begin
             $error("completed write lost at %s reset in phase %0d", side, phase);
             errors++;
         end
@@ -393,7 +393,7 @@ module vpe_bridge_tb;
             errors++;
         end
 
-        check_after_reset("fabric", phase, addr, old_value, new_value);
+        check_after_reset("fabric", phase, phase >= LAST_PHASE, addr, old_value, new_value);
     endtask
 
     // One write with the core port dropped a given number of core edges after it starts. The
@@ -421,8 +421,14 @@ module vpe_bridge_tb;
                 if (entered < 0 && launch_seen) entered = LAST_PHASE + 1;
             end
         join
-        if (entered < LAST_PHASE && status != 1) begin
+        // In phase 5 the acknowledge is already on its way, and the fabric side sees the core
+        // reset two or three of its edges late, so the transfer may still end with OKAY.
+        if (entered < LAST_PHASE - 1 && status != 1) begin
             $error("core reset at phase %0d: status %0d, expected ERROR", entered, status);
+            errors++;
+        end
+        if (entered == LAST_PHASE - 1 && status != 0 && status != 1) begin
+            $error("core reset at phase %0d: status %0d, expected OKAY or ERROR", entered, status);
             errors++;
         end
         if (entered >= LAST_PHASE && status != 0) begin
@@ -432,7 +438,7 @@ module vpe_bridge_tb;
 
         wait_core_ready();
         expect_ok(1'b0, RUN_CTRL, 3'd2, 32'd0, 32'd0, "RUN after core reset");
-        check_after_reset("core", entered, addr, old_value, new_value);
+        check_after_reset("core", entered, status == 0, addr, old_value, new_value);
     endtask
 
     // The core domain enters reset two core edges after the port falls, so the port is dropped

@@ -79,20 +79,36 @@ vpe_lp-eco,setup_slack_ns,0.028376
 vpe_lp-eco,synth_cells,33756
 vpe_lp-eco,timed_endpoints,22059
 vpe_lp-eco,wire_length_um,2.50475e+06
+vpe_lp-fix,bench_candidate_cycles,32
+vpe_lp-fix,bench_products_per_cycle,4
+vpe_lp-fix,bench_unaligned_products_per_cycle,3.2
+vpe_lp-fix,cell_area_um2,650147
+vpe_lp-fix,core_area_um2,1.80007e+06
+vpe_lp-fix,die_area_um2,1.82303e+06
+vpe_lp-fix,excepted_endpoints,4827
+vpe_lp-fix,exceptions,23
+vpe_lp-fix,hold_slack_ns,0.080909
+vpe_lp-fix,max_delays_ns,66.881
+vpe_lp-fix,period_ns,8.474
+vpe_lp-fix,power_mw,26.4546
+vpe_lp-fix,setup_slack_ns,0.451724
+vpe_lp-fix,synth_cells,33854
+vpe_lp-fix,timed_endpoints,22076
+vpe_lp-fix,wire_length_um,2.4431e+06
 vpe_w8k,bench_candidate_cycles,32
 vpe_w8k,bench_full_search_candidate_cycles,32
 vpe_w8k,bench_products_per_cycle,4
 vpe_w8k,bench_unaligned_products_per_cycle,3.2
-vpe_w8k,cell_area_um2,648615
+vpe_w8k,cell_area_um2,663018
 vpe_w8k,core_area_um2,1.97409e+06
 vpe_w8k,die_area_um2,1.99813e+06
-vpe_w8k,excepted_endpoints,4874
+vpe_w8k,excepted_endpoints,4867
 vpe_w8k,exceptions,23
-vpe_w8k,hold_slack_ns,0.090458
+vpe_w8k,hold_slack_ns,0.112367
 vpe_w8k,max_delays_ns,66.881
 vpe_w8k,period_ns,8.474
-vpe_w8k,power_mw,27.6027
-vpe_w8k,setup_slack_ns,0.66659
-vpe_w8k,synth_cells,33791
-vpe_w8k,timed_endpoints,22166
-vpe_w8k,wire_length_um,2.47215e+06
+vpe_w8k,power_mw,28.5643
+vpe_w8k,setup_slack_ns,0.507121
+vpe_w8k,synth_cells,33925
+vpe_w8k,timed_endpoints,22184
+vpe_w8k,wire_length_um,2.48535e+06

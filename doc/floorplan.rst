@@ -406,7 +406,10 @@ The outline is frozen with the RTL at the first full pass: a die of
 free area at the start, with the keep-out from (1,338.24, 895.86) um. It rests
 on the record run of that pass (``runs/vpe_w8k-first-pass.rst``), whose
 sign-off reports a die area of 1.99813e+06 um² and a core area of
-1.97409e+06 um², and is to join the derivative's limits as its area goal.
+1.97409e+06 um². The derivative's limits hold it as their area goal (1,978,000
+to 2,018,000 um²), and the flow takes it as given (``DIE_OUTLINE``) instead
+of sizing the die again, since a die sized from the mended netlist came out
+four rows taller. That netlist starts at 52.0% in it.
 
 The die is widened to a multiple of five sites and its height to a multiple
 of four rows (``KEEPOUT_ON_GRID``), so that the keep-out's west and south

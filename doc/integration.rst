@@ -112,6 +112,11 @@ the same feed points (``runs/release-1.2.rst``).
      - 8.474 ns
      - ``views/vpe_lp-eco/``
      - ``signoff/vpe_lp-eco.toml``
+   * - ``vpe_lp-fix``, 1.4 with three function faults mended
+     - not released
+     - 8.474 ns
+     - ``views/vpe_lp-fix/``
+     - ``signoff/vpe_lp-fix.toml``
 
 Choosing between 1.3 and 1.1
 ----------------------------
@@ -142,12 +147,35 @@ wires add along the tree; the chip times its paths to the block with the 1.4
 models and SDC views. The change uses 13 of the 325 spare cells. The
 figures are in ``runs/vpe_lp-eco.rst`` and ``runs/release-1.4.rst``.
 
+Mended 1.4, vpe_lp-fix
+----------------------
+
+``vpe_lp-fix`` is 1.4 with three function faults mended, and ``ID`` reads
+``0x0001_0304`` (revision 3). Firmware sees two changes (interface
+specification, Doorbell and Microsequencer). A core ``DOORBELL`` write with
+bit 5 clear takes the doorbell, and one with bit 5 set clears the overrun bit
+and leaves the flag, so firmware for 1.4 that clears both at once with one
+write must be changed. ``RING_MARGIN`` may be as small as 9, where 1.4 and
+earlier need 10 or more to keep the ring from overflowing. The third fault
+needs no software change: on 1.4 and earlier a core reset that falls while an
+AHB transfer to the block is in its data phase can hold ``ahb_hreadyout`` low
+until the next bus reset, so chips that keep those releases should assert
+``rst_core_n`` only while no transfer to the block is pending. On
+``vpe_lp-fix`` such a transfer is answered with ERROR within the 40-cycle
+bound.
+
+The mended design is laid out anew in the site, pins and abstract of 1.1 and
+1.3, so it is a drop-in for them, but every mask changes and its timing
+models and SDC views are its own. The figures are in
+``runs/vpe_lp-fix.rst``.
+
 Derivative vpe_w8k
 ------------------
 
 ``vpe_w8k`` is the element with an 8 KiB search window, for cameras whose
 scenes move faster than a search of +/-16 pixels can follow. It has the
-ports, clocks, resets, modes, port budgets and power goal of 1.4, but a die
+ports, clocks, resets, modes, port budgets and power goal of 1.4, and the
+mended function of ``vpe_lp-fix``, but a die
 of its own, sized from its netlist, so it is a new site on the chip and not a
 drop-in for 1.1 to 1.4. Its outline, pins and timing models come with its
 release. Chips that keep the +/-16 reach keep 1.3 or 1.4.

@@ -1,6 +1,34 @@
 Release notes
 =============
 
+Faults found after release
+--------------------------
+
+Three function faults were found in release 1.4, the first and third also in
+every earlier release. Each is mended in ``vpe_lp-fix``, which is signed off
+and not yet released (specification, Mended release 1.4 vpe_lp-fix;
+integration notes, Mended 1.4, vpe_lp-fix; ``runs/vpe_lp-fix.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - releases
+     - effect
+   * - ring room counted without the issuing word
+     - 1.0 to 1.4
+     - with ``RING_MARGIN`` = 9, which the specification allowed, the ring
+       overflows by one word and overwrites a result that was not released;
+       a margin of 10 or more avoids it
+   * - every core ``DOORBELL`` write clears the flag
+     - 1.4
+     - clearing the overrun bit also drops a doorbell that the host wrote
+       after the firmware last read ``STATUS``, and nothing shows the loss
+   * - the bridge's synchronizers cleared by the other domain's reset
+     - 1.0 to 1.4
+     - a core reset that falls while an AHB transfer to the block is in its
+       data phase can hold ``ahb_hreadyout`` low until the next bus reset
+
 Release 1.4
 -----------
 
@@ -566,9 +594,6 @@ Known weaknesses of 1.0
   chain ends.
 * The unaligned transform's rate (3.20 products a cycle) was measured at one
   offset only.
-* The locked limits plan 64,000 cells where the requirements plan 32,000,
-  which loosens the size bar; the design meets both. This stays listed in
-  ``signoff/pending``.
 
 Not run
 ~~~~~~~

@@ -8,10 +8,11 @@ sums of absolute differences and integer transforms. It is one flat block,
 single-port SRAM macros, in three variants that place in the same site:
 118 MHz (release 1.1), 133 MHz (`vpe133`, release 1.2) and 118 MHz with
 gated clocks (`vpe_lp`, release 1.3), the last also with a metal-only change
-(`vpe_lp-eco`, release 1.4). The chip places four copies. A derivative,
-`vpe_w8k`, doubles the search window to 8 KiB on four 512 x 32 banks in an
-outline of its own; it has been through its first full pass to sign-off and
-its RTL is frozen, and it is to be released as 1.5.
+(`vpe_lp-eco`, release 1.4). The chip places four copies. Release 1.4 with
+three function faults mended, `vpe_lp-fix`, is laid out anew in the same
+site and signed off, and not yet released. A derivative, `vpe_w8k`, doubles
+the search window to 8 KiB on four 512 x 32 banks in an outline of its own;
+it is built on the mended sources, signed off, and to be released as 1.5.
 
 ![layout](doc/images/vpe_layout.png)
 
@@ -50,43 +51,70 @@ steps and 22 minutes on 15 cores (1,333 s), as it had at `b54c6a5` (1,662 s)
 and `af90d84` (1,776 s); the commits after `87dbb80` change records and
 documents only. Since `7de30e5` CI
 leaves the flows of the grade and `vpe_lp` to `make signoff` (Building).
-One item stays open in `signoff/pending` as the project's own row: the locked
-limits plan 64,000 cells where the requirements plan 32,000, which loosens
-the size bar but is met either way. The design is one level, so there is no
-flat timing across a hierarchy to check. `doc/release_notes.rst` says what
-each release contains.
+Three function faults found after release, two of them in every release and
+one in 1.4, are listed in the release notes and mended in `vpe_lp-fix`.
+`signoff/pending` is empty. The locked limits plan 32,000 cells, so the size
+bar is 48,000 logic cells, and give `vpe_w8k` its outline as a goal. On the
+layouts of 1.0 to 1.4 rebuilt from the sources of `d6b5f3f` (the later
+commits add a flow setting that only the derivative sets), with the limits of
+`075e0f5`, `signoff run
+--only lock,size,goals,bench,placement,power,frozen` passed every check it
+ran for each release, with 30,457 to 32,244 logic cells and the release's
+goals (`runs/vpe_lp-fix.rst`, Limits of 1.0 to 1.4); `vpe_lp-fix` and
+`vpe_w8k` passed them in their record runs. The design is one level, so there
+is no flat timing across a hierarchy to check. `doc/release_notes.rst` says
+what each release contains.
 
-**Status of `vpe_w8k`.** At RTL freeze, not released. `make signoff-w8k
-SIGNOFF_W8K_FLAGS=--record` from an empty build folder, with the sources of
-`7817c3b` (working tree, documents changed only) at twelve threads, routed
-the derivative to GDS and gave SIGNOFF PASS with `signoff/vpe_w8k.toml` (29
-checks passed; `frozen`, `rebuilt`, `levels`, `faults` not applicable, and
-`record` not applicable in the run that writes it), and every project check
-of its layout passed. Its figures were committed in `7c18f5c`; the figures
-below come from that run. That layout comes from the flow with two changes
-since the first full pass: the flow's wire estimates take the sign-off's
-capacitance at each corner (1.12 times the nominal at the slow corner, 0.88
-at the fast), the cause of 1.3's worst path, and the read capture registers
-are held through the repair after the tree, since without that the full run
-at `a24afd3` failed the clock slew limit at one moved register
-(`runs/vpe_w8k-wire-estimates.rst`). `make signoff-w8k` in a clean clone at
-`4736bda`, from an empty build folder at the same thread count, rebuilt the
-same layout (final DEF equal byte for byte) and gave SIGNOFF PASS with the
-record check binding on all 19 recorded figures, and every project check
-passed, in 46 minutes. The first full pass's record run at
-`7de30e5` (figures then in `b54c6a5`) and its check run in a clean clone at
-`8dbe2de` (the same layout, SIGNOFF PASS with the record binding on all 19
-figures) are in `runs/vpe_w8k-first-pass.rst`. The RTL is frozen at `w8k/rtl.patch` of `2b68a73`, and the
-outline with it: 1,672.80 x 1,194.48 um, 1,998,126 um2, 51.8% at the start
-(specification, Derivative vpe_w8k; floorplan document). Open: its views are
-not committed, no release run was made, the outline is not yet a goal in its
-limits, and the limits-cells row of `signoff/pending` holds for it as for the
-releases. Its records are `runs/vpe_w8k-first-pass.rst` and
-`runs/vpe_w8k-wire-estimates.rst`, with the floorplan's in
-`runs/vpe_w8k-floorplan.rst`; the review's findings W1 to W4 and their
-covering runs are in `doc/design_review.rst`.
+**Status of `vpe_lp-fix`.** Signed off, not released. `make signoff-lpf
+SIGNOFF_LPF_FLAGS=--record` with the sources of `ba41129` (working tree,
+documents changed only) at six threads gave SIGNOFF PASS with
+`signoff/vpe_lp-fix.toml` (30 checks passed; `frozen`, `levels`, `faults`
+not applicable, and `record` not applicable in the run that writes it), and
+every project check of its layout passed, the reset-domain check and its bad
+case among them. The figures below come from that run
+(`runs/vpe_lp-fix.rst`). Its views are committed in `views/vpe_lp-fix/`.
 
-**What `vpe_w8k` is.** The function of 1.4 with a search window of 8 KiB
+**Status of `vpe_w8k`.** Signed off on the mended sources, not released.
+`make signoff-w8k SIGNOFF_W8K_FLAGS=--record` with the sources of `ba41129`
+(working tree, documents changed only) at six threads routed the derivative
+to GDS and gave SIGNOFF PASS with `signoff/vpe_w8k.toml` (29 checks passed;
+`frozen`, `rebuilt`, `levels`, `faults` not applicable, and `record` not
+applicable in the run that writes it), and every project check of its layout
+passed, the reset-domain check among them. The figures below come from that
+run (`runs/vpe_lp-fix.rst`, Record runs). Its RTL is that of the freeze
+(`w8k/rtl.patch` of `2b68a73`) on the mended base of `vpe_lp-fix`, and its
+outline is the frozen one, 1,672.80 x 1,194.48 um (1,998,126 um2), which the
+limits now hold as a goal and which the flow now takes as given, since a die
+sized from the mended netlist came out four rows taller and failed that goal.
+The layout is the timing ECO's: the routed layout missed hold at two
+endpoints by up to 0.043 ns at the fast corner (a bank's address input), and
+the ECO inserted 1,042 hold buffers. Open: its views are not committed and no
+release run was made. The earlier record runs at `7817c3b` and `7de30e5`, on
+1.4's sources, and their check runs in clean clones are in
+`runs/vpe_w8k-wire-estimates.rst` and `runs/vpe_w8k-first-pass.rst`, with the
+floorplan's in `runs/vpe_w8k-floorplan.rst`; the review's findings W1 to W4
+and their covering runs are in `doc/design_review.rst`.
+
+**What `vpe_lp-fix` is.** Release 1.4 with three function faults mended,
+each at its cause, and `ID` revision 3 (`0x0001_0304`) so that firmware can
+tell its doorbell rule from 1.4's (specification, Mended release 1.4
+vpe_lp-fix; release notes, Faults found after release). Ring room now counts
+the word that issues in the cycle, so the least `RING_MARGIN`, 9, keeps the
+ring at 256 words or less. A core `DOORBELL` write with bit 5 set clears the
+overrun bit alone and leaves the flag of an unread doorbell, and a host write
+that meets it while the flag is set sets the bit. Neither reset clears a
+register of the other domain: each side of the bridge sees the other's reset
+state through its own two-stage synchronizer and comes up after its reset
+only once the other side has seen it in reset. The sources are 1.4's with
+the patches in `lp-fix/`; the design is synthesized and laid out anew with
+the flow of `vpe_lp` in the outline and pins of 1.1, with spare cells, its
+wire estimates at the sign-off's capacitance, and a timing ECO only where the
+routed layout fails. Each fault has a case that fails on 1.4's RTL, in the
+bench for the first two and in the project's reset-domain check of the
+netlist for the third, which zero-delay simulation cannot show
+(`runs/vpe_lp-fix.rst`).
+
+**What `vpe_w8k` is.** The function of `vpe_lp-fix` with a search window of 8 KiB
 (80 x 80 pixels): 13-bit window addresses, pointer and signed steps written
 in full, a 10-bit pixel address and 11-bit pixel count so that one descriptor
 loads the whole window in 1,024 beats, the result writer's pointers and steps
@@ -95,8 +123,8 @@ vpe_w8k; interface specification). Firmware built for 1.4 must be rebuilt,
 since steps are written as 13-bit values (integration notes). The sustained
 workload keeps 1,089 candidates a macroblock, a +/-16 search centred on a
 predicted vector; a full +/-32 search is a bench case. The RTL, model and
-bench changes are the patches in `w8k/`, applied to a copy of the 1.4
-sources; the layout is built anew in `build/vpe_w8k` with 1.3's methods (clock
+bench changes are the patches in `w8k/`, applied to a copy of the
+`vpe_lp-fix` sources; the layout is built anew in `build/vpe_w8k` with 1.3's methods (clock
 gates timed at placement, 410 spare cells set from the memory places, the
 gated branches balanced after the tree), the read capture registers held at
 their memories' pins through placement and again through the repair after
@@ -171,59 +199,88 @@ review of the 1.0 hand-off (`doc/design_review.rst`): the SDC views stand
 alone (H1), and the IR check feeds the grid only where the chip's TopMetal2
 straps cross the block's straps (H2).
 
-## Targets and results of vpe_w8k, first full pass
+## Targets and results of vpe_lp-fix
 
-Figures from the record run at `7817c3b` (`make signoff-w8k
-SIGNOFF_W8K_FLAGS=--record`, build folder rebuilt from nothing, twelve
-threads; figures committed in `7c18f5c`), with the SRAM, counter, hold-buffer
-and power figures from `make vpe_w8k-macro-report`, `make
-vpe_w8k-timing-points`, `make vpe_w8k-hold-classes` and `make
-vpe_w8k-power-report STAGE=3_place` on that layout
-(`runs/vpe_w8k-wire-estimates.rst`).
+Figures from its record run (`make signoff-lpf SIGNOFF_LPF_FLAGS=--record`,
+sources of `ba41129`, six threads; figures committed in `40bcd97`).
 
-| target | specification | `vpe_w8k` | checked by |
+| target | specification | `vpe_lp-fix` | checked by |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.667 ns (the program memory's read into the bridge's capture); the microsequencer's counters, 1.3's worst path, +1.971 ns or more; the flow estimates wires with the sign-off's capacitance, which on 1.3's netlist took that path from +0.032 to +0.537 ns | sign-off slack, `make vpe_w8k-timing-points` |
-| SRAM reads | within the core period, each bank's read capture at its pins | banks +0.986 to +1.047 ns, program memory +0.663 ns, data memory +0.895 ns; every bank output drives one capture register and nothing else, 22 to 58 um from its pin; bank inputs +4.5 ns or more, hold +0.124 ns or more at every SRAM input | `make vpe_w8k-macro-report` |
-| hold | 50 ps uncertainty, slow and fast corners | +0.090 ns (fast); the timing ECO found nothing to fix and added no buffer; the flow's 943 hold buffers by class: 672 at SRAM inputs, 143 at scan and chain inputs, 125 at the pixel and result ports, 3 between registers | sign-off slack, `make vpe_w8k-hold-classes` |
-| port budgets, gated branches | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns from the mean arrival; port registers' branches balanced to the mean | met; `clk_core` port registers within 57 ps of the mean at the slow corner (40 ps at fast; 1.3: 178 ps, 1.2: 43 ps) | sign-off sdc, slack, clocks |
-| scan shift | 25 MHz | setup +14.3 ns, hold +0.090 ns | sign-off slack |
-| throughput | at most 32 cycles a candidate, at least 4 products a cycle, on the +/-16 workload centred on predicted vectors | 32.00 cycles, 4.00 products; the full +/-32 search 32.00 cycles a candidate; 3.20 products with an unaligned prediction | bench, sign-off goals |
-| size | about 32,000 cells, four lanes | 33,791 cells at synthesis (32,338 logic) against 1.3's 33,832 (32,244); 43,135 standard cells in the layout (42,023 in the first full pass) | sign-off size |
-| outline | derived: 52% of the free area at the start, width 1.4 x height | 1,672.80 x 1,194.48 um, 1,998,126 um2, 51.8% at the start (plan estimate 1,668 x 1,192 um); frozen with the RTL | floorplan check, sign-off |
-| memories | four 512 x 32 banks; west column for the microcode memory and the microsequencer | nine macros placed; the west column is 278.5 um, and both fit where the plan put them | floorplan check, `doc/floorplan.rst` |
-| spare cells | at least 300, in every eighth of the core's height, reported at the floorplan step | 410 in 63 groups, all eight eighths, unused, tied and open | floorplan step, floorplan and scan check |
-| power | at most 32.0 mW on the workload, typical corner (plan estimate about 27.5 mW) | 27.60 mW signed off (tree 5.21, flip-flops 7.29, other cells 3.25, memories 11.86, banks 4.61); 22.13 mW at placement with ideal clocks (banks 4.60) | sign-off power, `make vpe_w8k-power-report` |
-| static IR drop | at most 3% a rail, fed at the chip's TopMetal2 crossings over the new outline | 0.058% (VDD), 0.052% (VSS) at 27.6 mW, 344 and 301 feed points | sign-off ir, IR feed check |
-| scan | eight chains within 10%, clock gating | 560 to 563 flops, shift simulation clean; spares outside the chains | floorplan and scan check, scan simulation |
+| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.452 ns (the program memory's read into the fetch slot; 1.4: +0.028 ns) | sign-off slack |
+| hold | 50 ps uncertainty, slow and fast corners | +0.081 ns (fast); the timing ECO found nothing to fix | sign-off slack |
+| port budgets | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns from the mean arrival | met; `clk_core` port registers within 100 ps of the mean at the slow corner | sign-off sdc, slack, clocks |
+| scan shift | 25 MHz | setup +14.4 ns, hold +0.081 ns | sign-off slack |
+| throughput | at most 32 cycles a candidate, at least 4 products a cycle | 32.00 cycles, 4.00 products (3.20 with an unaligned prediction) | bench, sign-off goals |
+| size | about 32,000 cells, four lanes | 33,854 cells at synthesis (32,293 logic, at most 48,000); 42,859 standard cells in the layout | sign-off size |
+| outline | 1.1's, die area 1,805,000 to 1,841,000 um2 | 1,596.96 x 1,141.56 um, 53.8% at the start; abstract equal to 1.1's | sign-off goals, floorplan check, abstract comparison |
+| power | at most 32.0 mW on the workload, typical corner | 26.45 mW (tree 5.13, flip-flops 7.22, other cells 3.40, memories 10.71) | sign-off power |
+| static IR drop | at most 3% a rail | 0.045% | sign-off ir |
+| scan, spare cells | eight chains within 10%; spares in every part of the core | 558 to 562 flops, shift simulation clean; 325 spares, unused, tied and open, in 8 of 8 bands | floorplan and scan check, scan simulation |
+| resets | each domain sees the other's reset only through its own synchronizers | no reset reaches a register of the other domain | reset-domain check and its bad case |
 | DRC, LVS | no marker | clean (main deck), antenna clean | sign-off drc, lvs, antenna |
-| function | bench, coverage, mutants | 12 runs pass on RTL and netlists; 99.47% lines, 95.40% branches; mutants 26 of 30, control 19 of 20 (1.4's five survivors) | sign-off bench, gatesim, coverage, mutants |
+| function | bench, coverage, mutants | 12 runs pass on RTL and netlists, with the cases of the first two faults in the ring and `config_busy` runs; 99.47% lines, 95.43% branches; mutants 27 of 30, control 19 of 20 | sign-off bench, gatesim, coverage, mutants |
 | equivalence | layout equal to its RTL | passed | sign-off equiv, rtl |
-| views | abstract, Liberty, netlist, SPEF, SDC | built and checked (models within 2.5 ps on 104 arcs, SDC views equal to sign-off within 0.001 ps); not committed | models check, SDC check |
+| views | abstract, Liberty, netlist, SPEF, SDC | committed abstract and models equal the rebuilt ones; models within 4 ps on 104 arcs; SDC views equal to sign-off | sign-off rebuilt, models check, SDC check |
 
-Known weaknesses of `vpe_w8k`: the specification does not say whether an
-operand word that reads no window (`a_rd` 0) steps `AG0`; the RTL, model and
-bench agree on 1.4's behaviour, and no case tells. The IR feed points keep
-1.1's offsets of the chip's straps (57.87 and 145.01 um), not derived again
-for the new outline. The five survivors of 1.4's mutants survive again
-(divider `count[5]`, `cop_ucode_en`, the result buffer's `~write`,
-`loop_a_exit`, `!halt`), each reasoned in 1.3's and 1.4's records, not
-proved. The reset cases are 1.4's checks run on the derivative. In four-state
-runs the simulator reports `pix_ready` unknown before reset, as on the 1.4
-bench. The bridge's unit bench builds only for trees whose bridge has a scan
-enable (1.3 and later). 1.3's worst path is fixed at its cause in the
-derivative's flow, which now estimates wires with the sign-off's capacitance;
-on 1.3's layout that path had +0.632 ns with the nominal capacitance and
-+0.032 ns with the sign-off's, and on 1.3's netlist laid out with the fix it
-had +0.537 ns. The same change makes the flow's setup repairs insert about
-2,650 more buffers than in the first full pass and take out about 1,440 more,
-for 1,112 more cells in the layout (setup +0.667 ns against the flow's
-0.3 ns margin, which was set to cover the capacitance that it now models);
-a smaller margin was not tried. Why the repair after global routing starts
-0.89 ns below the end of the repair after the tree was not traced. Of the
-flow's 943 hold buffers, 672 pad SRAM inputs, which the flow repairs with
-0.15 ns of hold uncertainty against the flops' 0.05; whether fewer would do
-was not tried.
+Known weaknesses of `vpe_lp-fix`: every mask changes, since the ring
+comparison could not be made in metal alone, so a chip whose base layers
+carry 1.3 or 1.4 needs a full mask set. The third fault is shown by the
+project's reset-domain check of the netlist and not by simulation, and the
+come-up handshake that its mend needed was found by the benches'
+zero-delay reset cases, which reach the order of the synchronizers' outputs
+but not a capture window. The check's sources are the two resets; in scan
+mode the raw `rst_core_n` port also reaches the core domain, and its cone is
+not checked. After a core reset of fewer than eight core cycles a new
+transfer can get ERROR for up to seven fabric cycles, against three in 1.4.
+The four survivors of 1.4's mutants that remain (divider `count[5]`,
+`cop_ucode_en`, the result buffer's `~write`, `!halt`) are reasoned in 1.3's
+and 1.4's records, not proved.
+
+## Targets and results of vpe_w8k
+
+Figures from its record run on the mended sources (`make signoff-w8k
+SIGNOFF_W8K_FLAGS=--record`, sources of `ba41129`, six threads; figures
+committed in `40bcd97`), with the earlier record run on 1.4's sources (at
+`7817c3b`) for comparison.
+
+| target | specification | `vpe_w8k` | at `7817c3b` | checked by |
+| --- | --- | --- | --- | --- |
+| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.507 ns (`pix_data[3]` into the pixel header's clock gate) | +0.667 ns | sign-off slack |
+| hold | 50 ps uncertainty, slow and fast corners | +0.112 ns (fast), after the timing ECO's 1,042 hold buffers | +0.090 ns, no ECO | sign-off slack |
+| port budgets | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns from the mean arrival | met; `clk_core` port registers within 67 ps of the mean at the slow corner | 57 ps | sign-off sdc, slack, clocks |
+| scan shift | 25 MHz | setup +14.7 ns, hold +0.112 ns | +14.3 ns, +0.090 ns | sign-off slack |
+| throughput | at most 32 cycles a candidate, at least 4 products a cycle, on the +/-16 workload centred on predicted vectors | 32.00 cycles, 4.00 products; the full +/-32 search 32.00 cycles a candidate; 3.20 products with an unaligned prediction | the same | bench, sign-off goals |
+| size | about 32,000 cells (at most 48,000 logic cells), four lanes | 33,925 cells at synthesis (32,306 logic); 44,379 standard cells in the layout | 33,791 (32,338); 43,135 | sign-off size |
+| outline | 1,978,000 to 2,018,000 um2, the frozen outline | 1,672.80 x 1,194.48 um, 1,998,126 um2, 52.0% at the start (51.9% in the floorplan check) | the same outline, 51.8% | sign-off goals, floorplan check |
+| memories | four 512 x 32 banks; west column for the microcode memory and the microsequencer | nine macros placed where the plan put them | the same | floorplan check, `doc/floorplan.rst` |
+| spare cells | at least 300, in every eighth of the core's height | 410 in 63 groups, all eight eighths, unused, tied and open | the same | floorplan and scan check |
+| power | at most 32.0 mW on the workload, typical corner | 28.56 mW (tree 6.11, flip-flops 7.29, other cells 3.31, memories 11.85) | 27.60 mW | sign-off power |
+| static IR drop | at most 3% a rail, fed at the chip's TopMetal2 crossings over the outline | 0.050% | 0.058% | sign-off ir, IR feed check |
+| scan | eight chains within 10%, clock gating | 561 to 564 flops, shift simulation clean; spares outside the chains | 560 to 563 | floorplan and scan check, scan simulation |
+| resets | each domain sees the other's reset only through its own synchronizers | no reset reaches a register of the other domain | not checked | reset-domain check |
+| DRC, LVS | no marker | clean (main deck), antenna clean | the same | sign-off drc, lvs, antenna |
+| function | bench, coverage, mutants | 12 runs pass on RTL and netlists; 99.47% lines, 95.43% branches; mutants 27 of 30, control 19 of 20 | 99.47%, 95.40%; 26 of 30, 19 of 20 | sign-off bench, gatesim, coverage, mutants |
+| equivalence | layout equal to its RTL | passed | passed | sign-off equiv, rtl |
+| views | abstract, Liberty, netlist, SPEF, SDC | built and checked (models within 2.6 ps on 104 arcs, SDC views equal to sign-off); not committed | the same | models check, SDC check |
+
+Known weaknesses of `vpe_w8k`: the routed layout missed hold at two
+endpoints, and the timing ECO, which repairs to the flow's hold margin,
+inserted 1,042 hold buffers for them; a repair held to the failing
+endpoints was not tried. Power rose from 27.60 to 28.56 mW, most of it in the
+clock tree (6.11 against 5.21 mW), and the cause was not traced. The
+SRAM read slacks, the counters' slack and the flow's hold buffers by class
+were read on the layout at `7817c3b` (`runs/vpe_w8k-wire-estimates.rst`) and
+not again on this one. The IR feed points keep 1.1's offsets of the chip's
+straps (57.87 and 145.01 um), not derived again for the new outline. The
+mutants that survive are four of 1.4's five (divider `count[5]`,
+`cop_ucode_en`, the result buffer's `~write`, `!halt`; `loop_a_exit` is now
+caught), each reasoned in 1.3's and 1.4's records, not proved. In four-state runs the simulator reports
+`pix_ready` unknown before reset, as on the 1.4 bench. The bridge's unit
+bench builds only for trees whose bridge has a scan enable (1.3 and later).
+The flow's setup margin of 0.3 ns, set to cover the capacitance that the flow
+now models, was not lowered, and the SRAM inputs' 0.15 ns hold uncertainty in
+the flow was not revisited. Why the repair after global routing starts below
+the end of the repair after the tree was not traced.
 
 ## Targets and results of releases 1.4, 1.3, 1.2 and 1.1
 
@@ -347,15 +404,17 @@ clock edge.
 | `make views-commit-grade` | copy the grade's rebuilt abstract and timing models into `views/vpe133/` |
 | `make vpe_lp`, `make vpe_lp-STEP` | release 1.3: the patched sources' synthesis, layout with spare cells, forced timing ECO and views in `build/vpe_lp`, or one step of them (for example `make vpe_lp-place`); `make views-commit-lp` copies its abstract and models into `views/vpe_lp/` |
 | `make vpe_lp-eco-metal-eco`, `make vpe_lp-eco-STEP` | release 1.4: the metal-only change on a copy of the signed-off 1.3 database in `build/vpe_lp_eco` (after `make vpe_lp` and `make lpe-synth`), or a step with its settings (for example `make vpe_lp-eco-signoff-views`); `make views-commit-lpe` copies its abstract and models into `views/vpe_lp-eco/`; `make lpe-trial` maps the trial of the late term in `build/vpe_lp_trial` |
-| `make vpe_w8k`, `make vpe_w8k-STEP`, `make signoff-w8k` | the derivative: `w8k/` applied to a copy of the 1.4 sources, its synthesis, layout with spare cells, timing ECO where the routed layout fails hold, and views in `build/vpe_w8k`, or one step with its settings (for example `make vpe_w8k-place`, `make vpe_w8k-macro-report`, `make vpe_w8k-power-report STAGE=3_place`, `make vpe_w8k-hold-classes` for the flow's hold buffers by endpoint class); `make signoff-w8k` signs it off with its project checks (`SIGNOFF_W8K_FLAGS` passes `--record`) |
+| `make vpe_lp-fix`, `make vpe_lp-fix-STEP`, `make signoff-lpf` | the mended 1.4: `lp-fix/` applied to a copy of the 1.4 sources, its synthesis, layout with spare cells in the outline of 1.1, timing ECO where the routed layout fails, and views in `build/vpe_lp_fix`, or one step with its settings (for example `make vpe_lp-fix-place`, `make vpe_lp-fix-reset-domains`); `make signoff-lpf` signs it off with its project checks (`SIGNOFF_LPF_FLAGS` passes `--record`), and `make views-commit-lpf` copies its abstract and models into `views/vpe_lp-fix/` |
+| `make vpe_w8k`, `make vpe_w8k-STEP`, `make signoff-w8k` | the derivative: `w8k/` applied to a copy of the `vpe_lp-fix` sources, its synthesis, layout with spare cells, timing ECO where the routed layout fails hold, and views in `build/vpe_w8k`, or one step with its settings (for example `make vpe_w8k-place`, `make vpe_w8k-macro-report`, `make vpe_w8k-power-report STAGE=3_place`, `make vpe_w8k-hold-classes` for the flow's hold buffers by endpoint class); `make signoff-w8k` signs it off with its project checks (`SIGNOFF_W8K_FLAGS` passes `--record`) |
+| `make -f tests/checks.mk reset-domains NETLIST=...`, `... reset-domains-bad` | the reset-domain check of a synthesized netlist (each domain's reset reaches the other domain only at a synchronizer's first stage), and its bad case, which plants faults into a copy of a netlist that passes |
 | `make -f tests/checks.mk bridge-unit`, `... bridge-unit-bad` | the bridge's unit bench on a source tree (`BRIDGE_SRC`, 1.4's by default) with the `ID` of that design (`BRIDGE_ID`), and its bad case, which expects 1.0's `ID` on 1.4 and must fail |
 | `make vpe_lp-eco-timing-points POINTS=...`, `make vpe_lp-eco-mask-diff`, `make vpe_lp-eco-eco-picture` | arrival and slack at the listed pins at both corners (prefix `vpe_lp-` for 1.3), the GDS layers that differ from 1.3, and the picture of the change |
 | `make power-report STAGE=...` | power by group, unit and clock gate of a saved stage, from the bench's workload simulated on its netlist (prefix `vpe_lp-` for 1.3); `make power-breakdown` gives the same tables for a sign-off power table |
 | `make lp-branch-delays` | the expected delay below a clock gate by region, measured on the routed 1.1 layout, which `vpe_lp` times its gates' enables with at placement |
 | `make path-classes`, `make macro-report` | failing or near-critical paths of a saved stage by class, and each SRAM's read and input slacks and clock advance (prefix `vpe133-` for the grade) |
 | `make power-sources` | the IR check's feed points at the chip's strap crossings, from the 1.1 abstract |
-| `make signoff` | all of the above from a clean checkout, the sign-off runs of 1.0, 1.1, the grade, `vpe_lp`, `vpe_lp-eco` and `vpe_w8k`, and the project's own checks on every layout (not yet run as a whole with `vpe_w8k` in it); `make signoff-1.3` and `make signoff-1.4` run those of `vpe_lp` and `vpe_lp-eco` alone (`SIGNOFF_LP_FLAGS` and `SIGNOFF_LPE_FLAGS` pass `--record` or `--release`) |
-| `make ci` | the test command: the function checks of 1.0, 1.1 and 1.4 (1.4's bench on its RTL), the benches of the grade, `vpe_lp` and `vpe_w8k` on their RTL, the flows of 1.0 and `vpe_w8k` through placement with the checks on unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, equivalence of the placed netlists with their RTL, the early sign-offs and the floorplan and scan checks (spare cells included), and the bridge's unit bench on 1.4 and `vpe_w8k`. It leaves out the flows of the grade and `vpe_lp`, whose sources no longer change (`make signoff` builds them to GDS), coverage and mutants of every RTL after 1.1, and every check of a routed layout |
+| `make signoff` | all of the above from a clean checkout, the sign-off runs of 1.0, 1.1, the grade, `vpe_lp`, `vpe_lp-eco`, `vpe_lp-fix` and `vpe_w8k`, and the project's own checks on every layout (not yet run as a whole with `vpe_lp-fix` and `vpe_w8k` in it); `make signoff-1.3` and `make signoff-1.4` run those of `vpe_lp` and `vpe_lp-eco` alone (`SIGNOFF_LP_FLAGS` and `SIGNOFF_LPE_FLAGS` pass `--record` or `--release`) |
+| `make ci` | the test command: the function checks of 1.0, 1.1, 1.4 and `vpe_lp-fix` (the benches of 1.4 and `vpe_lp-fix` on their RTL), the benches of the grade, `vpe_lp` and `vpe_w8k` on their RTL, the flows of 1.0 and `vpe_w8k` through placement with the checks on unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, equivalence of the placed netlists with their RTL, the early sign-offs and the floorplan and scan checks (spare cells included), the synthesis of `vpe_lp-fix` and the reset-domain check on its netlist and the derivative's with its bad case, and the bridge's unit bench on 1.4, `vpe_lp-fix` and `vpe_w8k`. It leaves out the flows of the grade and `vpe_lp`, whose sources no longer change (`make signoff` builds them to GDS), coverage and mutants of every RTL after 1.1, and every check of a routed layout |
 
 The test command is `make ci`, which `.ci/run` calls. The build folder is
 `build/`. The project needs the installed `signoff`
@@ -369,7 +428,7 @@ kit (`$PDK_ROOT`) are used where they are installed.
 
 | document | content |
 | --- | --- |
-| `doc/plan.rst` | the specification: units, memories, pipeline, floorplan, clocks, scan, the speed grade, the power recovery, the metal-only change and the derivative `vpe_w8k` with its RTL freeze |
+| `doc/plan.rst` | the specification: units, memories, pipeline, floorplan, clocks, scan, the speed grade, the power recovery, the metal-only change, the mended 1.4 `vpe_lp-fix` and the derivative `vpe_w8k` with its RTL freeze |
 | `doc/interface.rst` | ports, resets, registers, microword, arbitration: what the testbench checks |
 | `doc/floorplan.rst` | derivation of the die, channels, halos, reserved tracks, grid and abstract |
 | `doc/integration.rst` | notes for the chip: views, pins, clocks, budgets, power, keep-out, resets, test |
@@ -378,8 +437,9 @@ kit (`$PDK_ROOT`) are used where they are installed.
 | `runs/` | the table of runs and a record of each run that decided something |
 | `eco/` | the RTL, model and testbench changes of release 1.1 as patches, and the registers that the change reaches |
 | `lp/` | the clock-gating patches of release 1.3 (`vpe_lp`), one per unit, applied after `eco/` |
-| `w8k/` | the derivative `vpe_w8k`: its model, RTL and bench patches, applied after `lp-eco/` |
+| `lp-fix/` | the mended 1.4, `vpe_lp-fix`: its RTL, model and bench patches, applied after `lp-eco/` |
+| `w8k/` | the derivative `vpe_w8k`: its model, RTL and bench patches, applied after `lp-fix/` |
 | `lp-eco/` | release 1.4: the RTL, model and testbench patches applied after `lp/`, the spare connections of the metal-only change (`connections.txt`), the pins it times and the trial of its late term (`trial/`) |
-| `signoff/` | the sign-off configurations of 1.0, 1.1, the grade, `vpe_lp` (`vpe_lp.toml`), `vpe_lp-eco` (`vpe_lp-eco.toml`, with its frozen table against 1.3) and `vpe_w8k` (`vpe_w8k.toml`, with its IR feed points `vpe_w8k.power.toml`), the locked limits, the generated frozen table of 1.1 and IR feed points, and the list of open items |
-| `views/` | the committed abstract and timing models of 1.0, of 1.1 in `views/1.1/`, of the grade in `views/vpe133/`, of `vpe_lp` in `views/vpe_lp/` and of `vpe_lp-eco` in `views/vpe_lp-eco/`, generated by `make views`, `make vpe133`, `make vpe_lp` and `make signoff-1.4` |
+| `signoff/` | the sign-off configurations of 1.0, 1.1, the grade, `vpe_lp` (`vpe_lp.toml`), `vpe_lp-eco` (`vpe_lp-eco.toml`, with its frozen table against 1.3), `vpe_lp-fix` (`vpe_lp-fix.toml`) and `vpe_w8k` (`vpe_w8k.toml`, with its IR feed points `vpe_w8k.power.toml`), the locked limits, the generated frozen table of 1.1 and IR feed points, and the list of open items (empty) |
+| `views/` | the committed abstract and timing models of 1.0, of 1.1 in `views/1.1/`, of the grade in `views/vpe133/`, of `vpe_lp` in `views/vpe_lp/`, of `vpe_lp-eco` in `views/vpe_lp-eco/` and of `vpe_lp-fix` in `views/vpe_lp-fix/`, generated by `make views`, `make vpe133`, `make vpe_lp`, `make signoff-1.4` and `make signoff-lpf` |
 | `constraints/` | the constraints of each mode, `vpe_*.sdc` for 1.0 and 1.1, `vpe133_*.sdc` for the grade, `vpe_lp_*.sdc` for `vpe_lp` and `vpe_lp-eco`, and `vpe_w8k_*.sdc` for the derivative |

@@ -74,8 +74,8 @@ reason = "core reset port, asynchronous; the two-stage reset synchronizer takes 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.core_up", "u_bridge.fabric_up", "u_bridge.u_core_ready.stage2", "u_bridge.u_fabric_ready.stage2"]
-to = ["u_bridge.u_core_ready.stage1", "u_bridge.u_fabric_ready.stage1", "u_bridge.u_core_up_seen.stage1", "u_bridge.u_fabric_up_seen.stage1"]
-reason = "each side's reset state (core_up, fabric_up, cleared by its own reset) into the other side's synchronizer, and that side's synchronized view back, so that each domain sees the other's reset only through its own two stages and comes up only once the other has seen it down"
+to = ["u_bridge.u_core_ready.stage1", "u_bridge.u_fabric_ready.stage1", "u_bridge.u_core_down_seen.stage1", "u_bridge.u_fabric_down_seen.stage1"]
+reason = "each side's reset state (core_up, fabric_up, cleared by its own reset) into the other side's synchronizer, and that side's synchronized view back into a synchronizer cleared by the first side's reset, so that each domain sees the other's reset only through its own two stages and comes up only once the other has seen its latest reset"
 
 [[crossing]]
 scheme = "other"

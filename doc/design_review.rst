@@ -705,6 +705,72 @@ and ``runs/vpe_w8k-wire-estimates.rst``.
        and the floorplan and scan check on the placed and routed layouts
        (410 unused, tied and open, in 8 of 8 bands)
 
+Review of the mended release 1.4
+--------------------------------
+
+The bridge's reset handshake of ``vpe_lp-fix`` (specification, Mended release
+1.4 vpe_lp-fix; interface specification, Resets) was reviewed after its first
+signed-off form, with each synchronizer resolving a changing input at the
+first edge or one edge later. The cases were worked by hand and in a timed
+model of the bridge and the AHB slave that is not part of the project. It
+gave M1 to M4. The mend of the doorbell rule also changes the fix of E1: a
+core write with bit 5 set no longer blocks the set, which now wins over it,
+because the value that the set reports has been overwritten.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Power-up with the least resets and arbitrary synchronizer contents:
+       the fabric's return synchronizer holds a low, so ``fabric_up`` rises
+       at the second fabric edge, before the core side has seen the bus
+       reset, while the core side, not yet in reset, raises an acknowledge
+       from an arbitrary LATE state. The first transfer is answered OKAY with
+       arbitrary data and never reaches the core domain.
+     - serious
+     - The return synchronizers take the inverted view and are cleared by
+       their own side's reset (``u_core_down_seen``, ``u_fabric_down_seen``),
+       so each side comes up only on a view taken after its latest reset.
+     - the reset-domain check and the record runs of ``vpe_lp-fix`` and
+       ``vpe_w8k`` on the changed bridge; the case itself rests on the
+       review's reasoning and model, not on a project test
+   * - M2
+     - Two core resets close together, the second two core cycles long
+       where the port falls inside the reset synchronizer's window: the
+       return synchronizer still holds the low of the first reset, so
+       ``core_up`` rises before the fabric has seen the second one. The core
+       side serves a transfer that the fabric has answered with ERROR, and
+       the next transfer is answered with its data.
+     - serious
+     - as M1
+     - as M1
+   * - M3
+     - The mirror with two bus resets close together, where two samples
+       resolve one edge late: ``fabric_up`` falls for one fabric cycle that
+       the core side does not see, and the dropped transfer's acknowledge
+       answers the next one.
+     - moderate
+     - as M1
+     - as M1
+   * - M4
+     - The specification gave the core domain's entry into and exit from
+       reset at the second edge and said that each side sees the other's
+       reset release two to three edges late, but a port change inside the
+       synchronizer's window moves either by one edge, and the other side's
+       coming up is seen only after the round trip.
+     - minor
+     - The Resets section gives the second or third edge and the round
+       trip. The bounds of seven and four ``clk_fabric`` cycles of ERROR
+       after a core reset and of 40 cycles for a transfer were computed again
+       and hold (at most 15 cycles for a transfer after a bus reset).
+     - the interface specification, Resets
+
 Noted without a change
 ----------------------
 

@@ -98,7 +98,8 @@ Resets
 
 ``rst_core_n`` is sampled by a two-stage synchronizer, in both directions.
 The core domain enters reset at the second rising ``clk_core`` edge after the
-port falls and leaves it at the second edge after the port rises. Until then
+port falls and leaves it at the second edge after the port rises, or at the
+third where the port changes inside the synchronizer's capture window. Until then
 it runs normally, and a beat that moves at a port at or before the edge at
 which it enters reset is an ordinary transfer. ``clk_core`` must run while ``rst_core_n`` is low,
 and the port must stay low across at least three of its rising edges.
@@ -116,13 +117,12 @@ at least one rising edge of ``clk_fabric``. No SRAM pin depends on a
 fabric-domain register with a reset.
 
 Neither reset clears a register of the other domain. The fabric logic sees
-the core domain's reset state, and the core-side bridge the fabric's, through
-a two-stage synchronizer on its own clock, so each side sees the other's reset
-assert and release two to three of its own clock edges late. After its reset
-each side comes up only once the other side has seen it in reset, through a
-second synchronizer back, so that no transfer is answered by both sides. The
-least core reset, three ``clk_core`` cycles, is longer than a ``clk_fabric``
-cycle, so the fabric logic sees every core reset.
+the core domain's state, and the core-side bridge the fabric's, through a
+two-stage synchronizer on its own clock, two to three of its own clock edges
+after it changes. After its reset each side comes up only once the other side
+has seen it in that reset, through a second synchronizer back that its own
+reset clears, so that no transfer is answered by both sides and the fabric
+logic sees every core reset, however short.
 
 .. list-table::
    :header-rows: 1

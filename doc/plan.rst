@@ -73,7 +73,8 @@ own clock, and the handshake synchronizers have no reset, so each keeps
 following the other side through a reset of either domain. Because that view
 lags by two to three cycles, longer than the least core reset, each side
 comes up after its reset only once the other side's view of it, returned
-through a second synchronizer, has been seen low: the core side then never
+through a second synchronizer that its own reset clears, has been seen low
+after that reset: the core side then never
 serves a request that the fabric has answered with ERROR, and the fabric never
 takes a late answer to a transfer that its reset dropped as the answer to a
 new one. The outcome of every reset at every phase is given in the
@@ -597,8 +598,10 @@ release too:
   phase of its clock. Split captures could then hold ``ahb_hreadyout`` low
   until a bus reset. Each side now takes the other's reset state as data
   through its own synchronizer (``u_core_ready``, ``u_fabric_ready``), no
-  synchronizer has a reset, and each side comes up after its reset only once
-  the other has seen it in reset (``core_up``, ``fabric_up``).
+  handshake synchronizer has a reset, and each side comes up after its reset
+  only once the other has seen it in that reset (``core_up``, ``fabric_up``,
+  and the return synchronizers ``u_core_down_seen`` and
+  ``u_fabric_down_seen``, which their own side's reset clears).
 
 The rules now in force are in the interface specification (Resets, Doorbell,
 Microsequencer). The sources are those of 1.4 with the patches in ``lp-fix/``

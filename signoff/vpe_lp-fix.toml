@@ -80,7 +80,7 @@ reason = "each side's reset state (core_up, fabric_up, cleared by its own reset)
 [[crossing]]
 scheme = "other"
 from = ["rst_fabric_n"]
-to = ["u_ahb.hrdata", "u_ahb.hreadyout", "u_ahb.hresp", "u_ahb.state", "u_bridge.request", "u_bridge.fabric_up", "u_bridge.u_irq.stage1", "u_bridge.u_irq.stage2"]
+to = ["u_ahb.hrdata", "u_ahb.hreadyout", "u_ahb.hresp", "u_ahb.state", "u_bridge.request", "u_bridge.fabric_up", "u_bridge.u_fabric_down_seen.stage1", "u_bridge.u_fabric_down_seen.stage2", "u_bridge.u_irq.stage1", "u_bridge.u_irq.stage2"]
 reason = "bus reset of the fabric-domain registers, released synchronously to clk_fabric by the fabric and used without a synchronizer; its recovery and removal are timed against clk_fabric"
 
 # handshake

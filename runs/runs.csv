@@ -69,6 +69,9 @@ w8k-check-rc,4736bda,2026-12-21,signoff,0.667,0.000,0.090,0,0,51.8,43135,648615,
 lpf-first,05bcf53,2026-12-22,cts,-,-,-,-,-,-,-,-,vpe_lp-fix and vpe_w8k with rst_fabric_n straight into u_fabric_ready; the repair after the tree worked on u_fabric_ready.stage1 at -0.0 ns (the port's 6.7 ns input budget inside the crossing's one-period bound); both stopped; see vpe_lp-fix.rst
 lpf-second,05bcf53,2026-12-22,signoff,0.449,0.000,0.077,0,0,53.8,-,-,fabric_up register; signoff run without --record; 26 passed; bench coverage mutants gatesim failed on 1.4's doorbell expectations (bench patch held only the ID) and record had no row; see vpe_lp-fix.rst
 w8k-second,05bcf53,2026-12-22,signoff,0.791,0.000,0.075,0,0,50.9,-,-,the same sources on the derivative; 24 passed; bench failed also its core-reset run (a read one answer behind after a short core reset) and goals failed die_area_um2 2.0234e6 (die sized anew 1672.80 x 1209.60); see vpe_lp-fix.rst
-lpf-record,ba41129,2026-12-22,signoff,0.452,0.000,0.081,0,0,53.8,42859,650147,make signoff-lpf SIGNOFF_LPF_FLAGS=--record at six threads; come-up handshake; SIGNOFF PASS 30 passed; timing ECO found nothing; every project check passed; 26.45 mW; see vpe_lp-fix.rst
-w8k-record-fix,ba41129,2026-12-22,signoff,0.507,0.000,0.112,0,0,52.0,44379,663018,make signoff-w8k SIGNOFF_W8K_FLAGS=--record at six threads on the mended sources in the frozen outline; timing ECO inserted 1042 hold buffers for 2 endpoints at -0.043 ns; SIGNOFF PASS 29 passed; every project check passed; 28.56 mW; see vpe_lp-fix.rst
+lpf-record-first,ba41129,2026-12-22,signoff,0.452,0.000,0.081,0,0,53.8,42859,650147,make signoff-lpf SIGNOFF_LPF_FLAGS=--record at six threads; come-up handshake before the review; replaced by lpf-record; SIGNOFF PASS 30 passed; timing ECO found nothing; every project check passed; 26.45 mW; see vpe_lp-fix.rst
+w8k-record-first,ba41129,2026-12-22,signoff,0.507,0.000,0.112,0,0,52.0,44379,663018,make signoff-w8k SIGNOFF_W8K_FLAGS=--record at six threads on the mended sources in the frozen outline; timing ECO inserted 1042 hold buffers for 2 endpoints at -0.043 ns; SIGNOFF PASS 29 passed; every project check passed; 28.56 mW; replaced by w8k-record-mended; see vpe_lp-fix.rst
 limits-1.0-1.4,d6b5f3f,2026-12-22,signoff,-,-,-,-,-,-,-,-,layouts of 1.0 to 1.4 rebuilt at four threads; signoff run --only lock size goals bench placement power frozen with the limits of 075e0f5; PARTIAL for each with every check run passed; 30457 to 32244 logic cells at most 48000; see vpe_lp-fix.rst
+records-stopped,5032e83,2026-12-22,signoff,-,-,-,-,-,-,-,-,both record runs on the bridge with cleared return synchronizers; crossings failed on two unlisted crossings of rst_fabric_n into u_fabric_down_seen; stopped; see vpe_lp-fix.rst
+ci-scan-en,c61d43f,2026-12-22,place,-,-,-,-,-,-,-,-,CI failed w8k-floorplan: scan_en tree largest fanout 9 at eight threads; the derivative's record run at six threads had the same node and was stopped; see vpe_lp-fix.rst
+lpf-record,c61d43f,2026-12-22,signoff,0.437,0.000,0.096,0,0,53.6,43544,653003,make signoff-lpf SIGNOFF_LPF_FLAGS=--record at six threads; return synchronizers cleared by their own reset; SIGNOFF PASS 30 passed; timing ECO found nothing; every project check passed; 26.52 mW; see vpe_lp-fix.rst

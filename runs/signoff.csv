@@ -82,19 +82,19 @@ vpe_lp-eco,wire_length_um,2.50475e+06
 vpe_lp-fix,bench_candidate_cycles,32
 vpe_lp-fix,bench_products_per_cycle,4
 vpe_lp-fix,bench_unaligned_products_per_cycle,3.2
-vpe_lp-fix,cell_area_um2,650147
+vpe_lp-fix,cell_area_um2,653003
 vpe_lp-fix,core_area_um2,1.80007e+06
 vpe_lp-fix,die_area_um2,1.82303e+06
-vpe_lp-fix,excepted_endpoints,4827
+vpe_lp-fix,excepted_endpoints,4837
 vpe_lp-fix,exceptions,23
-vpe_lp-fix,hold_slack_ns,0.080909
+vpe_lp-fix,hold_slack_ns,0.096104
 vpe_lp-fix,max_delays_ns,66.881
 vpe_lp-fix,period_ns,8.474
-vpe_lp-fix,power_mw,26.4546
-vpe_lp-fix,setup_slack_ns,0.451724
-vpe_lp-fix,synth_cells,33854
-vpe_lp-fix,timed_endpoints,22076
-vpe_lp-fix,wire_length_um,2.4431e+06
+vpe_lp-fix,power_mw,26.5236
+vpe_lp-fix,setup_slack_ns,0.437253
+vpe_lp-fix,synth_cells,33828
+vpe_lp-fix,timed_endpoints,22084
+vpe_lp-fix,wire_length_um,2.53615e+06
 vpe_w8k,bench_candidate_cycles,32
 vpe_w8k,bench_full_search_candidate_cycles,32
 vpe_w8k,bench_products_per_cycle,4

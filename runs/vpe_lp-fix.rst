@@ -31,10 +31,21 @@ on it, and the checks of every design against the limits now locked.
        same targets
      - ``vpe_w8k``'s timing ECO mended hold at the fast corner; see record
        runs
-   * - record runs
+   * - first record runs
      - ``ba41129``, working tree with documents changed only; ``make
        signoff-lpf SIGNOFF_LPF_FLAGS=--record`` and ``make signoff-w8k
        SIGNOFF_W8K_FLAGS=--record`` at six threads each
+     - SIGNOFF PASS for both, every project check passed; replaced, below
+   * - fourth layouts
+     - ``e2f9f87`` and ``5032e83`` (return synchronizers cleared by their
+       own side's reset), the same targets
+     - the record runs failed ``crossings`` alone (two unlisted crossings
+       of the bus reset) and were stopped
+   * - record runs
+     - ``vpe_lp-fix`` at ``c61d43f`` and ``vpe_w8k`` at ``48ab439`` (the
+       split of an over-limit node of the scan enable's tree, which changes
+       nothing in ``vpe_lp-fix``), working tree with documents changed only,
+       the same targets, ``vpe_w8k`` from an empty build folder
      - see "Record runs" below
    * - limits of 1.0 to 1.4
      - the layouts of 1.0 to 1.4 rebuilt by their make targets at four
@@ -123,7 +134,7 @@ reset into a data pin and into a synchronizer stage that feeds more than the
 next one, an untraceable clock, an unknown cell and an unreadable line into
 a copy of the mended netlist, and requires each to be named.
 
-The mend took three steps, each seen in a run:
+The mend took four steps, each seen in a run or a review:
 
 1. The four synchronizers lost their resets, ``u_core_ready`` took the core
    reset state as data and ``u_fabric_ready`` the port ``rst_fabric_n``.
@@ -150,11 +161,26 @@ The mend took three steps, each seen in a run:
    2f1221f9``).
 3. ``core_up`` and ``fabric_up``, each cleared by its own domain's reset,
    now rise only once the other side's synchronized view of them, returned
-   through a second synchronizer (``u_core_up_seen``, ``u_fabric_up_seen``),
-   has been seen low. The fabric launches nothing before ``fabric_up``, and
+   through a second synchronizer, has been seen low. The fabric launches nothing before ``fabric_up``, and
    the core side arms only with ``core_up`` set and the request seen low.
    The derivative's bench then passed all twelve runs, and the unit bench
-   passed with seeds 1 to 3.
+   passed with seeds 1 to 3. Both designs were signed off in this form
+   (record runs at ``ba41129``, below).
+4. A review of that handshake (design review, M1 to M4), worked by hand and
+   in a timed model of the bridge and the AHB slave that the project does
+   not keep, found a side coming up on a view of an earlier reset that its
+   return synchronizer still held: at power-up with the least resets the
+   first transfer after the bus reset was answered OKAY without reaching the
+   core domain, and with two core resets close together the core side served
+   a transfer that the fabric had answered with ERROR. The return
+   synchronizers now take the inverted view and are cleared by their own
+   side's reset (``u_core_down_seen``, ``u_fabric_down_seen``), and both
+   designs were laid out and signed off again (record runs at ``c61d43f``;
+   those at ``5032e83`` stopped on the two unlisted crossings of the bus
+   reset into the new synchronizer, now listed).
+   No project test reproduces these cases: the benches cannot set
+   synchronizer contents at power-up, and the close-reset case needs a
+   sample resolved one edge late.
 
 On the mended netlists the check passes, and no reset reaches the other
 domain at all::
@@ -183,8 +209,30 @@ keep-out's grid moves the height in steps of four rows. The flow now takes
 the frozen outline (``DIE_OUTLINE``) instead of sizing the die again, and
 the same netlist starts at 52.0% in it.
 
-Record runs
------------
+The scan enable's tree
+----------------------
+
+CI at ``c61d43f`` failed the derivative's floorplan and scan check on its
+placed database at eight threads::
+
+    FAIL scan_en tree: largest fanout 9, reaches 4587 enables of 4502 scan flops, 0 inverted
+
+One node of the tree drove eight ``max_cap`` buffers and one scan enable: the
+repair had buffered the node for capacitance and left it one load over the
+fanout limit, which it does not see. The derivative's fourth layout at six
+threads had the same node, so its record run would have failed the same
+check, and it was stopped. The step before legalization now moves the loads
+past the seventh of any such node onto a new buffer (``FLW-0997``). It split
+one node on the derivative at eight and at six threads, after which the
+check reads ``largest fanout 8``; the mended 1.4's placed layout has no such
+node, so the step changes nothing there and its record run at ``c61d43f``
+stands.
+
+First record runs
+-----------------
+
+These ran on the handshake before the review's fix (third layouts, sources
+of ``ba41129``) and were replaced by the record runs below.
 
 ``vpe_lp-fix``, ``make signoff-lpf SIGNOFF_LPF_FLAGS=--record``: the flow's
 stages were those of the third layouts, and the timing ECO again found
@@ -295,6 +343,62 @@ reset-domain check.
 
 Why the tree's power rose by 0.9 mW, with the outline, macro places and flow
 settings of ``7817c3b`` and a netlist 134 cells larger, was not traced.
+
+Record runs
+-----------
+
+``vpe_lp-fix`` at ``c61d43f``, ``make signoff-lpf SIGNOFF_LPF_FLAGS=--record``
+at six threads; the timing ECO found nothing to fix (``before the ECO:
+setup_slow 0.435 hold_slow 0.236 setup_fast 3.062 hold_fast 0.076``)::
+
+    figures: ... synth_cells=33828 die_area_um2=1.823e+06 ... power_mw=26.524 period_ns=8.474 setup_slack_ns=0.43725 hold_slack_ns=0.096104 ...
+    SIGNOFF PASS vpe_lp-fix: 30 passed; not applicable: frozen, levels, faults, record
+
+Every project check of the layout passed: the rules report, the floorplan and
+scan check (53.6% at the start in 1.1's outline, scan enable tree of largest
+fanout 8, chains of 559 to 562 flops, 325 spares unused, tied and open in 8
+of 8 bands), the scan shift simulation (0 wrong), the four-state reset check,
+the models check (104 arcs, largest difference +0.0046 ns), the SDC check, the
+IR feed points, the abstract against 1.1's, and the reset-domain check and its
+bad case. The worst setup path is the program memory's read into the fetch
+slot (+0.437 ns); the mutants that survive are divider ``count[5]``,
+``cop_ucode_en``, the result buffer's ``~write`` and ``!halt``, as in 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.4 (``vpe_lp-eco``)
+     - ``vpe_lp-fix``
+   * - setup, worst path
+     - +0.028 ns, microsequencer counter
+     - +0.437 ns, program memory read into the fetch slot
+   * - hold (fast)
+     - +0.131 ns
+     - +0.096 ns
+   * - cells at synthesis (logic)
+     - 33,756 (32,068)
+     - 33,828 (32,202)
+   * - standard cells in the layout
+     - 43,447
+     - 43,544
+   * - power on the workload
+     - 26.20 mW
+     - 26.52 mW
+   * - static IR drop
+     - 0.040%
+     - 0.055%
+   * - lines, branches
+     - 99.5%, 95.4%
+     - 99.47%, 95.43%
+   * - mutants, control
+     - 26 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+The setup gain is the flow's wire estimate at the sign-off's capacitance
+(``runs/vpe_w8k-wire-estimates.rst``).
+
+W8KFINAL
 
 Limits of 1.0 to 1.4
 --------------------

@@ -46,10 +46,11 @@ the changed shift hold, SRAM report and hold class scripts), at three threads
 each, again gave equal databases, DEF, netlist and SPEF and GDS equal but
 for header dates (`runs/vpe_w8k-wire-estimates.rst`), and so did they at
 `7817c3b`, which adds a setting that only the derivative sets.
-`.ci/run` passed in a clean clone with an empty HOME at `87dbb80`, in 28
-steps and 22 minutes on 15 cores (1,333 s), as it had at `b54c6a5` (1,662 s)
-and `af90d84` (1,776 s); the commits after `87dbb80` change records and
-documents only. Since `7de30e5` CI
+`.ci/run` passed in a clean clone with an empty HOME at `48ab439`, in 32
+steps and 28 minutes on 15 cores, beside the two record runs (it had passed
+at `40bcd97`, before the return synchronizers' reset and the split of the
+scan enable's tree, and at `87dbb80` in 22 minutes); the commits after `48ab439` change records and documents only.
+Since `7de30e5` CI
 leaves the flows of the grade and `vpe_lp` to `make signoff` (Building).
 Three function faults found after release, two of them in every release and
 one in 1.4, are listed in the release notes and mended in `vpe_lp-fix`.
@@ -66,8 +67,9 @@ is no flat timing across a hierarchy to check. `doc/release_notes.rst` says
 what each release contains.
 
 **Status of `vpe_lp-fix`.** Signed off, not released. `make signoff-lpf
-SIGNOFF_LPF_FLAGS=--record` with the sources of `ba41129` (working tree,
-documents changed only) at six threads gave SIGNOFF PASS with
+SIGNOFF_LPF_FLAGS=--record` with the sources of `c61d43f` (working tree,
+documents changed only; the later split of the scan enable's tree changes
+nothing in this layout) at six threads gave SIGNOFF PASS with
 `signoff/vpe_lp-fix.toml` (30 checks passed; `frozen`, `levels`, `faults`
 not applicable, and `record` not applicable in the run that writes it), and
 every project check of its layout passed, the reset-domain check and its bad
@@ -202,33 +204,36 @@ straps cross the block's straps (H2).
 ## Targets and results of vpe_lp-fix
 
 Figures from its record run (`make signoff-lpf SIGNOFF_LPF_FLAGS=--record`,
-sources of `ba41129`, six threads; figures committed in `40bcd97`).
+sources of `c61d43f`, six threads; figures committed with the records of
+`runs/vpe_lp-fix.rst`, Record runs).
 
 | target | specification | `vpe_lp-fix` | checked by |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.452 ns (the program memory's read into the fetch slot; 1.4: +0.028 ns) | sign-off slack |
-| hold | 50 ps uncertainty, slow and fast corners | +0.081 ns (fast); the timing ECO found nothing to fix | sign-off slack |
-| port budgets | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns from the mean arrival | met; `clk_core` port registers within 100 ps of the mean at the slow corner | sign-off sdc, slack, clocks |
-| scan shift | 25 MHz | setup +14.4 ns, hold +0.081 ns | sign-off slack |
+| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.437 ns (the program memory's read into the fetch slot; 1.4: +0.028 ns) | sign-off slack |
+| hold | 50 ps uncertainty, slow and fast corners | +0.096 ns (fast); the timing ECO found nothing to fix | sign-off slack |
+| port budgets | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns from the mean arrival | met; `clk_core` port registers within 114 ps of the mean at the slow corner | sign-off sdc, slack, clocks |
+| scan shift | 25 MHz | setup +14.4 ns, hold +0.096 ns | sign-off slack |
 | throughput | at most 32 cycles a candidate, at least 4 products a cycle | 32.00 cycles, 4.00 products (3.20 with an unaligned prediction) | bench, sign-off goals |
-| size | about 32,000 cells, four lanes | 33,854 cells at synthesis (32,293 logic, at most 48,000); 42,859 standard cells in the layout | sign-off size |
-| outline | 1.1's, die area 1,805,000 to 1,841,000 um2 | 1,596.96 x 1,141.56 um, 53.8% at the start; abstract equal to 1.1's | sign-off goals, floorplan check, abstract comparison |
-| power | at most 32.0 mW on the workload, typical corner | 26.45 mW (tree 5.13, flip-flops 7.22, other cells 3.40, memories 10.71) | sign-off power |
-| static IR drop | at most 3% a rail | 0.045% | sign-off ir |
-| scan, spare cells | eight chains within 10%; spares in every part of the core | 558 to 562 flops, shift simulation clean; 325 spares, unused, tied and open, in 8 of 8 bands | floorplan and scan check, scan simulation |
+| size | about 32,000 cells, four lanes | 33,828 cells at synthesis (32,202 logic, at most 48,000); 43,544 standard cells in the layout | sign-off size |
+| outline | 1.1's, die area 1,805,000 to 1,841,000 um2 | 1,596.96 x 1,141.56 um, 53.6% at the start; abstract equal to 1.1's | sign-off goals, floorplan check, abstract comparison |
+| power | at most 32.0 mW on the workload, typical corner | 26.52 mW (tree 5.20, flip-flops 7.21, other cells 3.41, memories 10.71) | sign-off power |
+| static IR drop | at most 3% a rail | 0.055% | sign-off ir |
+| scan, spare cells | eight chains within 10%; spares in every part of the core | 559 to 562 flops, shift simulation clean; 325 spares, unused, tied and open, in 8 of 8 bands | floorplan and scan check, scan simulation |
 | resets | each domain sees the other's reset only through its own synchronizers | no reset reaches a register of the other domain | reset-domain check and its bad case |
 | DRC, LVS | no marker | clean (main deck), antenna clean | sign-off drc, lvs, antenna |
 | function | bench, coverage, mutants | 12 runs pass on RTL and netlists, with the cases of the first two faults in the ring and `config_busy` runs; 99.47% lines, 95.43% branches; mutants 27 of 30, control 19 of 20 | sign-off bench, gatesim, coverage, mutants |
 | equivalence | layout equal to its RTL | passed | sign-off equiv, rtl |
-| views | abstract, Liberty, netlist, SPEF, SDC | committed abstract and models equal the rebuilt ones; models within 4 ps on 104 arcs; SDC views equal to sign-off | sign-off rebuilt, models check, SDC check |
+| views | abstract, Liberty, netlist, SPEF, SDC | committed abstract and models equal the rebuilt ones; models within 4.6 ps on 104 arcs; SDC views equal to sign-off | sign-off rebuilt, models check, SDC check |
 
 Known weaknesses of `vpe_lp-fix`: every mask changes, since the ring
 comparison could not be made in metal alone, so a chip whose base layers
 carry 1.3 or 1.4 needs a full mask set. The third fault is shown by the
-project's reset-domain check of the netlist and not by simulation, and the
-come-up handshake that its mend needed was found by the benches'
-zero-delay reset cases, which reach the order of the synchronizers' outputs
-but not a capture window. The check's sources are the two resets; in scan
+project's reset-domain check of the netlist and not by simulation. The
+come-up handshake that its mend needed was found by the benches' zero-delay
+reset cases, which reach the order of the synchronizers' outputs but not a
+capture window, and the reset of its return synchronizers by a review worked
+by hand and in a model that the project does not keep (design review, M1 to
+M3); no project test reproduces those cases. The check's sources are the two resets; in scan
 mode the raw `rst_core_n` port also reaches the core domain, and its cone is
 not checked. After a core reset of fewer than eight core cycles a new
 transfer can get ERROR for up to seven fabric cycles, against three in 1.4.

@@ -763,8 +763,10 @@ workload and every project check of the layout passed. The record run at
 ``7817c3b``, with the same RTL and outline and the flow's wire estimates at
 the sign-off's capacitance, gave SIGNOFF PASS with setup +0.667 ns, hold
 +0.090 ns and 27.60 mW (runs record "Wire estimates at the sign-off's
-capacitance"). A later change to the
-RTL needs a reason from a report, a review or a failing test, named in its
-commit. The outline is frozen with it: a die of 1,672.80 x 1,194.48 um
+capacitance"). On the mended base of ``vpe_lp-fix`` the record run at
+``48ab439`` gave SIGNOFF PASS with setup +0.582 ns, hold +0.091 ns and
+27.35 mW (runs record "Mended release 1.4 (vpe_lp-fix) and the derivative on
+it"). A later change to the RTL needs a reason from a report, a review or a
+failing test, named in its commit. The outline is frozen with it: a die of 1,672.80 x 1,194.48 um
 (1,998,126 um2) at 51.8% of the free area at the start (floorplan document,
 Derivative vpe_w8k).

@@ -75,3 +75,4 @@ limits-1.0-1.4,d6b5f3f,2026-12-22,signoff,-,-,-,-,-,-,-,-,layouts of 1.0 to 1.4 
 records-stopped,5032e83,2026-12-22,signoff,-,-,-,-,-,-,-,-,both record runs on the bridge with cleared return synchronizers; crossings failed on two unlisted crossings of rst_fabric_n into u_fabric_down_seen; stopped; see vpe_lp-fix.rst
 ci-scan-en,c61d43f,2026-12-22,place,-,-,-,-,-,-,-,-,CI failed w8k-floorplan: scan_en tree largest fanout 9 at eight threads; the derivative's record run at six threads had the same node and was stopped; see vpe_lp-fix.rst
 lpf-record,c61d43f,2026-12-22,signoff,0.437,0.000,0.096,0,0,53.6,43544,653003,make signoff-lpf SIGNOFF_LPF_FLAGS=--record at six threads; return synchronizers cleared by their own reset; SIGNOFF PASS 30 passed; timing ECO found nothing; every project check passed; 26.52 mW; see vpe_lp-fix.rst
+w8k-record-mended,48ab439,2026-12-22,signoff,0.582,0.000,0.091,0,0,51.9,43105,653088,make signoff-w8k SIGNOFF_W8K_FLAGS=--record from an empty build folder at six threads; frozen outline; one scan enable node split; timing ECO found nothing; SIGNOFF PASS 29 passed; every project check passed; 27.35 mW; see vpe_lp-fix.rst

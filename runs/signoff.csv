@@ -99,16 +99,16 @@ vpe_w8k,bench_candidate_cycles,32
 vpe_w8k,bench_full_search_candidate_cycles,32
 vpe_w8k,bench_products_per_cycle,4
 vpe_w8k,bench_unaligned_products_per_cycle,3.2
-vpe_w8k,cell_area_um2,663018
+vpe_w8k,cell_area_um2,653088
 vpe_w8k,core_area_um2,1.97409e+06
 vpe_w8k,die_area_um2,1.99813e+06
-vpe_w8k,excepted_endpoints,4867
+vpe_w8k,excepted_endpoints,4875
 vpe_w8k,exceptions,23
-vpe_w8k,hold_slack_ns,0.112367
+vpe_w8k,hold_slack_ns,0.090753
 vpe_w8k,max_delays_ns,66.881
 vpe_w8k,period_ns,8.474
-vpe_w8k,power_mw,28.5643
-vpe_w8k,setup_slack_ns,0.507121
-vpe_w8k,synth_cells,33925
-vpe_w8k,timed_endpoints,22184
-vpe_w8k,wire_length_um,2.48535e+06
+vpe_w8k,power_mw,27.3477
+vpe_w8k,setup_slack_ns,0.58229
+vpe_w8k,synth_cells,33798
+vpe_w8k,timed_endpoints,22191
+vpe_w8k,wire_length_um,2.4769e+06

@@ -398,7 +398,59 @@ slot (+0.437 ns); the mutants that survive are divider ``count[5]``,
 The setup gain is the flow's wire estimate at the sign-off's capacitance
 (``runs/vpe_w8k-wire-estimates.rst``).
 
-W8KFINAL
+``vpe_w8k`` at ``48ab439``, ``make signoff-w8k SIGNOFF_W8K_FLAGS=--record``
+from an empty build folder at six threads. The floorplan took the frozen
+outline (``frozen outline 1672.80 x 1194.48 um, in place of a die 1194.18 um
+high``), the step before legalization split one node of the scan enable's
+tree, and the timing ECO found nothing to fix (``before the ECO: setup_slow
+0.572 hold_slow 0.239 setup_fast 3.052 hold_fast 0.085``)::
+
+    figures: ... synth_cells=33798 die_area_um2=1.9981e+06 ... power_mw=27.348 ... setup_slack_ns=0.58229 hold_slack_ns=0.090753 ...
+    SIGNOFF PASS vpe_w8k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every project check of the layout passed: the rules report, the floorplan and
+scan check on the placed and routed layouts (51.9% at the start, scan enable
+tree of largest fanout 8, chains of 562 to 564 flops, 410 spares unused, tied
+and open in 8 of 8 bands), the scan shift simulation (0 wrong), the
+four-state reset check, the models check (104 arcs, largest difference
++0.0037 ns), the SDC check, the IR feed points (equal to the committed ones)
+and the reset-domain check. The worst setup path is the program memory's
+read into the bridge's capture register, as at ``7817c3b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - record run at ``7817c3b`` (1.4's sources)
+     - ``vpe_w8k`` on the mended sources
+   * - setup, worst path
+     - +0.667 ns, program memory read
+     - +0.582 ns, program memory read
+   * - hold (fast)
+     - +0.090 ns
+     - +0.091 ns
+   * - cells at synthesis (logic)
+     - 33,791 (32,338)
+     - 33,798 (32,259)
+   * - standard cells in the layout
+     - 43,135
+     - 43,105
+   * - power on the workload (tree)
+     - 27.60 mW (5.21)
+     - 27.35 mW (4.98)
+   * - static IR drop
+     - 0.058%
+     - 0.052%
+   * - lines, branches
+     - 99.47%, 95.40%
+     - 99.47%, 95.43%
+   * - mutants, control
+     - 26 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+The first record run's hold misses, its 1,042 hold buffers and its 0.9 mW
+more in the tree did not come back on this layout; what made them in that
+one was not traced.
 
 Limits of 1.0 to 1.4
 --------------------

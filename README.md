@@ -77,8 +77,9 @@ case among them. The figures below come from that run
 (`runs/vpe_lp-fix.rst`). Its views are committed in `views/vpe_lp-fix/`.
 
 **Status of `vpe_w8k`.** Signed off on the mended sources, not released.
-`make signoff-w8k SIGNOFF_W8K_FLAGS=--record` with the sources of `ba41129`
-(working tree, documents changed only) at six threads routed the derivative
+`make signoff-w8k SIGNOFF_W8K_FLAGS=--record` from an empty build folder with
+the sources of `48ab439` (working tree, documents changed only) at six
+threads routed the derivative
 to GDS and gave SIGNOFF PASS with `signoff/vpe_w8k.toml` (29 checks passed;
 `frozen`, `rebuilt`, `levels`, `faults` not applicable, and `record` not
 applicable in the run that writes it), and every project check of its layout
@@ -88,9 +89,7 @@ run (`runs/vpe_lp-fix.rst`, Record runs). Its RTL is that of the freeze
 outline is the frozen one, 1,672.80 x 1,194.48 um (1,998,126 um2), which the
 limits now hold as a goal and which the flow now takes as given, since a die
 sized from the mended netlist came out four rows taller and failed that goal.
-The layout is the timing ECO's: the routed layout missed hold at two
-endpoints by up to 0.043 ns at the fast corner (a bank's address input), and
-the ECO inserted 1,042 hold buffers. Open: its views are not committed and no
+The timing ECO found nothing to fix. Open: its views are not committed and no
 release run was made. The earlier record runs at `7817c3b` and `7de30e5`, on
 1.4's sources, and their check runs in clean clones are in
 `runs/vpe_w8k-wire-estimates.rst` and `runs/vpe_w8k-first-pass.rst`, with the
@@ -135,12 +134,13 @@ corner.
 
 ![vpe_w8k layout](doc/images/vpe_w8k_layout.png)
 
-The picture is the routed layout of the record run of `vpe_w8k` at `7817c3b`, drawn by
+The picture is the routed layout of the record run of `vpe_w8k` at `48ab439`, drawn by
 `make vpe_w8k-readme-picture README_PICTURE=vpe_w8k_layout`: the four banks
 in the north-west with the thin current-block memory below them, the
 microcode memory under it, the program and data memories along the south
-edge, the result buffer on the east edge and the empty keep-out in the
-north-east corner.
+edge, the result buffer on the east edge and the keep-out in the north-east
+corner, which holds no cell and no Metal1 to Metal5 shape (rules report,
+floorplan and scan check).
 
 **What 1.4 is.** Release 1.3 with a metal-only change, signed off as
 `vpe_lp-eco`: `STATUS` bit 5 flags a doorbell that the host wrote while the
@@ -244,36 +244,38 @@ and 1.4's records, not proved.
 ## Targets and results of vpe_w8k
 
 Figures from its record run on the mended sources (`make signoff-w8k
-SIGNOFF_W8K_FLAGS=--record`, sources of `ba41129`, six threads; figures
-committed in `40bcd97`), with the earlier record run on 1.4's sources (at
-`7817c3b`) for comparison.
+SIGNOFF_W8K_FLAGS=--record` from an empty build folder, sources of
+`48ab439`, six threads; figures committed with the records of
+`runs/vpe_lp-fix.rst`, Record runs), with the earlier record run on 1.4's
+sources (at `7817c3b`) for comparison.
 
 | target | specification | `vpe_w8k` | at `7817c3b` | checked by |
 | --- | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.507 ns (`pix_data[3]` into the pixel header's clock gate) | +0.667 ns | sign-off slack |
-| hold | 50 ps uncertainty, slow and fast corners | +0.112 ns (fast), after the timing ECO's 1,042 hold buffers | +0.090 ns, no ECO | sign-off slack |
-| port budgets | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns from the mean arrival | met; `clk_core` port registers within 67 ps of the mean at the slow corner | 57 ps | sign-off sdc, slack, clocks |
-| scan shift | 25 MHz | setup +14.7 ns, hold +0.112 ns | +14.3 ns, +0.090 ns | sign-off slack |
+| core clock | 118 MHz (8.474 ns), slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.582 ns (the program memory's read into the bridge's capture) | +0.667 ns, the same path | sign-off slack |
+| hold | 50 ps uncertainty, slow and fast corners | +0.091 ns (fast); the timing ECO found nothing to fix | +0.090 ns | sign-off slack |
+| port budgets | AHB 6.7 ns, pixel 3.8 ns, result 3.4 ns from the mean arrival | met; `clk_core` port registers within 98 ps of the mean at the slow corner | 57 ps | sign-off sdc, slack, clocks |
+| scan shift | 25 MHz | setup +14.8 ns, hold +0.091 ns | +14.3 ns, +0.090 ns | sign-off slack |
 | throughput | at most 32 cycles a candidate, at least 4 products a cycle, on the +/-16 workload centred on predicted vectors | 32.00 cycles, 4.00 products; the full +/-32 search 32.00 cycles a candidate; 3.20 products with an unaligned prediction | the same | bench, sign-off goals |
-| size | about 32,000 cells (at most 48,000 logic cells), four lanes | 33,925 cells at synthesis (32,306 logic); 44,379 standard cells in the layout | 33,791 (32,338); 43,135 | sign-off size |
-| outline | 1,978,000 to 2,018,000 um2, the frozen outline | 1,672.80 x 1,194.48 um, 1,998,126 um2, 52.0% at the start (51.9% in the floorplan check) | the same outline, 51.8% | sign-off goals, floorplan check |
+| size | about 32,000 cells (at most 48,000 logic cells), four lanes | 33,798 cells at synthesis (32,259 logic); 43,105 standard cells in the layout | 33,791 (32,338); 43,135 | sign-off size |
+| outline | 1,978,000 to 2,018,000 um2, the frozen outline | 1,672.80 x 1,194.48 um, 1,998,126 um2, 51.9% at the start | the same outline, 51.8% | sign-off goals, floorplan check |
 | memories | four 512 x 32 banks; west column for the microcode memory and the microsequencer | nine macros placed where the plan put them | the same | floorplan check, `doc/floorplan.rst` |
 | spare cells | at least 300, in every eighth of the core's height | 410 in 63 groups, all eight eighths, unused, tied and open | the same | floorplan and scan check |
-| power | at most 32.0 mW on the workload, typical corner | 28.56 mW (tree 6.11, flip-flops 7.29, other cells 3.31, memories 11.85) | 27.60 mW | sign-off power |
-| static IR drop | at most 3% a rail, fed at the chip's TopMetal2 crossings over the outline | 0.050% | 0.058% | sign-off ir, IR feed check |
-| scan | eight chains within 10%, clock gating | 561 to 564 flops, shift simulation clean; spares outside the chains | 560 to 563 | floorplan and scan check, scan simulation |
+| power | at most 32.0 mW on the workload, typical corner | 27.35 mW (tree 4.98, flip-flops 7.31, other cells 3.21, memories 11.85) | 27.60 mW | sign-off power |
+| static IR drop | at most 3% a rail, fed at the chip's TopMetal2 crossings over the outline | 0.052% | 0.058% | sign-off ir, IR feed check |
+| scan | eight chains within 10%, clock gating | 562 to 564 flops, scan enable tree of largest fanout 8, shift simulation clean; spares outside the chains | 560 to 563 | floorplan and scan check, scan simulation |
 | resets | each domain sees the other's reset only through its own synchronizers | no reset reaches a register of the other domain | not checked | reset-domain check |
 | DRC, LVS | no marker | clean (main deck), antenna clean | the same | sign-off drc, lvs, antenna |
 | function | bench, coverage, mutants | 12 runs pass on RTL and netlists; 99.47% lines, 95.43% branches; mutants 27 of 30, control 19 of 20 | 99.47%, 95.40%; 26 of 30, 19 of 20 | sign-off bench, gatesim, coverage, mutants |
 | equivalence | layout equal to its RTL | passed | passed | sign-off equiv, rtl |
-| views | abstract, Liberty, netlist, SPEF, SDC | built and checked (models within 2.6 ps on 104 arcs, SDC views equal to sign-off); not committed | the same | models check, SDC check |
+| views | abstract, Liberty, netlist, SPEF, SDC | built and checked (models within 3.7 ps on 104 arcs, SDC views equal to sign-off); not committed | the same | models check, SDC check |
 
-Known weaknesses of `vpe_w8k`: the routed layout missed hold at two
-endpoints, and the timing ECO, which repairs to the flow's hold margin,
-inserted 1,042 hold buffers for them; a repair held to the failing
-endpoints was not tried. Power rose from 27.60 to 28.56 mW, most of it in the
-clock tree (6.11 against 5.21 mW), and the cause was not traced. The
-SRAM read slacks, the counters' slack and the flow's hold buffers by class
+Known weaknesses of `vpe_w8k`: an earlier layout of the mended sources
+(`runs/vpe_lp-fix.rst`, First record runs) missed hold at two endpoints and
+took 1,042 hold buffers from the timing ECO, which repairs to the flow's hold
+margin; whether a later change of the netlist or placement brings that back
+was not studied. The repair at placement can leave a node of the scan enable's
+tree one load over the fanout limit, which a step before legalization now
+splits. The SRAM read slacks, the counters' slack and the flow's hold buffers by class
 were read on the layout at `7817c3b` (`runs/vpe_w8k-wire-estimates.rst`) and
 not again on this one. The IR feed points keep 1.1's offsets of the chip's
 straps (57.87 and 145.01 um), not derived again for the new outline. The

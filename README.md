@@ -204,8 +204,7 @@ straps cross the block's straps (H2).
 ## Targets and results of vpe_lp-fix
 
 Figures from its record run (`make signoff-lpf SIGNOFF_LPF_FLAGS=--record`,
-sources of `c61d43f`, six threads; figures committed with the records of
-`runs/vpe_lp-fix.rst`, Record runs).
+sources of `c61d43f`, six threads; figures committed in `63be7d3`).
 
 | target | specification | `vpe_lp-fix` | checked by |
 | --- | --- | --- | --- |
@@ -245,8 +244,8 @@ and 1.4's records, not proved.
 
 Figures from its record run on the mended sources (`make signoff-w8k
 SIGNOFF_W8K_FLAGS=--record` from an empty build folder, sources of
-`48ab439`, six threads; figures committed with the records of
-`runs/vpe_lp-fix.rst`, Record runs), with the earlier record run on 1.4's
+`48ab439`, six threads; figures committed in `8181e0c`), with the earlier
+record run on 1.4's
 sources (at `7817c3b`) for comparison.
 
 | target | specification | `vpe_w8k` | at `7817c3b` | checked by |

@@ -290,13 +290,12 @@ outline the flow's layout missed hold at the fast corner by the sign-off's
 extraction, and the timing ECO repaired it::
 
     [INFO FLW-0960] before the ECO: setup_slow 0.481 hold_slow 0.169 setup_fast 2.854 hold_fast -0.043 slew 0 capacitance 0 fanout 0
-    [INFO RSZ-0046] Found 2 endpoints with hold violations.
-            0 |       0 |       0 |            0 |    +0.0% |  -0.043 |  -0.043 | u_bank2.u_macro/A_ADDR[3]
-        final |      92 |    1042 |            0 |    +0.6% |   0.112 |   0.000 | scan_lockup/D
     [INFO FLW-0962] 1946 nets to route again
 
-The ECO repairs to the flow's hold margin, so it padded every endpoint under
-that margin and not only the two that failed. The sign-off then read that
+The repair found two endpoints that missed hold, the worst
+``u_bank2.u_macro/A_ADDR[3]`` at -0.043 ns, and inserted 1,042 hold buffers
+and resized 92 cells. The ECO repairs to the flow's hold margin, so it padded
+every endpoint under that margin and not only the two that failed. The sign-off then read that
 layout::
 
     figures: ... synth_cells=33925 die_area_um2=1.9981e+06 ... power_mw=28.564 period_ns=8.474 setup_slack_ns=0.50712 hold_slack_ns=0.11237 ...

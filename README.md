@@ -16,10 +16,10 @@ it is built on the mended sources, signed off, and to be released as 1.5.
 
 ![layout](doc/images/vpe_layout.png)
 
-The picture is the layout of release 1.3, `vpe_lp`, from its record run
-(working tree at `bf01c85`, the layout that the release run at `cda57f3`
-rebuilt and matched), drawn by `make readme-picture BUILD=build/vpe_lp
-FLOW_VARIANT=timing_eco`.
+The picture is the layout of `vpe_lp-fix`, in the site of 1.1 to 1.4, from
+its record run at `c61d43f`, drawn by `make readme-picture
+BUILD=build/vpe_lp_fix FLOW_VARIANT=vpe_lp_fix`. The picture of release 1.3's
+layout that stood here is in the history at `2cad4d3`.
 
 **Status.** Releases 1.0 to 1.4 are signed off and released.
 Release 1.4 (`vpe_lp-eco`, the metal-only change on 1.3) is commit `17c213b`,

@@ -75,6 +75,8 @@ not applicable, and `record` not applicable in the run that writes it), and
 every project check of its layout passed, the reset-domain check and its bad
 case among them. The figures below come from that run
 (`runs/vpe_lp-fix.rst`). Its views are committed in `views/vpe_lp-fix/`.
+Open: no release run was made, and its layout was not rebuilt in a clean
+clone to check the record.
 
 **Status of `vpe_w8k`.** Signed off on the mended sources, not released.
 `make signoff-w8k SIGNOFF_W8K_FLAGS=--record` from an empty build folder with

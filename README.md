@@ -216,7 +216,7 @@ sources of `c61d43f`, six threads; figures committed in `63be7d3`).
 | scan shift | 25 MHz | setup +14.4 ns, hold +0.096 ns | sign-off slack |
 | throughput | at most 32 cycles a candidate, at least 4 products a cycle | 32.00 cycles, 4.00 products (3.20 with an unaligned prediction) | bench, sign-off goals |
 | size | about 32,000 cells, four lanes | 33,828 cells at synthesis (32,202 logic, at most 48,000); 43,544 standard cells in the layout | sign-off size |
-| outline | 1.1's, die area 1,805,000 to 1,841,000 um2 | 1,596.96 x 1,141.56 um, 53.6% at the start; abstract equal to 1.1's | sign-off goals, floorplan check, abstract comparison |
+| outline | 1.1's, die area 1,805,000 to 1,841,000 um2; 52% of the free area at the start | 1,596.96 x 1,141.56 um, 1,823,025.66 um2; 53.6% at the start, over the 52% target: the outline is fixed by the 1.1 abstract and the mended design has more cells (33,828 at synthesis against 1.1's 32,000); the floorplan check passes it only under its drop-in rule of at most the target plus 3 points; abstract equal to 1.1's | sign-off goals, floorplan check, abstract comparison |
 | power | at most 32.0 mW on the workload, typical corner | 26.52 mW (tree 5.20, flip-flops 7.21, other cells 3.41, memories 10.71) | sign-off power |
 | static IR drop | at most 3% a rail | 0.055% | sign-off ir |
 | scan, spare cells | eight chains within 10%; spares in every part of the core | 559 to 562 flops, shift simulation clean; 325 spares, unused, tied and open, in 8 of 8 bands | floorplan and scan check, scan simulation |
@@ -226,7 +226,9 @@ sources of `c61d43f`, six threads; figures committed in `63be7d3`).
 | equivalence | layout equal to its RTL | passed | sign-off equiv, rtl |
 | views | abstract, Liberty, netlist, SPEF, SDC | committed abstract and models equal the rebuilt ones; models within 4.6 ps on 104 arcs; SDC views equal to sign-off | sign-off rebuilt, models check, SDC check |
 
-Known weaknesses of `vpe_lp-fix`: every mask changes, since the ring
+Known weaknesses of `vpe_lp-fix`: the starting utilization is 53.6%, over
+the 52% target, because the outline is fixed by the 1.1 abstract and the
+mended design has more cells than 1.1. Every mask changes, since the ring
 comparison could not be made in metal alone, so a chip whose base layers
 carry 1.3 or 1.4 needs a full mask set. The third fault is shown by the
 project's reset-domain check of the netlist and not by simulation. The
